@@ -1,0 +1,363 @@
+Paju-FRT specification
+======================
+
+Paju-FRT is the IP fragment reassembly tracker of a network security
+processor. It sits between the packet parser on its north edge and the policy
+engine on its south edge. It accepts one 176-bit fragment descriptor per
+cycle, returns a 16-bit verdict for every accepted descriptor eight cycles
+later, and reports completed, expired and dropped datagrams and configuration
+answers on a 136-bit completion stream. The ports, fields, codes, registers
+and ordering rules are given in the Paju-FRT interface (doc/interface.rst);
+this document gives the implementation they rest on.
+
+The kit is ASAP7. The base is signed off at 870 MHz. The 900 MHz revision is
+made from the routed base by a timing ECO, which may add no register, so the
+RTL is pipelined for 1,111 ps.
+
+Structure
+---------
+
+======================= =============================== ====================================================
+level                   module                          contents
+======================= =============================== ====================================================
+top                     frt_top                         input register, hash, dispatch, admission,
+                                                        configuration unit, timebase, verdict collection,
+                                                        completion chain, output registers, eight slices
+hardened slice          frt_slice (u_slice_0 to 7,      a 128-set table of WAYS = 3 ways, lookup and merge
+                        west to east)                   pipeline, sweeper, completion queue
+memory                  fakeregfile_128x64              the kit's 1R1W register file, behind frt_sram
+======================= =============================== ====================================================
+
+Each way of a slice has four macros at the same address (the set): key_hi,
+key_lo, state_hi and state_lo. A slice holds 12 macros and the tracker 96, for
+3,072 datagrams. WAYS was set from the first synthesis, as recorded in the
+runs table.
+
+State word
+~~~~~~~~~~
+
+=========== ======== ==========================================================
+bits        field    meaning
+=========== ======== ==========================================================
+127         valid    the way holds an entry
+126:123     stamp    epoch at allocation
+122         known    the final end is known
+121:108     final    final end, 8-byte units
+107:0       slots    four intervals, slot i in bits 27i+26:27i, start in the
+                     upper 13 bits and end in the lower 14; end 0 is empty
+=========== ======== ==========================================================
+
+Slots are kept sorted by start, with the empty slots last. state_hi holds bits
+127:64 and state_lo bits 63:0. key_hi and key_lo hold the key's upper and
+lower halves.
+
+Hash
+~~~~
+
+The hash is a Toeplitz hash of the key under the 137-bit secret. For j = 0 to
+9, hash[9-j] is the XOR over i = 0 to 127 of key[127-i] AND secret[136-i-j].
+hash[9:7] selects the slice and hash[6:0] the set. The secret is reset to the
+default given in the interface and is changed only by a rekey, which also
+flushes the tables.
+
+Pipeline
+--------
+
+Edges are counted from the edge at which a descriptor is accepted.
+
+===== ========================================== ===============================
+edge  register                                   where
+===== ========================================== ===============================
+0     input register                             north centre
+1     hash result in the centre dispatch register north centre
+2     quarter-point repeater or inner-slice tap  north band
+3     slice S0                                   slice, north edge
+4     macro read (inside the macros)             slice
+5     S2: hit, free ways, state word             slice
+6     S3: result, verdict, queue write           slice, south edge
+7     quarter-point or inner-slice tap           south band
+8     verdict output register                    south centre
+===== ========================================== ===============================
+
+The verdict is presented eight cycles after acceptance, against the
+specification's limit of 14. No spare cycle has been spent.
+
+Dispatch
+~~~~~~~~
+
+The dispatch bus carries the operation kind, the set, the descriptor fields
+and a one-hot valid for each slice. One copy runs from the centre register to
+each half. In each half a repeater register at the quarter point feeds the
+two outer slices (0 and 1, or 6 and 7), and the two inner slices (2 and 3, or
+4 and 5) take the bus through a tap register of their own, so that every
+slice sees an operation at edge 3.
+
+======== ==================================================================
+op_kind  operation
+======== ==================================================================
+0        descriptor
+1        settings: op_key[2:0] timeout minus one, [15:8] tiny tcp,
+         [23:16] tiny other; sent to every slice
+2        flush; sent to every slice
+3        never sent
+======== ==================================================================
+
+Slice stages
+~~~~~~~~~~~~
+
+No stage of a slice stalls. Each cycle S0 holds either a dispatched operation
+or, when none arrives, an operation of the sweeper.
+
+===== ==========================================================================
+stage work
+===== ==========================================================================
+S0    The operation is registered. Its set drives the read address of all
+      4 x WAYS macros, which sample it at the next edge.
+S1    The words arrive from the macros. Every way's key is compared with the
+      operation's key. Forwarding replaces the words of any way written by
+      the operations two and three ahead. Hit, hit way, free ways and the
+      state word of the hit way are registered.
+S2    When the operation one ahead is in the same set, its result is
+      bypassed from S3 into this stage. Allocation, the interval merge and
+      the classifier run here, fixed at one cycle.
+S3    The result is registered. It drives the macros' write ports (written at
+      the next edge), the verdict port, the completion queue and the credit
+      returns.
+===== ==========================================================================
+
+A read in the same cycle as a write to the same word returns the old word, so
+forwarding covers three operations ahead: one ahead from S3 into S2, two
+ahead from S3 into S1, and three ahead from a one-entry write history that
+captures each write. Four ahead is in the macro. Forwarding is by set and way,
+and the in-flight keys are compared with the operation's key in parallel with
+the macro compare, so that no multiplexer stands in front of the 128-bit
+compare. Allocation takes the lowest free way. It sees the way that the
+operation one ahead took in the same set.
+
+Sweeper
+~~~~~~~
+
+The sweeper fills every cycle in which S0 has no dispatched operation. In
+normal mode it visits its current set: the way of lowest index that is due is
+freed, and an expired notice with its key is queued. The sweeper moves to the
+next set only after a visit that found no due way. It stays on the set while
+the expired reserve of the queue is full, so a due entry is never skipped.
+The timeout is at most 8 of the 16 epoch values, so a sweep held up for fewer
+than eight epochs cannot see an age wrap.
+
+In clear mode, after rst_n and after a flush operation, the sweeper writes an
+empty state word to every way of each set in turn, one set a cycle. clear_busy
+is high from reset or from the flush operation until the last clear has been
+written.
+
+A slice that has had a dispatched operation in S0 in each of 256 cycles in a
+row raises idle_request for one cycle. The top then holds desc_ready low for
+one cycle, which gives every slice one free cycle a few cycles later.
+
+Completion queue and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue is a FIFO of 14 entries of 131 bits (key, kind and a credited
+mark), in flip-flops, written from S3 and read by the completion chain. Each
+dispatched operation takes one credit of its slice, from the 12 that the top
+holds for it. A credit comes back through credit_op when the operation
+reaches S3 and queues nothing, and through credit_queue when the entry that
+it queued leaves with its credited mark. Expired notices use the two entries
+of reserve outside the credit pool and return nothing.
+
+The credit count follows from the stage counts. For a descriptor accepted at
+edge 0 the credit is taken at edge 1. credit_op leaves S3 at edge 6 and
+reaches the counter at edge 8, through the band's register at edge 7.
+credit_queue leaves with the queue head at edge 7 at the earliest and reaches
+the counter at edge 9. desc_ready for an acceptance at edge x is computed at
+edge x-1 from the counters as they stood after edge x-2, so a credit that
+returns at edge 9 is first used by an acceptance at edge 11. With one
+completing descriptor a cycle into one slice, the credits taken at edges x-9
+to x-2 are then out (eight), and three more must remain for the acceptances at
+x-2, x-1 and x that the counters have not seen. That needs 11 credits; the
+slice has 12, one for the skid buffers of the chain. The queue then holds at
+most 12 credited entries and two expired ones.
+
+Top level
+---------
+
+Admission
+~~~~~~~~~
+
+The admission logic holds a credit counter for each slice and one for the
+configuration answer buffer (four entries). desc_ready is the register whose
+rule the interface gives. A descriptor needs three credits in every slice
+because the hash result is not known until edge 1: up to three descriptors,
+one in the input register and two admitted by the register's lag, can be
+unseen by the counters, and they may all go to one slice.
+
+Configuration unit
+~~~~~~~~~~~~~~~~~~
+
+The unit decodes a configuration packet in the cycle after its acceptance. It
+holds the registers and the statistics counters. Writes that slices use
+(TIMEOUT, TINY) go down the dispatch pipeline as a settings operation, and a
+flush as a flush operation, so they take effect in order with the descriptors
+around them. A configuration packet's verdict comes from a delay line that
+matches the slices' depth. A flush or rekey answer is queued only when every
+slice's table clear has ended and every slice queue and the completion chain
+are empty. desc_ready stays low until that answer has been transferred.
+
+Timebase
+~~~~~~~~
+
+In the ref_clk domain a 6-bit prescaler counts reference cycles. A level
+register is set when the prescaler wraps and cleared 32 cycles later, and
+ref_rst_n clears both. A two-register synchronizer brings the level into clk,
+where only its rising edge makes a tick. The edge detector loads the
+synchronized level while the core is in reset, so neither reset alone makes a
+false tick. A 24-bit divider counts ticks and advances the 4-bit epoch every
+EPOCH.divider + 1 ticks. No configuration crosses into ref_clk.
+
+Verdict collection and completion chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice drives its verdict from a register, zero when not valid. One OR
+chain for each half runs along the south band, with a register at the quarter
+point and tap registers that keep every slice at the same depth, then the
+output register at the south centre. Only one slice has a verdict in any
+cycle, because dispatch sends at most one operation a cycle and every slice
+has the same depth. Credit returns travel the same registers.
+
+Each half of the completion chain is a chain of two-input merges, one beside
+each slice, each with a two-entry skid buffer, from the end slice to the
+centre. The centre merges west, east and the configuration answers, then the
+output register and skid buffer for cpl_ready. Every merge is round-robin.
+
+Clocks, resets and test
+-----------------------
+
+========= ========== ===============================================================
+clock     period     reaches
+========= ========== ===============================================================
+clk       1.149 ns   everything but the timebase prescaler; enters at the north centre
+          (1.111 ns  and reaches each slice at one pin in the middle of its north edge
+          revision)
+ref_clk   8 ns       the prescaler, the level register and the reset synchronizer,
+                     at the west end
+shift     10 ns      both clock pins in shift mode, scan_en held at 1
+========= ========== ===============================================================
+
+clk and ref_clk are asynchronous. The only crossings are the timebase level
+and the two resets, each through a two-register synchronizer behind the
+wrapper frt_sync. Inside a slice the macros' clock pins are tapped about 60 ps
+ahead of the registers, which pays the macros' 50 ps hold and gives the read
+path the same time.
+
+Both resets are synchronized in their own domains, and the logic behind them
+uses synchronous resets, because the kit's scan flops have no asynchronous
+reset. The synchronized core reset reaches each slice through two more
+registers in the north band. Only control state is reset. The minimum lengths
+in the interface (16 cycles of clk, 4 of ref_clk) cover the synchronizer, the
+distribution registers and the eight-stage pipeline.
+
+Scan is full, with one clock domain per chain, chains balanced in length, and
+no chain ending on a synchronizer's first stage. Each slice has two chains,
+declared in its RTL. Each top chain 2s and 2s+1 runs through a share of the
+top's clk registers and then one chain of slice s. Chain 16 holds the ref_clk
+registers. Clock gates are the kit's ICG cells behind the wrapper
+frt_clock_gate, with the test enable on scan_en.
+
+Slice ports
+-----------
+
+================ ===== ====== ======= ==========================================
+port             dir   width  edge    use
+================ ===== ====== ======= ==========================================
+clk              in    1      north   core clock
+rst_n            in    1      north   synchronized core reset, synchronous
+op_valid         in    1      north   operation for this slice
+op_kind          in    2      north   operation kind
+op_set           in    7      north   set
+op_key           in    128    north   key, or settings
+op_offset        in    13     north   fragment offset
+op_length        in    16     north   fragment length
+op_more          in    1      north   more-fragments flag
+op_protocol      in    8      north   protocol
+op_tag           in    9      north   tag
+epoch            in    4      north   current epoch
+verdict_valid    out   1      south   verdict of the operation in S3
+verdict_code     out   4      south   verdict code
+verdict_tag      out   9      south   tag
+cpl_valid        out   1      south   queue head valid
+cpl_ready        in    1      south   the chain takes the head
+cpl_key          out   128    south   key
+cpl_kind         out   2      south   notice kind
+credit_op        out   1      south   an operation in S3 queued nothing
+credit_queue     out   1      south   a credited entry left the queue
+clear_busy       out   1      south   table clear running
+queue_empty      out   1      south   the queue holds nothing
+idle_request     out   1      south   forced idle cycle wanted
+scan_en          in    1      west    scan shift enable
+scan_in          in    2      west    chain inputs
+scan_out         out   2      west    chain outputs
+================ ===== ====== ======= ==========================================
+
+Every output is driven by a register. verdict_code and verdict_tag are zero
+when verdict_valid is low.
+
+Port budgets
+~~~~~~~~~~~~
+
+The slice's inputs come from registers in the top's bands, within about 20 um
+of the slice edge, and its outputs go to such registers. The budgets are
+shares of the period, counted from the mean clock arrival.
+
+================================ ============= ======================================
+ports                            outside share reason
+================================ ============= ======================================
+op_*, epoch, rst_n               40%           band register, about 200 um of bus
+cpl_ready                        40%           merge's skid-buffer register
+verdict_*, cpl_*, credit_*,      50%           band register after a short wire
+clear_busy, queue_empty,
+idle_request
+scan_in, scan_out (shift)        40%           of the 10 ns shift period
+================================ ============= ======================================
+
+Floorplan
+---------
+
+===================== ============================================================
+level                 plan
+===================== ============================================================
+frt_top               about 860 x 175 um (4.9:1); eight slices in one row with
+                      channels of at most 12 um; a north band of about 14 um (input,
+                      hash, dispatch, admission, configuration); a south band of
+                      about 14 um (verdict, completion chain, output); margins of
+                      about 10 um at the west end (timebase, reset synchronizers,
+                      test pins) and at the east end
+frt_slice             about 95 x 146 um at 54% utilization; three columns of four
+                      abutted macros, one column a way, key macros north and state
+                      macros south; way 0 on the west edge and way 2 on the east
+                      edge, pins facing inward; keep-outs only on the pin side and
+                      at the column ends
+===================== ============================================================
+
+The slice routes on M1 to M6 with its supply pins on M6. The top routes on M1
+to M7, with M7 straps over the slices joined to their M6 pins. Inside the
+bands the top can route horizontally only on M4 and M6, which sets the band
+heights. The IR-drop limit of 3% per rail is shared as 2.0% in a slice and
+1.0% at the top, with the specification's 3 mW a macro added to what the
+macro's Liberty states (about 4.7 mW at 870 MHz), so the slice's grid is sized
+for about 7.7 mW a macro.
+
+Timing
+------
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 30 ps
+of setup and 10 ps of hold uncertainty and 5% OCV, and 10% on the macros,
+which have only a typical view. About 200 ps of each cycle goes to
+clock-to-output, setup, uncertainty and derate. The paths to watch are the S2
+merge loop, the S1 key compare off the macros (their data arrives about 240
+ps after the edge), and the dispatch and collection wires. SLVT cells are at
+most 25% of each level's cells, and the base keeps its share near 15% to
+leave the ECO room.
+
+I/O budgets are the outside share of the period: desc_* 40.05%, verdict_* 45%
+and cpl_* 49.95%. Every functional port is driven by BUFx4_ASAP7_75t_R and
+loaded with 10 fF.
