@@ -1,0 +1,485 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(FRT_BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count [expr {[info exists ::env(FRT_THREADS)] ? $::env(FRT_THREADS) : 4}]
+
+set vt_flavours {R L SL}
+set macro_master fakeregfile_128x64
+set tap_master TAPCELL_ASAP7_75t_R
+
+# kit views
+
+proc frt_read_lefs {{extra {}}} {
+  global platform vt_flavours macro_master
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_flavours {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/$macro_master.lef
+  foreach lef $extra {
+    read_lef $lef
+  }
+}
+
+# corner is SS, TT or FF; the macro has a typical view only
+proc frt_read_liberty {corner {extra {}}} {
+  global platform vt_flavours macro_master
+  foreach vt $vt_flavours {
+    set tag [expr {$vt eq "R" ? "RVT" : "${vt}VT"}]
+    foreach group {AO OA SIMPLE} {
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}_${corner}_nldm_211120.lib.gz
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${tag}_${corner}_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+  }
+  read_liberty $platform/lib/NLDM/$macro_master.lib
+  foreach lib $extra {
+    read_liberty $lib
+  }
+}
+
+proc frt_read_constraints {} {
+  global platform sdc_files
+  foreach sdc $sdc_files {
+    read_sdc $sdc
+  }
+  source $platform/setRC.tcl
+}
+
+# stage databases
+
+proc frt_load_netlist {top} {
+  global build
+  read_verilog $build/synth.v
+  link_design $top
+}
+
+proc frt_load_stage {stage} {
+  global build
+  read_db $build/$stage.odb
+}
+
+proc frt_save_stage {stage} {
+  global build
+  write_db $build/$stage.odb
+  write_def $build/$stage.def
+  write_verilog $build/$stage.v
+}
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu_um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+proc frt_site {name} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $name]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  error "no site $name"
+}
+
+proc frt_instances_of {master_pattern {name_pattern *}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $master_pattern [[$inst getMaster] getName]] &&
+        [string match $name_pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# rows and taps
+
+# Rows are rebuilt around each keep-out box {x1 y1 x2 y2} in microns, so that
+# keep-outs can differ by side; tapcell's own cutting takes one halo for all.
+proc frt_cut_rows {keepouts {min_width 1.0}} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach box $keepouts {
+    lappend boxes [lmap v $box {um $v}]
+  }
+  set count 0
+  foreach row [$block getRows] {
+    set bbox [$row getBBox]
+    set y1 [$bbox yMin]
+    set y2 [$bbox yMax]
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set orient [$row getOrient]
+    set row_name [$row getName]
+    set free [list [list [$bbox xMin] [$bbox xMax]]]
+    foreach box $boxes {
+      lassign $box bx1 by1 bx2 by2
+      if {$by2 <= $y1 || $by1 >= $y2} {
+        continue
+      }
+      set next {}
+      foreach span $free {
+        lassign $span sx1 sx2
+        if {$bx2 <= $sx1 || $bx1 >= $sx2} {
+          lappend next $span
+          continue
+        }
+        if {$bx1 > $sx1} {
+          lappend next [list $sx1 $bx1]
+        }
+        if {$bx2 < $sx2} {
+          lappend next [list $bx2 $sx2]
+        }
+      }
+      set free $next
+    }
+    if {[llength $free] == 1 && [lindex $free 0] eq [list [$bbox xMin] [$bbox xMax]]} {
+      continue
+    }
+    set origin_x [$bbox xMin]
+    odb::dbRow_destroy $row
+    set piece 0
+    foreach span $free {
+      lassign $span sx1 sx2
+      set start [expr {$origin_x + int(ceil(double($sx1 - $origin_x) / $site_width)) * $site_width}]
+      set sites [expr {($sx2 - $start) / $site_width}]
+      if {$sites * $site_width < [um $min_width]} {
+        continue
+      }
+      odb::dbRow_create $block ${row_name}_$piece $site $start $y1 $orient HORIZONTAL $sites $site_width
+      incr piece
+    }
+    incr count
+  }
+  puts "frt_cut_rows: $count rows cut around [llength $keepouts] keep-outs"
+}
+
+# Every row piece must hold a tap, and no site may lie further than the
+# kit's distance from one.
+proc frt_check_taps {reach} {
+  global tap_master
+  set block [ord::get_db_block]
+  set taps {}
+  foreach inst [frt_instances_of $tap_master] {
+    set box [$inst getBBox]
+    dict lappend taps [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  set bad 0
+  set rows 0
+  foreach row [$block getRows] {
+    incr rows
+    set box [$row getBBox]
+    set here {}
+    foreach x [expr {[dict exists $taps [$box yMin]] ? [dict get $taps [$box yMin]] : {}}] {
+      if {$x >= [$box xMin] && $x <= [$box xMax]} {
+        lappend here $x
+      }
+    }
+    if {$here eq {}} {
+      puts "frt_check_taps: row [$row getName] has no tap"
+      incr bad
+      continue
+    }
+    set here [lsort -integer $here]
+    set gaps [list [expr {[lindex $here 0] - [$box xMin]}] [expr {[$box xMax] - [lindex $here end]}]]
+    foreach a [lrange $here 0 end-1] b [lrange $here 1 end] {
+      lappend gaps [expr {($b - $a) / 2}]
+    }
+    if {[tcl::mathfunc::max {*}$gaps] > [um $reach]} {
+      puts "frt_check_taps: row [$row getName] has a site [dbu_um [tcl::mathfunc::max {*}$gaps]] um from its nearest tap"
+      incr bad
+    }
+  }
+  puts "frt_check_taps: $rows rows, $bad without a tap in reach"
+  return $bad
+}
+
+# scan
+
+# Each plain rising-edge flop is rebuilt as the SDFH of its drive and flavour,
+# keeping its name and nets. SDFH has only QN, as the flops it replaces.
+proc frt_scan_swap {scan_enable} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $scan_enable] getNet]
+  set swapped 0
+  set left {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match DFF* $master] && ![string match SDF* $master]} {
+      continue
+    }
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master -> drive vt]} {
+      if {![string match SDF* $master]} {
+        lappend left "[$inst getName] ($master)"
+      }
+      continue
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [[$iterm getMTerm] getName] $net
+      }
+    }
+    set location [$inst getLocation]
+    set status [$inst getPlacementStatus]
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+    dict for {pin net} $nets {
+      [$scan findITerm $pin] connect $net
+    }
+    [$scan findITerm SE] connect $enable_net
+    if {$status ne "NONE" && $status ne "UNPLACED"} {
+      $scan setLocation {*}$location
+      $scan setPlacementStatus PLACED
+    }
+    incr swapped
+  }
+  puts "frt_scan_swap: $swapped flops swapped for scan flops, [llength $left] left"
+  foreach entry $left {
+    puts "frt_scan_swap: no scan twin for $entry"
+  }
+  return [llength $left]
+}
+
+proc frt_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The port that clocks a pin, through buffers, inverters and clock gates.
+proc frt_clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [frt_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc frt_scan_flops_of {clock} {
+  set flops {}
+  foreach inst [frt_instances_of SDFH*] {
+    if {[frt_clock_source [$inst findITerm CLK]] eq $clock} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc frt_centre {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Nearest-neighbour order from a start point, within square bins to keep it
+# fast on a few thousand flops.
+proc frt_order_by_location {flops start} {
+  set bin [um 10]
+  set grid {}
+  foreach flop $flops {
+    lassign [frt_centre $flop] x y
+    dict lappend grid "[expr {$x / $bin}],[expr {$y / $bin}]" [list $flop $x $y]
+  }
+  set order {}
+  lassign $start px py
+  set left [llength $flops]
+  while {$left > 0} {
+    set best ""
+    for {set ring 0} {$best eq "" || $ring <= 1} {incr ring} {
+      set cx [expr {$px / $bin}]
+      set cy [expr {$py / $bin}]
+      for {set i [expr {$cx - $ring}]} {$i <= $cx + $ring} {incr i} {
+        for {set j [expr {$cy - $ring}]} {$j <= $cy + $ring} {incr j} {
+          if {abs($i - $cx) != $ring && abs($j - $cy) != $ring} {
+            continue
+          }
+          if {![dict exists $grid "$i,$j"]} {
+            continue
+          }
+          foreach entry [dict get $grid "$i,$j"] {
+            lassign $entry flop x y
+            set distance [expr {abs($x - $px) + abs($y - $py)}]
+            if {$best eq "" || $distance < $best_distance} {
+              set best $entry
+              set best_distance $distance
+              set best_key "$i,$j"
+            }
+          }
+        }
+      }
+      if {$ring > 400} {
+        break
+      }
+    }
+    lassign $best flop px py
+    lappend order $flop
+    set bucket [dict get $grid $best_key]
+    set bucket [lreplace $bucket [lsearch -exact $bucket $best] [lsearch -exact $bucket $best]]
+    if {$bucket eq {}} {
+      dict unset grid $best_key
+    } else {
+      dict set grid $best_key $bucket
+    }
+    incr left -1
+  }
+  return $order
+}
+
+# A net that holds only this output port, with whatever drove it removed.
+proc frt_free_output_port {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  if {[llength [$net getBTerms]] > 1 || [llength [$net getITerms]] > 1} {
+    set own [odb::dbNet_create $block "${port}_scan_net"]
+    $bterm connect $own
+    return $own
+  }
+  set driver [frt_driver $net]
+  if {$driver ne ""} {
+    set inst [$driver getInst]
+    $driver disconnect
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      set used 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          set used 1
+        }
+      }
+      if {!$used} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+  return $net
+}
+
+# A chain is its input port, its output port and its elements in order:
+# scan flops, or {INSTANCE IN_PIN OUT_PIN} for a hardened block's own chain.
+# Each element's shift input joins the net of the one before, and the last
+# drives the output port through a buffer.
+proc frt_stitch_chain {scan_in scan_out elements buffer} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $scan_in] getNet]
+  foreach element $elements {
+    if {[llength $element] == 3} {
+      lassign $element inst in_pin out_pin
+      set input [$inst findITerm $in_pin]
+      set output [$inst findITerm $out_pin]
+    } else {
+      set input [$element findITerm SI]
+      set output [$element findITerm QN]
+    }
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$element getName]_scan_net"]
+      $output connect $net
+    }
+  }
+  set port_net [frt_free_output_port $scan_out]
+  set name "${scan_out}_scan_buffer"
+  regsub -all {[\[\]]} $name _ name
+  set cell [odb::dbInst_create $block [$db findMaster $buffer] $name]
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $port_net
+  puts "frt_stitch_chain: $scan_in -> $scan_out through [llength $elements] elements"
+}
+
+proc frt_chain_length {elements} {
+  set flops 0
+  foreach element $elements {
+    if {[llength $element] == 1} {
+      incr flops
+    }
+  }
+  return $flops
+}
+
+# reports
+
+proc frt_utilization {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER}} {
+      continue
+    }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return [expr {100.0 * $used / $core_area}]
+}
+
+proc frt_report_timing {stage} {
+  global reports
+  report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/${stage}_paths.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/${stage}_hold.rpt
+  report_checks -path_delay max -format end -group_path_count 200 > $reports/${stage}_ends.rpt
+  set summary [open $reports/${stage}_summary.rpt w]
+  puts $summary "wns_ps [sta::format_time [sta::worst_slack -max] 1]"
+  puts $summary "tns_ps [sta::format_time [sta::total_negative_slack -max] 1]"
+  puts $summary "hold_wns_ps [sta::format_time [sta::worst_slack -min] 1]"
+  puts $summary "utilization_pct [format %.1f [frt_utilization]]"
+  puts $summary "instances [llength [[ord::get_db_block] getInsts]]"
+  close $summary
+  report_design_area
+  report_worst_slack -max
+  report_tns
+}
+
+# pictures, drawn by openroad -gui from a stage's DEF
+
+proc frt_save_images {stage {extra_lefs {}}} {
+  global build reports signal_layers
+  frt_read_lefs $extra_lefs
+  read_def $build/$stage.def
+  set die [[ord::get_db_block] getDieArea]
+  set area [list 0 0 [dbu_um [$die xMax]] [dbu_um [$die yMax]]]
+  set resolution [expr {max([lindex $area 2], [lindex $area 3]) / 2400.0}]
+  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  save_image -area $area -resolution $resolution $reports/${stage}_layout.png
+
+  set_routing_layers -signal $signal_layers
+  global_route -allow_congestion
+  gui::set_heatmap Routing rebuild
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  save_image -area $area -resolution $resolution $reports/${stage}_congestion.png
+}

@@ -1,0 +1,150 @@
+source [file dirname [info script]]/../common.tcl
+source [file dirname [info script]]/settings.tcl
+
+frt_read_lefs
+frt_read_liberty SS
+frt_load_netlist $design
+frt_read_constraints
+
+# core size
+set db [ord::get_db]
+set macros [frt_instances_of $macro_master]
+set macro_width [dbu_um [[$db findMaster $macro_master] getWidth]]
+set macro_height [dbu_um [[$db findMaster $macro_master] getHeight]]
+set site_width [dbu_um [[frt_site $site] getWidth]]
+set row_height [dbu_um [[frt_site $site] getHeight]]
+
+set cell_area 0.0
+set scan_growth 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[dbu_um [$master getWidth]] * [dbu_um [$master getHeight]]}]
+  if {[$master getName] ne $macro_master} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive vt]} {
+    set scan [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set scan_growth [expr {$scan_growth + [dbu_um [expr {[$scan getWidth] - [$master getWidth]}]] * $row_height}]
+  }
+}
+set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
+set core_height [expr {$core_rows * $row_height}]
+set share [expr {$target_utilization - $tap_allowance - $repair_allowance}]
+set core_width [expr {($cell_area + $scan_growth + $macro_area) / $share / $core_height}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+puts [format "core: %.3f x %.3f um for %.0f um2 of cells, %.0f of scan growth and %.0f of macros" \
+  $core_width $core_height $cell_area $scan_growth $macro_area]
+
+set die_width [expr {$core_width + 2 * $side_margin}]
+initialize_floorplan -die_area [list 0 0 $die_width $core_height] \
+  -core_area [list $side_margin 0 [expr {$side_margin + $core_width}] $core_height] -site $site
+source $platform/openRoad/make_tracks.tcl
+
+# macros
+# Each way is one column, key macros north and state macros south, found by
+# master and by the way and role in the instance name.
+set columns [llength $column_roles]
+if {[llength $macros] != 3 * $columns} {
+  error "expected [expr {3 * $columns}] instances of $macro_master, found [llength $macros]"
+}
+set column_bottom [snap [expr {($core_height - $columns * $macro_height) / 2}] 0.048]
+set column_top [expr {$column_bottom + $columns * $macro_height}]
+set keepouts {}
+foreach place $way_places orient $way_orients way {0 1 2} {
+  switch $place {
+    west {set x $side_margin}
+    east {set x [expr {$side_margin + $core_width - $macro_width}]}
+    middle {set x [expr {$side_margin + [snap [expr {($core_width - $macro_width) / 2}] $site_width]}]}
+  }
+  set placed 0
+  foreach inst $macros {
+    set name [$inst getName]
+    if {![regexp {way\D*(\d+)} $name -> index] || $index != $way} {
+      continue
+    }
+    set role [lsearch -exact $column_roles [lindex [regexp -inline {(key|state)_(hi|lo)} $name] 0]]
+    if {$role < 0} {
+      error "no role in the name of macro $name"
+    }
+    set y [expr {$column_top - ($role + 1) * $macro_height}]
+    $inst setOrient $orient
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus FIRM
+    puts [format "macro %s: way %d %s at %.3f %.3f %s" $name $way [lindex $column_roles $role] $x $y $orient]
+    incr placed
+  }
+  if {$placed != $columns} {
+    error "way $way has $placed macros"
+  }
+
+  # keep-outs on the pin side and at both column ends only
+  set x2 [expr {$x + $macro_width}]
+  if {$orient eq "MY"} {
+    set pin_box [list $x2 $column_bottom [expr {$x2 + $pin_keepout}] $column_top]
+    set x2 [expr {$x2 + $pin_keepout}]
+  } else {
+    set pin_box [list [expr {$x - $pin_keepout}] $column_bottom $x $column_top]
+    set x [expr {$x - $pin_keepout}]
+  }
+  lappend keepouts [list $x $column_bottom $x2 $column_top] $pin_box \
+    [list $x [expr {$column_bottom - $end_keepout}] $x2 $column_bottom] \
+    [list $x $column_top $x2 [expr {$column_top + $end_keepout}]]
+}
+
+# rows and taps
+frt_cut_rows $keepouts
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x 0 -halo_width_y 0
+if {[frt_check_taps $tap_reach] > 0} {
+  error "rows without a tap in reach"
+}
+
+# pins
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] $core_height] \
+  -force_to_die_boundary
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact [port_names $north_ports] clk] -region top:*
+set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:*
+set_io_pin_constraint -pin_names [port_names $west_ports] -region left:0.5-[expr {$column_bottom - $end_keepout}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
+
+# grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+dict for {layer options} $core_straps {
+  add_pdn_stripe -grid core -layer $layer {*}$options
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# the macros' supply pins are M4 bars across their width
+define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE -halo {0 0 0 0}
+dict for {layer options} $macro_straps {
+  add_pdn_stripe -grid macros -layer $layer {*}$options
+}
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+pdngen
+
+# scan flops
+if {[frt_scan_swap $scan_enable] > 0} {
+  puts "warning: flops without a scan twin stay off the chains"
+}
+
+report_design_area
+puts [format "utilization with taps and macros: %.1f%%" [frt_utilization]]
+frt_save_stage floorplan

@@ -1,0 +1,44 @@
+source [file dirname [info script]]/../common.tcl
+source [file dirname [info script]]/settings.tcl
+
+frt_read_lefs
+frt_read_liberty SS
+frt_load_stage floorplan
+frt_read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# first placement, for the chain order
+global_placement -density $place_density
+
+# scan chains
+# The flops split at the median x into a west and an east chain, each ordered
+# from its input pin, so that the two chains differ by one flop at most.
+set flops [lsort -command {apply {{a b} {
+  expr {[lindex [frt_centre $a] 0] - [lindex [frt_centre $b] 0]}
+}}} [frt_scan_flops_of clk]]
+set half [expr {([llength $flops] + 1) / 2}]
+set groups [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]]
+foreach chain $scan_chains group $groups {
+  lassign $chain scan_in scan_out
+  set start [frt_centre [[ord::get_db_block] findBTerm $scan_in]]
+  frt_stitch_chain $scan_in $scan_out [frt_order_by_location $group $start] $scan_buffer
+}
+
+# timing-driven placement and repair
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+frt_report_timing place
+global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt
+estimate_parasitics -global_routing
+frt_report_timing place_groute
+frt_save_stage place
+
+# pictures
+exec env QT_QPA_PLATFORM=offscreen FRT_STAGE=place FRT_BUILD=$build FRT_THREADS=4 \
+  openroad -gui -exit [file dirname [info script]]/image.tcl >& $reports/place_images.log

@@ -1,0 +1,63 @@
+set design frt_slice
+set sdc_files {constraints/frt_slice.func.sdc}
+if {[info exists ::env(FRT_SDC)]} {
+  set sdc_files $::env(FRT_SDC)
+}
+
+# floorplan
+# Four abutted macros (134.4 um) and an end band of 5.7 um at each column end
+# give 540 rows. The width follows from the netlist at the target utilization,
+# counted after the scan swap, with allowances for taps and repair buffers.
+set planned_size {95 146}
+set site asap7sc7p5t
+set core_rows 540
+set target_utilization 0.54
+set tap_allowance 0.012
+set repair_allowance 0.02
+set column_roles {key_hi key_lo state_hi state_lo}
+set way_orients {MY R0 R0}
+set way_places {west middle east}
+# Two sites on each side keep the rails of full-width rows off the side
+# edges, where they would become supply pins below M6.
+set side_margin 0.108
+set pin_keepout 1.08
+set end_keepout 1.08
+
+# pins
+set north_ports {op_* epoch rst_n clk}
+set south_ports {verdict_* cpl_* credit_* clear_busy queue_empty idle_request}
+set west_ports {scan_*}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# taps
+set tap_distance 25
+set tap_reach 30
+
+# grid
+# The straps are sized in the runs record for 7.7 mW a macro at 2.0% drop.
+set supply_pin_layer M6
+set rail_width 0.018
+set rail_pitch 0.54
+set core_straps {
+  M5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7}
+  M6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7}
+}
+set macro_straps {
+  M5 {-width 0.12 -spacing 0.24 -pitch 2.16 -offset 0.6}
+}
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# scan
+set scan_enable scan_en
+set scan_chains {
+  {scan_in[0] scan_out[0]}
+  {scan_in[1] scan_out[1]}
+}
+set scan_buffer BUFx2_ASAP7_75t_R
+
+# placement
+set place_density 0.60
