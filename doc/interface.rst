@@ -111,9 +111,11 @@ and every opened entry is closed exactly once, by a notice on the completion
 stream or by the answer to a flush or rekey. A verdict with no entry (codes
 7, 9, 10 and 11) never queues a notice.
 
-After a slow-path verdict the policy engine must send every later fragment of
-that datagram to the slow path as well. Otherwise a later fragment can open an
-entry that never completes and holds its way until it expires.
+After a slow-path verdict the policy engine handles every fragment of that
+datagram in the slow path, whatever verdict the later ones get. The parser
+still offers those fragments to the tracker, so a later one can open an entry
+that cannot complete. That entry holds its way until it expires or is dropped,
+and its notice closes it as usual.
 
 Completion stream
 -----------------
@@ -183,16 +185,20 @@ Aging
 The timebase advances a 4-bit epoch every (EPOCH.divider + 1) periods of 512
 ns. An entry's age is the current epoch minus its stamp, modulo 16. An entry
 whose age has reached TIMEOUT.epochs (1 to 8) is due. The sweeper of each
-slice visits its sets in turn and frees due entries, queueing an expired
-notice for each. A due entry can still take fragments until the sweeper
-reaches it. A full sweep of a slice takes 128 visits, with at most one visit
-in each cycle that the slice has no descriptor, and at least one in every 256
-cycles, because a slice that has had no free cycle for 256 cycles asks for a
-forced idle cycle (desc_ready falls for one cycle).
+slice visits its sets in turn and frees due entries, one a visit, queueing an
+expired notice for each. A due entry can still take fragments until the
+sweeper reaches it. A full sweep takes 128 visits plus one for each due entry,
+at most 128 x (WAYS + 1). A slice makes a visit in each cycle that it has no
+descriptor, and a slice that has had no free cycle for 64 cycles asks for a
+forced idle cycle (desc_ready falls for one cycle), so it makes at least one
+visit in every 72 cycles.
 
-The expiry of an entry is therefore bounded as follows: it is never freed
-before its age reaches the timeout, and it is freed within one epoch period
-plus 128 x 256 cycles after that.
+An entry is therefore never freed before its age reaches the timeout, and
+while cpl_ready is high it is freed within one full sweep after that, at most
+128 x (WAYS + 1) x 72 cycles (36,864 at three ways). EPOCH.divider is at least
+15, so that eight epochs (at least 58,000 cycles at 900 MHz) are longer than a
+sweep, and an age is never seen to wrap. A write of a smaller divider stores
+15.
 
 Configuration registers
 -----------------------
@@ -205,7 +211,7 @@ address name            access fields                         reset value
 ======= =============== ====== ============================== ========================================
 0x00    ID              RO     [23:0] 0x465254, [31:24] WAYS   0x03465254
 0x01    TIMEOUT         RW     [2:0] epochs minus one          3 (4 epochs)
-0x02    EPOCH           RW     [23:0] divider                  0x0FFFFF (about 0.54 s an epoch)
+0x02    EPOCH           RW     [23:0] divider, at least 15     0x0FFFFF (about 0.54 s an epoch)
 0x03    TINY            RW     [7:0] tcp, [15:8] other (bytes) tcp 20, other 8
 0x04    CREDITS         RO     [4s+3:4s] credits of slice s    12 each (0x0000_0000_CCCC_CCCC)
 0x05    EPOCH_NOW       RO     [3:0] current epoch             0
@@ -317,11 +323,14 @@ ref_rst_n  4 cycles of ref_clk   stops the timebase; the epoch holds its value a
                                  a false tick; nothing else changes
 ========== ===================== ================================================================
 
-Both clocks must run during a reset. The core is in reset from the third
-rising edge of clk after rst_n falls until the third rising edge after it
-rises. In that time, and until the table clear ends, desc_ready, verdict_valid
-and cpl_valid are low. The first epoch tick after ref_rst_n rises comes 64
-ref_clk cycles later or more.
+Both clocks must run during a reset. Counting from the first rising edge of
+clk after rst_n falls as edge 1, desc_ready is low from edge 3, and the core is
+in reset from edge 4 until the fourth edge after rst_n rises. verdict_valid and
+cpl_valid are low from edge 4, and desc_ready stays low until the table clear
+ends. The synchronizer can take one more edge when rst_n changes within the
+setup window of an edge. Descriptors, verdicts and notices in flight at the
+reset are dropped, and the reset closes every open entry. The first epoch tick
+after ref_rst_n rises comes 64 ref_clk cycles later or more.
 
 Test
 ----

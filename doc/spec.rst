@@ -140,17 +140,21 @@ Sweeper
 The sweeper fills every cycle in which S0 has no dispatched operation. In
 normal mode it visits its current set: the way of lowest index that is due is
 freed, and an expired notice with its key is queued. The sweeper moves to the
-next set only after a visit that found no due way. It stays on the set while
-the expired reserve of the queue is full, so a due entry is never skipped.
-The timeout is at most 8 of the 16 epoch values, so a sweep held up for fewer
-than eight epochs cannot see an age wrap.
+next set only after a visit that found no due way. The free is decided in S2,
+against the reserve left after the expired notices in the queue and the one in
+S3. A visit that finds no room frees nothing and leaves the sweeper on its
+set, so a due entry is never skipped and the reserve never overflows, even
+with three visits to one set in flight. The timeout is at most 8 of the 16
+epoch values and EPOCH.divider is at least 15, so a full sweep (at most 512
+visits, one in every 72 cycles or better) ends within eight epochs and never
+sees an age wrap.
 
 In clear mode, after rst_n and after a flush operation, the sweeper writes an
 empty state word to every way of each set in turn, one set a cycle. clear_busy
 is high from reset or from the flush operation until the last clear has been
 written.
 
-A slice that has had a dispatched operation in S0 in each of 256 cycles in a
+A slice that has had a dispatched operation in S0 in each of 64 cycles in a
 row raises idle_request for one cycle. The top then holds desc_ready low for
 one cycle, which gives every slice one free cycle a few cycles later.
 
@@ -160,8 +164,9 @@ Completion queue and credits
 The queue is a FIFO of 14 entries of 131 bits (key, kind and a credited
 mark), in flip-flops, written from S3 and read by the completion chain. Each
 dispatched operation takes one credit of its slice, from the 12 that the top
-holds for it. A credit comes back through credit_op when the operation
-reaches S3 and queues nothing, and through credit_queue when the entry that
+holds for it. A credit comes back through credit_op when that dispatched
+operation reaches S3 and queues nothing (settings and flush operations
+included; sweeper visits never return one), and through credit_queue when the entry that
 it queued leaves with its credited mark. Expired notices use the two entries
 of reserve outside the credit pool and return nothing.
 
@@ -201,7 +206,10 @@ flush as a flush operation, so they take effect in order with the descriptors
 around them. A configuration packet's verdict comes from a delay line that
 matches the slices' depth. A flush or rekey answer is queued only when every
 slice's table clear has ended and every slice queue and the completion chain
-are empty. desc_ready stays low until that answer has been transferred.
+are empty. The unit samples that status no earlier than 16 cycles after it
+dispatches the flush operation: by then every slice has raised clear_busy,
+and the notice of any descriptor accepted before the packet is in its queue.
+desc_ready stays low until the answer has been transferred.
 
 Timebase
 ~~~~~~~~
@@ -221,8 +229,9 @@ Each slice drives its verdict from a register, zero when not valid. One OR
 chain for each half runs along the south band, with a register at the quarter
 point and tap registers that keep every slice at the same depth, then the
 output register at the south centre. Only one slice has a verdict in any
-cycle, because dispatch sends at most one operation a cycle and every slice
-has the same depth. Credit returns travel the same registers.
+cycle, because dispatch sends at most one descriptor a cycle, every slice has
+the same depth, and a slice presents no verdict for a settings or flush
+operation. Credit returns travel the same registers.
 
 Each half of the completion chain is a chain of two-input merges, one beside
 each slice, each with a two-entry skid buffer, from the end slice to the
@@ -251,8 +260,10 @@ path the same time.
 
 Both resets are synchronized in their own domains, and the logic behind them
 uses synchronous resets, because the kit's scan flops have no asynchronous
-reset. The synchronized core reset reaches each slice through two more
-registers in the north band. Only control state is reset. The minimum lengths
+reset. desc_ready is cleared by the synchronizer's output, and the top's core
+logic one edge later by a third register, so that no descriptor is accepted
+at an edge at which the core is in reset. The core reset reaches each slice
+through two more registers in the north band. Only control state is reset. The minimum lengths
 in the interface (16 cycles of clk, 4 of ref_clk) cover the synchronizer, the
 distribution registers and the eight-stage pipeline.
 
@@ -288,7 +299,7 @@ cpl_valid        out   1      south   queue head valid
 cpl_ready        in    1      south   the chain takes the head
 cpl_key          out   128    south   key
 cpl_kind         out   2      south   notice kind
-credit_op        out   1      south   an operation in S3 queued nothing
+credit_op        out   1      south   a dispatched operation in S3 queued nothing
 credit_queue     out   1      south   a credited entry left the queue
 clear_busy       out   1      south   table clear running
 queue_empty      out   1      south   the queue holds nothing
