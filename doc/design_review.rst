@@ -65,3 +65,41 @@ C4   ref_rst_n clears a level of 1 to 0, the edge       serious  The level is se
      detector counts the fall, and the epoch ticks               cleared 32 cycles later; only its rising edge       of the 64 prescaler
      early                                                       ticks                                              phases)
 ==== ================================================= ======== ================================================== ==========================
+
+Review of the changed plan
+--------------------------
+
+The plan with the fixes above was reviewed again, by a reader who had only
+the requirements and the plan.
+
+==== ================================================= ======== ================================================== ==========================
+id   failing case                                      severity fix                                                covered by
+==== ================================================= ======== ================================================== ==========================
+D1   A completing descriptor accepted one cycle before  serious  The configuration unit samples the status no       flush (completing
+     a flush: the unit sees no clear running and empty           earlier than 16 cycles after dispatching the       descriptor right before
+     queues at edges 1 to 5, answers at edge 4, and              flush                                              the packet)
+     the descriptor's notice follows the answer
+D2   With cpl_ready low and 12 credited entries, three  serious  The free is decided in S2 against the reserve      aging (cpl_ready low,
+     sweeper visits in flight to one set each free a             left after the queue and S3; a visit with no room  three due ways in a set)
+     way, and the queue needs 15 entries                         frees nothing
+D3   With EPOCH.divider 0, TIMEOUT 8 and all traffic    serious  Forced idle cycle after 64 busy cycles,            aging
+     into one slice, a sweep takes about 134,000                 EPOCH.divider at least 15, bound restated as a
+     cycles, longer than 16 epochs, so an age wraps              full sweep of at most 512 visits
+     and an entry expires a whole sweep late
+D4   rst_n falls, desc_ready was loaded before the      serious  desc_ready is cleared from the synchronizer's      reset_core, reset_both
+     synchronizer output fell, and a descriptor is               output, the core logic one edge later; the
+     accepted at the core's first reset edge and lost            interface gives the edges and states what a reset
+                                                                 drops
+D5   The slow-path rule cannot stop the parser from     minor    The interface states the real behaviour: a later   hazards (full set, then a
+     offering later fragments, so an entry can still             fragment can open an entry, which ends by expiry   free way)
+     open and hold its way until it expires                      or drop
+D6   credit_op read as any operation in S3 would turn   minor    credit_op is for dispatched operations only, and   credits (CREDITS reads 12
+     every idle sweep into a credit, and settings or             slices give no verdict for settings or flush       when idle)
+     flush operations would give eight verdicts
+D7   The kit's Verilog model of the register file is    minor    The project has its own model with the Liberty's   every run (the model is
+     single-port and ORs writes, so a cleared word               pins and masked writes                             in every build)
+     would keep its valid bit
+D8   A write of a smaller EPOCH.divider while the tick  minor    The divider counter compares with greater or       aging
+     count is above it would wait for the counter to             equal, so the new value takes effect at the next
+     wrap                                                        tick
+==== ================================================= ======== ================================================== ==========================

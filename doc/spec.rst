@@ -220,7 +220,9 @@ ref_rst_n clears both. A two-register synchronizer brings the level into clk,
 where only its rising edge makes a tick. The edge detector loads the
 synchronized level while the core is in reset, so neither reset alone makes a
 false tick. A 24-bit divider counts ticks and advances the 4-bit epoch every
-EPOCH.divider + 1 ticks. No configuration crosses into ref_clk.
+EPOCH.divider + 1 ticks. It advances the epoch at a tick when its count is
+greater than or equal to the divider, and then restarts, so a smaller divider
+takes effect at the next tick. No configuration crosses into ref_clk.
 
 Verdict collection and completion chain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
