@@ -1,0 +1,45 @@
+# synthesis, layout, simulation and equivalence commands
+
+SYNTH := gatesyn
+ROUTER := laypnr -exit -no_init -no_splash -threads $(THREADS)
+SIMULATOR := poppy sim
+EQUIV := eqcheck
+
+# $(call synthesize,LEVEL): writes build/LEVEL/synth.v and its stages
+synthesize = FRT_LIBERTY="$(SS_LIBERTY)" FRT_LEF="$(KIT_LEF)" FRT_THREADS=$(THREADS) \
+  FRT_CLK_PERIOD=$(SYNTH_PERIOD_PS) FRT_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+  $(SYNTH) tools/synth.tcl $(1) build/$(1) $(RTL)
+
+# $(call equiv_reference,TOP,FILE): the RTL as the reference, without the scan outputs
+equiv_reference = $(SYNTH) ref --top $(1) $(foreach lib,$(SS_LIBERTY),--lib $(lib)) \
+  --remove-port scan_out --threads $(THREADS) -o $(2) $(RTL)
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# $(call equiv_job,TOP): the job for a folder that holds in/ref.v, in/netlist.v and in/stages
+define equiv_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/netlist.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(1)'
+verilog_design2_top: '$(1)'
+liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SS_LIBERTY)))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [clk]
+constants: {scan_en: 0}
+hints: ['in/stages']
+threads: $(THREADS)
+budget_wall_s: $(EQUIV_BUDGET_S)
+report_json: report.json
+log_file: equiv.log
+endef
+
+# $(call equivalence,FOLDER): runs the job in FOLDER, which must not be reached through a link
+equivalence = cd "$$(realpath $(1))" && $(EQUIV) --config job.yaml > run.log 2>&1
+
+# $(call synth_summary,LOG): the size, slack and self-check lines of a synthesis log
+synth_summary = grep -E 'FLOW-040|PROOF-001' $(1)
