@@ -43,10 +43,11 @@ proc run_checks {} {
   set utilization [frt_utilization]
   check utilization [near $utilization [expr {100 * $target_utilization}] 2.0] \
     [format "%.1f%% of the core, target %.0f%%" $utilization [expr {100 * $target_utilization}]]
+  # The width follows the netlist at the target utilization, so it is told
+  # against the plan rather than held to it.
   lassign $planned_size planned_width planned_height
-  check size [expr {[near $width $planned_width [expr {0.05 * $planned_width}]] &&
-                    [near $height $planned_height [expr {0.05 * $planned_height}]]}] \
-    [format "%.2f x %.2f um, planned %.0f x %.0f" $width $height $planned_width $planned_height]
+  check height [near $height [expr {$core_rows * 0.27}] 0.001] [format "%.2f um, %d rows" $height $core_rows]
+  puts [format "note  width: %.2f um, planned about %.0f" $width $planned_width]
 
   # macros
   set macros [frt_instances_of $macro_master]

@@ -37,6 +37,8 @@ proc frt_read_liberty {corner {extra {}}} {
   foreach lib $extra {
     read_liberty $lib
   }
+  # as in synthesis, less the scan flops that the flow itself brings in
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
 }
 
 proc frt_read_constraints {} {
@@ -446,15 +448,20 @@ proc frt_utilization {} {
   return [expr {100.0 * $used / $core_area}]
 }
 
+# slack in ps, whether the timer hands it over in seconds or in the SDC's unit
+proc frt_ps {value} {
+  return [expr {abs($value) < 1e-3 ? $value * 1e12 : $value}]
+}
+
 proc frt_report_timing {stage} {
   global reports
   report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/${stage}_paths.rpt
   report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/${stage}_hold.rpt
   report_checks -path_delay max -format end -group_path_count 200 > $reports/${stage}_ends.rpt
   set summary [open $reports/${stage}_summary.rpt w]
-  puts $summary "wns_ps [sta::format_time [sta::worst_slack -max] 1]"
-  puts $summary "tns_ps [sta::format_time [sta::total_negative_slack -max] 1]"
-  puts $summary "hold_wns_ps [sta::format_time [sta::worst_slack -min] 1]"
+  puts $summary "wns_ps [format %.1f [frt_ps [sta::worst_slack -max]]]"
+  puts $summary "tns_ps [format %.1f [frt_ps [sta::total_negative_slack -max]]]"
+  puts $summary "hold_wns_ps [format %.1f [frt_ps [sta::worst_slack -min]]]"
   puts $summary "utilization_pct [format %.1f [frt_utilization]]"
   puts $summary "instances [llength [[ord::get_db_block] getInsts]]"
   close $summary
@@ -473,6 +480,8 @@ proc frt_save_images {stage {extra_lefs {}}} {
   set area [list 0 0 [dbu_um [$die xMax]] [dbu_um [$die yMax]]]
   set resolution [expr {max([lindex $area 2], [lindex $area 3]) / 2400.0}]
   gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -area $area -resolution $resolution $reports/${stage}_layout.png
 

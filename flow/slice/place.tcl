@@ -34,7 +34,7 @@ check_placement -verbose
 # reports
 estimate_parasitics -placement
 frt_report_timing place
-global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
 estimate_parasitics -global_routing
 frt_report_timing place_groute
 frt_save_stage place
