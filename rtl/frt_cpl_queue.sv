@@ -4,6 +4,7 @@ module frt_cpl_queue
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
+  input  logic                may_push,
   input  logic                push,
   input  logic                push_expired,
   input  logic [1:0]          push_kind,
@@ -44,7 +45,9 @@ module frt_cpl_queue
     logic [ENTRY_BITS-1:0] next;
     logic [ENTRY_BITS-1:0] value;
 
-    assign load = (pop && COUNT_BITS'(i) < count) || (push && COUNT_BITS'(i) == count);
+    // The first free entry loads whenever a push is possible, because the push
+    // itself settles too late for the clock gate.
+    assign load = (pop && COUNT_BITS'(i) < count) || (may_push && COUNT_BITS'(i) == count);
 
     if (i + 1 < QUEUE_DEPTH) begin : g_shift
       assign next = pop && COUNT_BITS'(i + 1) != count ? g_entry[i+1].value : push_entry;

@@ -189,6 +189,7 @@ module frt_slice
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .may_push(s2_descriptor || s2_visit),
     .push(push),
     .push_expired(push_expired),
     .push_kind(push_kind),

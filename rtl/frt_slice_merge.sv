@@ -46,6 +46,7 @@ module frt_slice_merge
 );
 
   // bypass of the operation one ahead
+  logic s3_entry_write;
   logic [WAYS-1:0] ahead;
   logic ahead_used;
   logic [EPOCH_BITS-1:0] ahead_age;
@@ -69,8 +70,9 @@ module frt_slice_merge
     end
   end
 
+  // only a descriptor of the same key can have written the entry that this one hits
   assign hit = |hit_way;
-  assign entry = |(ahead & hit_way) ? s3_state[126:0] : s2_state[126:0];
+  assign entry = s2_same_set && s2_same_key && s3_entry_write ? s3_state[126:0] : s2_state[126:0];
 
   // allocation and expiry take the lowest way
   logic [WAYS-1:0] allocate_way;
@@ -125,8 +127,8 @@ module frt_slice_merge
   logic release_entry;
   logic open_entry;
   logic expire;
-  logic [127:0] stored_state;
-  logic [127:0] opened_state;
+  logic [126:0] stored_state;
+  logic [126:0] opened_state;
 
   assign store = s2_descriptor && code == CODE_STORED;
   assign release_entry = s2_descriptor && hit && code != CODE_STORED;
@@ -134,8 +136,8 @@ module frt_slice_merge
   assign expire = s2_visit && |due_way && !reserve_full;
   assign visit_empty = s2_visit && !(|due_way);
 
-  assign stored_state = {1'b1, entry[126:123], entry[122] || !s2_more, s2_more ? entry[121:108] : s2_end, merged_slots};
-  assign opened_state = {1'b1, s2_epoch, !s2_more, s2_more ? 14'd0 : s2_end, 81'd0, s2_start, s2_end};
+  assign stored_state = {entry[126:123], entry[122] || !s2_more, s2_more ? entry[121:108] : s2_end, merged_slots};
+  assign opened_state = {s2_epoch, !s2_more, s2_more ? 14'd0 : s2_end, 81'd0, s2_start, s2_end};
 
   // notice, queued at the edge that loads S3
   assign push = release_entry || expire;
@@ -155,10 +157,13 @@ module frt_slice_merge
   end
 
   // S3 register
+  // A freed way is written with only its valid bit cleared, which keeps the late
+  // verdict off the select of the other 127 bits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s3_write <= '0;
       s3_write_key <= '0;
+      s3_entry_write <= 1'b0;
       s3_clear <= 1'b0;
       verdict_valid <= 1'b0;
       credit_op <= 1'b0;
@@ -168,6 +173,7 @@ module frt_slice_merge
                 | (expire ? expire_way : '0)
                 | {WAYS{s2_clear}};
       s3_write_key <= open_entry ? allocate_way : '0;
+      s3_entry_write <= store || release_entry || open_entry;
       s3_clear <= s2_clear;
       verdict_valid <= s2_descriptor;
       credit_op <= s2_dispatched && !push;
@@ -177,7 +183,7 @@ module frt_slice_merge
   always_ff @(posedge clk) begin
     s3_set <= s2_set;
     s3_key <= s2_key;
-    s3_state <= store ? stored_state : (open_entry ? opened_state : '0);
+    s3_state <= {store || open_entry, s2_descriptor ? (hit ? stored_state : opened_state) : 127'd0};
     verdict_code <= s2_descriptor ? code : 4'd0;
     verdict_tag <= s2_descriptor ? s2_tag : '0;
   end
