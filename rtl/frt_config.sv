@@ -193,35 +193,40 @@ module frt_config
   end
 
   // statistics events, counted at the edge after the port shows them
-  logic                    notice_valid;
-  logic [1:0]              notice_kind;
+  // The verdict event is a decoded copy of the output register, loaded from the
+  // same inputs and kept beside the counters, because the output register sits
+  // at the south edge.
+  logic [VERDICT_CODES-1:0]       verdict_event;
+  logic [NOTICE_KINDS-1:0]        notice_event;
   logic [VERDICT_CODES-1:0][31:0] verdict_count;
   logic [NOTICE_KINDS-1:0][31:0]  notice_count;
-  logic [31:0]             verdict_sum;
-  logic [31:0]             notice_sum;
+  logic [31:0]                    verdict_sum;
+  logic [31:0]                    notice_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      notice_valid <= 1'b0;
+      verdict_event <= '0;
+      notice_event <= '0;
     end else begin
-      notice_valid <= cpl_transfer && cpl_kind != KIND_ANSWER;
+      for (int c = 0; c < VERDICT_CODES; c++) begin
+        verdict_event[c] <= verdict_valid && verdict_code == 4'(c);
+      end
+      for (int k = 0; k < NOTICE_KINDS; k++) begin
+        notice_event[k] <= cpl_transfer && cpl_kind == 2'(k);
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    notice_kind <= cpl_kind;
   end
 
   // one incrementer for the verdict counters and one for the notice counters
   always_comb begin
     verdict_sum = '0;
     for (int c = 0; c < VERDICT_CODES; c++) begin
-      verdict_sum |= verdict_code == 4'(c) ? verdict_count[c] : '0;
+      verdict_sum |= verdict_event[c] ? verdict_count[c] : '0;
     end
     verdict_sum = verdict_sum + 32'd1;
     notice_sum = '0;
     for (int k = 0; k < NOTICE_KINDS; k++) begin
-      notice_sum |= notice_kind == 2'(k) ? notice_count[k] : '0;
+      notice_sum |= notice_event[k] ? notice_count[k] : '0;
     end
     notice_sum = notice_sum + 32'd1;
   end
@@ -232,7 +237,7 @@ module frt_config
 
     frt_clock_gate u_gate (
       .clk(clk),
-      .enable(!rst_n || (verdict_valid && verdict_code == 4'(c))),
+      .enable(verdict_event[c] || !rst_n),
       .test_enable(scan_en),
       .gated_clk(count_clk)
     );
@@ -250,7 +255,7 @@ module frt_config
 
     frt_clock_gate u_gate (
       .clk(clk),
-      .enable(!rst_n || (notice_valid && notice_kind == 2'(k))),
+      .enable(notice_event[k] || !rst_n),
       .test_enable(scan_en),
       .gated_clk(count_clk)
     );

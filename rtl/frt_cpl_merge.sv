@@ -19,7 +19,9 @@ module frt_cpl_merge
   output logic                empty
 );
 
-  // at most one ready is high, so at most one input is taken a cycle
+  // At most one ready is high, so at most one input is taken a cycle. The data
+  // are selected by the ready register, which keeps the late slice valid off
+  // the 133-bit multiplexer.
   logic         take_local;
   logic         take_upstream;
   logic         take;
@@ -28,7 +30,7 @@ module frt_cpl_merge
   assign take_local = local_valid && local_ready;
   assign take_upstream = upstream_valid && upstream_ready;
   assign take = take_local || take_upstream;
-  assign incoming = take_local ? {SLICE, local_kind, local_key} : upstream_data;
+  assign incoming = local_ready ? {SLICE, local_kind, local_key} : upstream_data;
 
   // head and skid entries
   logic         head_valid;

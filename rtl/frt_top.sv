@@ -158,6 +158,8 @@ module frt_top
   logic [SLICES-1:0][SLICE_CHAINS-1:0] slice_scan_out;
 
   // verdicts and returns
+  logic                    verdict_valid_next;
+  logic [3:0]              verdict_code_next;
   logic                    config_verdict_valid;
   logic [TAG_BITS-1:0]     config_verdict_tag;
   logic [SLICES-1:0]       credit_op;
@@ -181,6 +183,8 @@ module frt_top
     .config_verdict_tag(config_verdict_tag),
     .verdict_valid(verdict_valid),
     .verdict_data(verdict_data),
+    .verdict_valid_next(verdict_valid_next),
+    .verdict_code_next(verdict_code_next),
     .credit_op(credit_op),
     .credit_queue(credit_queue),
     .clear_busy(clear_busy),
@@ -303,8 +307,8 @@ module frt_top
     .divider(divider),
     .epoch(epoch),
     .credits(credits),
-    .verdict_valid(verdict_valid),
-    .verdict_code(verdict_data[12:9]),
+    .verdict_valid(verdict_valid_next),
+    .verdict_code(verdict_code_next),
     .cpl_transfer(cpl_valid && cpl_ready),
     .cpl_kind(cpl_data[129:128]),
     .clear_wait(clear_wait),

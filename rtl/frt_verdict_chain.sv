@@ -15,6 +15,8 @@ module frt_verdict_chain
   input  logic [TAG_BITS-1:0]             config_verdict_tag,
   output logic                            verdict_valid,
   output logic [15:0]                     verdict_data,
+  output logic                            verdict_valid_next,
+  output logic [3:0]                      verdict_code_next,
   output logic [SLICES-1:0]               credit_op,
   output logic [SLICES-1:0]               credit_queue,
   output logic [SLICES-1:0]               clear_busy,
@@ -86,6 +88,9 @@ module frt_verdict_chain
       verdict_data <= output_data_next;
     end
   end
+
+  assign verdict_valid_next = output_valid_next;
+  assign verdict_code_next = output_data_next[12:9];
 
   // one verdict a cycle
   logic [SLICES-1:0] slice_valid_lower;
