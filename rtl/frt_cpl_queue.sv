@@ -45,8 +45,8 @@ module frt_cpl_queue
     logic [ENTRY_BITS-1:0] next;
     logic [ENTRY_BITS-1:0] value;
 
-    // The first free entry loads whenever a push is possible, because the push
-    // itself settles too late for the clock gate.
+    // the first free entry loads whenever a push is possible, because the push
+    // itself settles too late for the clock gate
     assign load = (pop && COUNT_BITS'(i) < count) || (may_push && COUNT_BITS'(i) == count);
 
     if (i + 1 < QUEUE_DEPTH) begin : g_shift

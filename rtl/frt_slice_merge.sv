@@ -157,8 +157,8 @@ module frt_slice_merge
   end
 
   // S3 register
-  // A freed way is written with only its valid bit cleared, which keeps the late
-  // verdict off the select of the other 127 bits.
+  // a freed way is written with only its valid bit cleared, which keeps the late
+  // verdict off the select of the other 127 bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s3_write <= '0;
