@@ -116,13 +116,16 @@ S0    The operation is registered. Its set drives the read address of all
 S1    The words arrive from the macros. Every way's key is compared with the
       operation's key. Forwarding replaces the words of any way written by
       the operations two and three ahead. Hit, hit way, free ways and the
-      state word of the hit way are registered.
+      state word of the hit way are registered. A sweeper visit registers
+      the keys of its two lowest due ways instead, so that it still frees
+      the right way when the operation one ahead wrote the same set.
 S2    When the operation one ahead is in the same set, its result is
       bypassed from S3 into this stage. Allocation, the interval merge and
       the classifier run here, fixed at one cycle.
 S3    The result is registered. It drives the macros' write ports (written at
-      the next edge), the verdict port, the completion queue and the credit
-      returns.
+      the next edge), the verdict port and the credit returns. A notice is
+      decided in S2 and written into the completion queue at the edge that
+      loads S3.
 ===== ==========================================================================
 
 A read in the same cycle as a write to the same word returns the old word, so

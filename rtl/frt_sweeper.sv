@@ -15,7 +15,7 @@ module frt_sweeper
   output logic                idle_request
 );
 
-  logic [7:0] busy_cycles;
+  logic [5:0] busy_cycles;
 
   // set pointer, shared by the clear and the sweep
   always_ff @(posedge clk) begin
@@ -46,7 +46,7 @@ module frt_sweeper
     end
   end
 
-  // forced idle cycle after 256 busy cycles in a row
+  // forced idle cycle after 64 busy cycles in a row
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_cycles <= '0;
