@@ -356,13 +356,23 @@ proc frt_order_by_location {flops start} {
   return $order
 }
 
+proc frt_drives_nothing {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # A net that holds only this output port, with whatever drove it removed.
 proc frt_free_output_port {port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   if {[llength [$net getBTerms]] > 1 || [llength [$net getITerms]] > 1} {
-    set own [odb::dbNet_create $block "${port}_scan_net"]
+    regsub -all {[][]} "${port}_scan_net" _ name
+    set own [odb::dbNet_create $block $name]
     $bterm connect $own
     return $own
   }
@@ -370,16 +380,8 @@ proc frt_free_output_port {port} {
   if {$driver ne ""} {
     set inst [$driver getInst]
     $driver disconnect
-    if {[string match TIE* [[$inst getMaster] getName]]} {
-      set used 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-          set used 1
-        }
-      }
-      if {!$used} {
-        odb::dbInst_destroy $inst
-      }
+    if {[regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]] && [frt_drives_nothing $inst]} {
+      odb::dbInst_destroy $inst
     }
   }
   return $net
@@ -484,6 +486,9 @@ proc frt_save_images {stage {extra_lefs {}}} {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -area $area -resolution $resolution $reports/${stage}_layout.png
+  if {$stage eq "floorplan"} {
+    return
+  }
 
   set_routing_layers -signal $signal_layers
   global_route -allow_congestion
