@@ -1,22 +1,22 @@
 module frt_admission
   import frt_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  desc_valid,
-  input  logic                  desc_config,
-  output logic                  desc_ready,
-  input  logic [SLICES-1:0]     take,
-  input  logic                  answer_take,
-  input  logic                  answer_return,
-  input  logic [SLICES-1:0]     credit_op,
-  input  logic [SLICES-1:0]     credit_queue,
-  input  logic [SLICES-1:0]     clear_busy,
-  input  logic [SLICES-1:0]     idle_request,
-  input  logic                  flush_start,
-  input  logic                  flush_pending,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   desc_valid,
+  input  logic                   desc_config,
+  output logic                   desc_ready,
+  input  logic [SLICES-1:0]      take,
+  input  logic                   answer_take,
+  input  logic                   answer_return,
+  input  logic [SLICES-1:0]      credit_op,
+  input  logic [SLICES-1:0]      credit_queue,
+  input  logic [SLICES-1:0]      clear_busy,
+  input  logic [SLICES-1:0]      idle_request,
+  input  logic                   flush_start,
+  input  logic                   flush_pending,
   output logic [SLICES-1:0][3:0] credits,
-  output logic                  clear_wait
+  output logic                   clear_wait
 );
 
   localparam int ANSWERS = 4;

@@ -14,8 +14,8 @@ module frt_config
   output logic [23:0]            divider,
   input  logic [EPOCH_BITS-1:0]  epoch,
   input  logic [SLICES-1:0][3:0] credits,
-  input  logic                   verdict_valid,
-  input  logic [3:0]             verdict_code,
+  input  logic                   verdict_valid_next,
+  input  logic [3:0]             verdict_code_next,
   input  logic                   cpl_transfer,
   input  logic [1:0]             cpl_kind,
   input  logic                   clear_wait,
@@ -193,9 +193,8 @@ module frt_config
   end
 
   // statistics events, counted at the edge after the port shows them
-  // The verdict event is a decoded copy of the output register, loaded from the
-  // same inputs and kept beside the counters, because the output register sits
-  // at the south edge.
+  // verdict_event is a decoded copy of the verdict output register, kept beside
+  // the counters because the output register sits at the south edge
   logic [VERDICT_CODES-1:0]       verdict_event;
   logic [NOTICE_KINDS-1:0]        notice_event;
   logic [VERDICT_CODES-1:0][31:0] verdict_count;
@@ -209,7 +208,7 @@ module frt_config
       notice_event <= '0;
     end else begin
       for (int c = 0; c < VERDICT_CODES; c++) begin
-        verdict_event[c] <= verdict_valid && verdict_code == 4'(c);
+        verdict_event[c] <= verdict_valid_next && verdict_code_next == 4'(c);
       end
       for (int k = 0; k < NOTICE_KINDS; k++) begin
         notice_event[k] <= cpl_transfer && cpl_kind == 2'(k);

@@ -19,9 +19,8 @@ module frt_cpl_merge
   output logic                empty
 );
 
-  // At most one ready is high, so at most one input is taken a cycle. The data
-  // are selected by the ready register, which keeps the late slice valid off
-  // the 133-bit multiplexer.
+  // at most one ready is high, so the ready register selects the data and the
+  // late slice valid stays off the 133-bit multiplexer
   logic         take_local;
   logic         take_upstream;
   logic         take;

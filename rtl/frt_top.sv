@@ -143,30 +143,30 @@ module frt_top
   );
 
   // slice outputs
-  logic [SLICES-1:0]                slice_verdict_valid;
-  logic [SLICES-1:0][3:0]           slice_verdict_code;
-  logic [SLICES-1:0][TAG_BITS-1:0]  slice_verdict_tag;
-  logic [SLICES-1:0]                slice_cpl_valid;
-  logic [SLICES-1:0]                slice_cpl_ready;
-  logic [SLICES-1:0][KEY_BITS-1:0]  slice_cpl_key;
-  logic [SLICES-1:0][1:0]           slice_cpl_kind;
-  logic [SLICES-1:0]                slice_credit_op;
-  logic [SLICES-1:0]                slice_credit_queue;
-  logic [SLICES-1:0]                slice_clear_busy;
-  logic [SLICES-1:0]                slice_queue_empty;
-  logic [SLICES-1:0]                slice_idle_request;
+  logic [SLICES-1:0]                   slice_verdict_valid;
+  logic [SLICES-1:0][3:0]              slice_verdict_code;
+  logic [SLICES-1:0][TAG_BITS-1:0]     slice_verdict_tag;
+  logic [SLICES-1:0]                   slice_cpl_valid;
+  logic [SLICES-1:0]                   slice_cpl_ready;
+  logic [SLICES-1:0][KEY_BITS-1:0]     slice_cpl_key;
+  logic [SLICES-1:0][1:0]              slice_cpl_kind;
+  logic [SLICES-1:0]                   slice_credit_op;
+  logic [SLICES-1:0]                   slice_credit_queue;
+  logic [SLICES-1:0]                   slice_clear_busy;
+  logic [SLICES-1:0]                   slice_queue_empty;
+  logic [SLICES-1:0]                   slice_idle_request;
   logic [SLICES-1:0][SLICE_CHAINS-1:0] slice_scan_out;
 
   // verdicts and returns
-  logic                    verdict_valid_next;
-  logic [3:0]              verdict_code_next;
-  logic                    config_verdict_valid;
-  logic [TAG_BITS-1:0]     config_verdict_tag;
-  logic [SLICES-1:0]       credit_op;
-  logic [SLICES-1:0]       credit_queue;
-  logic [SLICES-1:0]       clear_busy;
-  logic [SLICES-1:0]       queue_empty;
-  logic [SLICES-1:0]       idle_request;
+  logic                verdict_valid_next;
+  logic [3:0]          verdict_code_next;
+  logic                config_verdict_valid;
+  logic [TAG_BITS-1:0] config_verdict_tag;
+  logic [SLICES-1:0]   credit_op;
+  logic [SLICES-1:0]   credit_queue;
+  logic [SLICES-1:0]   clear_busy;
+  logic [SLICES-1:0]   queue_empty;
+  logic [SLICES-1:0]   idle_request;
 
   frt_verdict_chain u_verdict (
     .clk(clk),
@@ -220,16 +220,16 @@ module frt_top
   );
 
   // completion chains, end slices to the centre
-  logic [SLICES-1:0]         chain_valid;
-  logic [SLICES-1:0]         chain_ready;
-  logic [SLICES-1:0][132:0]  chain_data;
-  logic [SLICES-1:0]         upstream_valid;
-  logic [SLICES-1:0]         upstream_ready;
-  logic [SLICES-1:0][132:0]  upstream_data;
-  logic [SLICES-1:0]         merge_empty;
-  logic                      west_ready;
-  logic                      east_ready;
-  logic                      centre_empty;
+  logic [SLICES-1:0]        chain_valid;
+  logic [SLICES-1:0]        chain_ready;
+  logic [SLICES-1:0][132:0] chain_data;
+  logic [SLICES-1:0]        upstream_valid;
+  logic [SLICES-1:0]        upstream_ready;
+  logic [SLICES-1:0][132:0] upstream_data;
+  logic [SLICES-1:0]        merge_empty;
+  logic                     west_ready;
+  logic                     east_ready;
+  logic                     centre_empty;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_merge
     if (s == 0 || s == SLICES - 1) begin : g_end
@@ -307,8 +307,8 @@ module frt_top
     .divider(divider),
     .epoch(epoch),
     .credits(credits),
-    .verdict_valid(verdict_valid_next),
-    .verdict_code(verdict_code_next),
+    .verdict_valid_next(verdict_valid_next),
+    .verdict_code_next(verdict_code_next),
     .cpl_transfer(cpl_valid && cpl_ready),
     .cpl_kind(cpl_data[129:128]),
     .clear_wait(clear_wait),
