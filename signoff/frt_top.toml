@@ -1,0 +1,46 @@
+include = "signoff/frt_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/frt_top/synth.v"
+def = "build/frt_top/finish.def"
+gds = "build/frt_top/finish.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "frt_slice"
+lef = "build/frt_slice/views/frt_slice.lef"
+gds = "build/frt_slice/finish.gds"
+lib = { slow = "build/frt_slice/views/frt_slice_ss.lib", typical = "build/frt_slice/views/frt_slice_tt.lib", fast = "build/frt_slice/views/frt_slice_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/frt_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frt_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset pin is asynchronous and meets only its two-register synchronizer in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ref_rst_n"]
+reason = "the timebase reset pin is asynchronous and meets only its two-register synchronizer in ref_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timebase.level"]
+reason = "the timebase level holds for 32 reference cycles and enters clk through a two-register synchronizer"
