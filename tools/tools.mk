@@ -39,7 +39,7 @@ log_file: equiv.log
 endef
 
 # $(call equivalence,FOLDER): runs the job in FOLDER, which must not be reached through a link
-equivalence = cd "$$(realpath $(1))" && $(EQUIV) --config job.yaml > run.log 2>&1
+equivalence = (cd "$$(realpath $(1))" && $(EQUIV) --config job.yaml > run.log 2>&1)
 
 # $(call synth_summary,LOG): the size, slack and self-check lines of a synthesis log
 synth_summary = grep -E 'FLOW-040|PROOF-001' $(1)
