@@ -43,3 +43,6 @@ equivalence = (cd "$$(realpath $(1))" && $(EQUIV) --config job.yaml > run.log 2>
 
 # $(call synth_summary,LOG): the size, slack and self-check lines of a synthesis log
 synth_summary = grep -E 'FLOW-040|PROOF-001' $(1)
+
+# $(call simulate,FILE_LIST,TOP,PLUSARGS): one testbench run
+simulate = $(SIMULATOR) --threads $(THREADS) -f $(1) --top $(2) $(3)
