@@ -222,6 +222,11 @@ proc run_checks {} {
       set nets [list $net]
       while {$nets ne {} && $next eq "" && $ended eq ""} {
         set nets [lassign $nets here]
+        foreach bterm [$here getBTerms] {
+          if {[$bterm getName] ne $scan_in} {
+            set ended [$bterm getName]
+          }
+        }
         foreach iterm [$here getITerms] {
           set inst [$iterm getInst]
           set pin [[$iterm getMTerm] getName]
@@ -230,8 +235,6 @@ proc run_checks {} {
             set next [[$inst findITerm QN] getNet]
             lappend on_chain [$inst getName]
             incr length
-          } elseif {[string match *scan_buffer* [$inst getName]] && $pin eq "A"} {
-            set ended [lindex [lmap bterm [[[$inst findITerm Y] getNet] getBTerms] {$bterm getName}] 0]
           } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
             lappend nets [[$inst findITerm Y] getNet]
           }

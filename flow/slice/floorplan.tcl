@@ -144,6 +144,7 @@ pdngen
 if {[frt_scan_swap $scan_enable] > 0} {
   puts "warning: flops without a scan twin stay off the chains"
 }
+global_connect
 
 report_design_area
 puts [format "utilization with taps and macros: %.1f%%" [frt_utilization]]

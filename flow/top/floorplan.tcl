@@ -94,6 +94,7 @@ pdngen
 if {[frt_scan_swap $scan_enable] > 0} {
   puts "warning: flops without a scan twin stay off the chains"
 }
+global_connect
 
 report_design_area
 puts [format "utilization with taps and slices: %.1f%%" [frt_utilization]]

@@ -44,6 +44,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+global_connect
 
 # reports
 estimate_parasitics -placement
