@@ -18,9 +18,6 @@ set_thread_count $::env(FRT_THREADS)
 # the scan flops themselves and the kit's fractional sizes.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
 
-# SLVT stays near 15% of the cells, which leaves the ECO room under the 25% cap.
-set_layout_estimate -figures [list leak_price $::env(FRT_LEAK_PRICE)]
-
 # registers
 # Registers keep their names and polarity until the outline is frozen, so that
 # the netlist pairs with the RTL register by register.

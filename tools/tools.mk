@@ -7,7 +7,7 @@ EQUIV := eqcheck
 
 # $(call synthesize,LEVEL): writes build/LEVEL/synth.v and its stages
 synthesize = FRT_LIBERTY="$(SS_LIBERTY)" FRT_LEF="$(KIT_LEF)" FRT_THREADS=$(THREADS) \
-  FRT_CLK_PERIOD=$(SYNTH_PERIOD_PS) FRT_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+  FRT_CLK_PERIOD=$(SYNTH_PERIOD_PS) \
   $(SYNTH) tools/synth.tcl $(1) build/$(1) $(RTL)
 
 # $(call equiv_reference,TOP,FILE): the RTL as the reference, without the scan outputs
