@@ -1,0 +1,136 @@
+THREADS ?= 4
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+# kit views
+KIT := $(FLOW_HOME)/platforms/asap7
+VT_TAGS := RVT LVT SLVT
+SS_LIBERTY := $(foreach vt,$(VT_TAGS), \
+  $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+KIT_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT)/lef/fakeregfile_128x64.lef
+
+# design
+RTL := rtl/frt_pkg.sv $(filter-out rtl/frt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+# Synthesis aims at the 900 MHz revision, because its ECO may add no register.
+SYNTH_PERIOD_PS := 1111
+EQUIV_BUDGET_S := 900
+
+SLICE := build/frt_slice
+TOP := build/frt_top
+LAYOUT = FRT_BUILD=$(1) FRT_THREADS=$(THREADS) $(ROUTER) $(2) > $(1)/$(basename $(notdir $(2))).log 2>&1 \
+  || { tail -30 $(1)/$(basename $(notdir $(2))).log; exit 1; }
+
+.PHONY: all sim synth-slice synth-top floorplan-slice place-slice views-slice floorplan-top place-top \
+  equiv-slice bench-slice bench-top early-slice early-top check-floorplan cell-counts ci signoff clean
+
+all: place-slice synth-top
+
+# synthesis
+
+build/%/synth.v: $(RTL) constraints/%.func.sdc tools/synth.tcl tools/tools.mk
+	rm -rf build/$*/stages
+	mkdir -p build/$*/reports
+	$(call synthesize,$*) > build/$*/synth.log 2>&1 || { tail -30 build/$*/synth.log; exit 1; }
+	$(call synth_summary,build/$*/synth.log)
+
+synth-slice: $(SLICE)/synth.v
+synth-top: $(TOP)/synth.v
+
+# Cells and Vt share by level, from the synthesized netlists
+cell-counts: $(SLICE)/synth.v $(TOP)/synth.v
+	@for level in frt_slice frt_top; do \
+	  netlist=build/$$level/synth.v; \
+	  total=$$(grep -cE '^\s+\w+_ASAP7_75t_(R|L|SL)\s' $$netlist); \
+	  slvt=$$(grep -cE '^\s+\w+_ASAP7_75t_SL\s' $$netlist); \
+	  lvt=$$(grep -cE '^\s+\w+_ASAP7_75t_L\s' $$netlist); \
+	  flops=$$(grep -cE '^\s+DFF\w+_ASAP7_75t_(R|L|SL)\s' $$netlist); \
+	  macros=$$(grep -cE '^\s+(fakeregfile_128x64|frt_slice)\s' $$netlist); \
+	  awk -v level=$$level -v total=$$total -v flops=$$flops -v macros=$$macros -v lvt=$$lvt -v slvt=$$slvt 'BEGIN { \
+	    printf "%-10s %6d cells, %5d flops, %3d macros, LVT %4.1f%%, SLVT %4.1f%%\n", \
+	      level, total, flops, macros, 100 * lvt / total, 100 * slvt / total }'; \
+	done
+
+# layout
+
+$(SLICE)/floorplan.odb: $(SLICE)/synth.v flow/common.tcl flow/slice/settings.tcl flow/slice/floorplan.tcl $(CONSTRAINTS)
+	$(call LAYOUT,$(SLICE),flow/slice/floorplan.tcl)
+
+$(SLICE)/place.odb: $(SLICE)/floorplan.odb flow/slice/place.tcl
+	$(call LAYOUT,$(SLICE),flow/slice/place.tcl)
+
+$(SLICE)/views/frt_slice.lef: $(SLICE)/place.odb flow/slice/views.tcl
+	$(call LAYOUT,$(SLICE),flow/slice/views.tcl)
+
+$(TOP)/floorplan.odb: $(TOP)/synth.v $(SLICE)/views/frt_slice.lef flow/common.tcl flow/top/settings.tcl \
+  flow/top/floorplan.tcl $(CONSTRAINTS)
+	$(call LAYOUT,$(TOP),flow/top/floorplan.tcl)
+
+$(TOP)/place.odb: $(TOP)/floorplan.odb flow/top/place.tcl
+	$(call LAYOUT,$(TOP),flow/top/place.tcl)
+
+floorplan-slice: $(SLICE)/floorplan.odb
+place-slice: $(SLICE)/place.odb
+views-slice: $(SLICE)/views/frt_slice.lef
+floorplan-top: $(TOP)/floorplan.odb
+place-top: $(TOP)/place.odb
+
+# equivalence of the slice's placed netlist with the RTL
+# The scan outputs are wired only in the layout, so they leave both sides.
+equiv-slice: export EQUIV_JOB = $(call equiv_job,frt_slice)
+equiv-slice: $(SLICE)/place.odb
+	rm -rf $(SLICE)/equiv
+	mkdir -p $(SLICE)/equiv/in
+	cp -r $(SLICE)/stages $(SLICE)/equiv/in/stages
+	$(call equiv_reference,frt_slice,$(SLICE)/equiv/in/ref.v) > $(SLICE)/equiv/reference.log 2>&1 \
+	  || { tail -30 $(SLICE)/equiv/reference.log; exit 1; }
+	sed -E -e '1,/\);/{s/,\s*scan_out\s*\)/)/;s/\bscan_out\s*,\s*//}' \
+	  -e 's/^(\s*)output (\[[0-9]+:0\] )?scan_out;/\1wire \2scan_out;/' $(SLICE)/place.v > $(SLICE)/equiv/in/netlist.v
+	printf '%s\n' "$$EQUIV_JOB" > $(SLICE)/equiv/job.yaml
+	$(call equivalence,$(SLICE)/equiv) || { tail -30 $(SLICE)/equiv/run.log; exit 1; }
+	tail -3 $(SLICE)/equiv/run.log
+
+# One testbench run in the simulator, such as make sim TEST=hazards SEED=2
+TEST ?= workload
+SEED ?= 1
+sim:
+	$(call simulate,tb/frt_tb.f,frt_tb,+test=$(TEST) +seed=$(SEED))
+
+# sign-off
+
+bench-slice:
+	signoff run signoff/frt_slice.toml --only lock,design,bench
+
+bench-top:
+	signoff run signoff/frt_top.toml --only lock,design,bench
+
+early-slice: $(SLICE)/place.odb
+	signoff run signoff/frt_slice.toml --early $(SLICE)/place.def
+
+early-top: $(TOP)/synth.v $(SLICE)/views/frt_slice.lef
+	signoff run signoff/frt_top.toml --early $(TOP)/synth.v
+
+check-floorplan: $(SLICE)/place.odb
+	FRT_BUILD=$(SLICE) FRT_STAGE=place openroad -exit -no_init checks/floorplan_check.tcl
+
+ci: bench-slice bench-top place-slice equiv-slice views-slice synth-top early-slice early-top check-floorplan cell-counts
+
+signoff:
+	rm -rf $(SLICE) $(TOP)
+	$(MAKE) place-top
+	signoff run signoff/frt_slice.toml
+	signoff run signoff/frt_top.toml
+
+clean:
+	rm -rf $(SLICE) $(TOP)
