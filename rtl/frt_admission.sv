@@ -3,6 +3,7 @@ module frt_admission
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   ready_rst_n,
   input  logic                   desc_valid,
   input  logic                   desc_config,
   output logic                   desc_ready,
@@ -16,7 +17,7 @@ module frt_admission
   input  logic                   flush_start,
   input  logic                   flush_pending,
   output logic [SLICES-1:0][3:0] credits,
-  output logic                   clear_wait
+  output logic                   clear_running
 );
 
   localparam int ANSWERS = 4;
@@ -54,20 +55,20 @@ module frt_admission
     end
   end
 
-  // table clear after reset or flush: every slice must be seen busy and then idle
-  logic [SLICES-1:0] clear_seen;
+  // table clear after reset or flush
+  // every slice raises clear_busy within 16 cycles of either, so the band's
+  // clear_busy is first trusted 16 cycles after the flush is dispatched
+  logic [4:0] settle;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush_start) begin
-      clear_wait <= 1'b1;
-      clear_seen <= '0;
-    end else begin
-      clear_seen <= clear_seen | clear_busy;
-      if (&clear_seen && !(|clear_busy)) begin
-        clear_wait <= 1'b0;
-      end
+      settle <= 5'd16;
+    end else if (settle != 5'd0) begin
+      settle <= settle - 5'd1;
     end
   end
+
+  assign clear_running = settle != 5'd0 || |clear_busy;
 
   // desc_ready
   logic config_accept;
@@ -75,7 +76,7 @@ module frt_admission
 
   assign config_accept = desc_valid && desc_ready && desc_config;
 
-  assign ready_next = !clear_wait
+  assign ready_next = !clear_running
                    && !flush_start
                    && !flush_pending
                    && !config_accept
@@ -84,7 +85,7 @@ module frt_admission
                    && answer_credits >= 3'd2;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ready_rst_n) begin
       desc_ready <= 1'b0;
     end else begin
       desc_ready <= ready_next;

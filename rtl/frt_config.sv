@@ -18,7 +18,7 @@ module frt_config
   input  logic [3:0]             verdict_code_next,
   input  logic                   cpl_transfer,
   input  logic [1:0]             cpl_kind,
-  input  logic                   clear_wait,
+  input  logic                   clear_running,
   input  logic [SLICES-1:0]      queue_empty,
   input  logic                   chain_empty,
   input  logic                   centre_empty,
@@ -34,6 +34,7 @@ module frt_config
   localparam int VERDICT_CODES = 12;
   localparam int NOTICE_KINDS = 3;
   localparam int VERDICT_DELAY = 7;
+  localparam logic [23:0] DIVIDER_LEAST = 24'd15;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_TIMEOUT = 8'h01;
@@ -151,9 +152,12 @@ module frt_config
     end
   end
 
+  // a smaller divider could let an age wrap within one sweep
   always_ff @(posedge divider_clk) begin
     if (!rst_n) begin
       divider <= EPOCH_DIVIDER_RESET;
+    end else if (data[23:0] < DIVIDER_LEAST) begin
+      divider <= DIVIDER_LEAST;
     end else begin
       divider <= data[23:0];
     end
@@ -341,7 +345,7 @@ module frt_config
   logic         flush_push;
   logic [2:0]   answer_count;
 
-  assign drained = !clear_wait && &queue_empty && chain_empty;
+  assign drained = !clear_running && &queue_empty && chain_empty;
   assign flush_push = flush_state == FLUSH_DRAIN && drained;
   assign flush_pending = flush_state != FLUSH_IDLE;
 

@@ -19,6 +19,7 @@ module frt_top
 );
 
   // resets
+  logic              ready_rst_n;
   logic              core_rst_n;
   logic              timebase_rst_n;
   logic [SLICES-1:0] slice_rst_n;
@@ -28,6 +29,7 @@ module frt_top
     .ref_clk(ref_clk),
     .rst_n(rst_n),
     .ref_rst_n(ref_rst_n),
+    .ready_rst_n(ready_rst_n),
     .core_rst_n(core_rst_n),
     .timebase_rst_n(timebase_rst_n),
     .slice_rst_n(slice_rst_n)
@@ -198,11 +200,12 @@ module frt_top
   logic [84:0]            answer_data;
   logic                   flush_pending;
   logic [SLICES-1:0][3:0] credits;
-  logic                   clear_wait;
+  logic                   clear_running;
 
   frt_admission u_admission (
     .clk(clk),
     .rst_n(core_rst_n),
+    .ready_rst_n(ready_rst_n),
     .desc_valid(desc_valid),
     .desc_config(desc_data[175]),
     .desc_ready(desc_ready),
@@ -216,7 +219,7 @@ module frt_top
     .flush_start(flush_valid),
     .flush_pending(flush_pending),
     .credits(credits),
-    .clear_wait(clear_wait)
+    .clear_running(clear_running)
   );
 
   // completion chains, end slices to the centre
@@ -311,7 +314,7 @@ module frt_top
     .verdict_code_next(verdict_code_next),
     .cpl_transfer(cpl_valid && cpl_ready),
     .cpl_kind(cpl_data[129:128]),
-    .clear_wait(clear_wait),
+    .clear_running(clear_running),
     .queue_empty(queue_empty),
     .chain_empty(&merge_empty),
     .centre_empty(centre_empty),
