@@ -223,8 +223,8 @@ proc run_checks {} {
       while {$nets ne {} && $next eq "" && $ended eq ""} {
         set nets [lassign $nets here]
         foreach bterm [$here getBTerms] {
-          if {[$bterm getName] ne $scan_in} {
-            set ended [$bterm getName]
+          if {[$bterm getName] eq $scan_out} {
+            set ended $scan_out
           }
         }
         foreach iterm [$here getITerms] {

@@ -302,21 +302,28 @@ proc frt_centre {object} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Nearest-neighbour order from a start point, within square bins to keep it
-# fast on a few thousand flops.
-proc frt_order_by_location {flops start} {
+# Nearest-neighbour order within square bins, fast on a few thousand flops.
+# With an end point the chain grows from both ends at once and is joined in
+# the middle, so that its last flop lies near the output pin as well.
+proc frt_order_by_location {flops start {end {}}} {
   set bin [um 10]
   set grid {}
   foreach flop $flops {
     lassign [frt_centre $flop] x y
     dict lappend grid "[expr {$x / $bin}],[expr {$y / $bin}]" [list $flop $x $y]
   }
-  set order {}
-  lassign $start px py
+  set fronts [list $start]
+  set orders [list {}]
+  if {$end ne {}} {
+    lappend fronts $end
+    lappend orders {}
+  }
   set left [llength $flops]
-  while {$left > 0} {
+  for {set turn 0} {$left > 0} {incr turn} {
+    set side [expr {$turn % [llength $fronts]}]
+    lassign [lindex $fronts $side] px py
     set best ""
-    for {set ring 0} {$best eq "" || $ring <= 1} {incr ring} {
+    for {set ring 0} {($best eq "" || $ring <= 1) && $ring <= 400} {incr ring} {
       set cx [expr {$px / $bin}]
       set cy [expr {$py / $bin}]
       for {set i [expr {$cx - $ring}]} {$i <= $cx + $ring} {incr i} {
@@ -338,12 +345,10 @@ proc frt_order_by_location {flops start} {
           }
         }
       }
-      if {$ring > 400} {
-        break
-      }
     }
-    lassign $best flop px py
-    lappend order $flop
+    lassign $best flop x y
+    lset fronts $side [list $x $y]
+    lset orders $side [concat [lindex $orders $side] [list $flop]]
     set bucket [dict get $grid $best_key]
     set bucket [lreplace $bucket [lsearch -exact $bucket $best] [lsearch -exact $bucket $best]]
     if {$bucket eq {}} {
@@ -353,7 +358,10 @@ proc frt_order_by_location {flops start} {
     }
     incr left -1
   }
-  return $order
+  if {$end eq {}} {
+    return [lindex $orders 0]
+  }
+  return [concat [lindex $orders 0] [lreverse [lindex $orders 1]]]
 }
 
 proc frt_drives_nothing {inst} {

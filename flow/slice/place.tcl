@@ -11,8 +11,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -density $place_density
 
 # scan chains
-# The flops split at the median x into a west and an east chain, each ordered
-# from its input pin, so that the two chains differ by one flop at most.
+# The flops split at the median x into a west and an east chain that differ by
+# one flop at most, each ordered from its input pin and towards its output pin.
 set flops [lsort -command {apply {{a b} {
   expr {[lindex [frt_centre $a] 0] - [lindex [frt_centre $b] 0]}
 }}} [frt_scan_flops_of clk]]
@@ -21,7 +21,8 @@ set groups [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]]
 foreach chain $scan_chains group $groups {
   lassign $chain scan_in scan_out
   set start [frt_centre [[ord::get_db_block] findBTerm $scan_in]]
-  frt_stitch_chain $scan_in $scan_out [frt_order_by_location $group $start] $scan_buffer
+  set end [frt_centre [[ord::get_db_block] findBTerm $scan_out]]
+  frt_stitch_chain $scan_in $scan_out [frt_order_by_location $group $start $end] $scan_buffer
 }
 
 # timing-driven placement and repair

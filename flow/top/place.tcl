@@ -24,7 +24,8 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set slice [$block findInst u_slice_[expr {$chain / 2}]]
   set slice_chain [expr {$chain % 2}]
   set start [frt_centre [$block findBTerm "scan_in\[$chain\]"]]
-  set elements [frt_order_by_location [lrange $flops $first $last] $start]
+  set end [frt_centre [$slice findITerm "scan_in\[$slice_chain\]"]]
+  set elements [frt_order_by_location [lrange $flops $first $last] $start $end]
   lappend elements [list $slice "scan_in\[$slice_chain\]" "scan_out\[$slice_chain\]"]
   frt_stitch_chain "scan_in\[$chain\]" "scan_out\[$chain\]" $elements $scan_buffer
 }
@@ -32,7 +33,8 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 # A synchronizer's first stage may not end the chain, so one found last moves
 # to the front.
 set start [frt_centre [$block findBTerm "scan_in\[$reference_chain\]"]]
-set elements [frt_order_by_location [frt_scan_flops_of ref_clk] $start]
+set end [frt_centre [$block findBTerm "scan_out\[$reference_chain\]"]]
+set elements [frt_order_by_location [frt_scan_flops_of ref_clk] $start $end]
 if {[string match *first_stage* [[lindex $elements end] getName]]} {
   set elements [linsert [lrange $elements 0 end-1] 0 [lindex $elements end]]
 }
