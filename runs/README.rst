@@ -122,10 +122,10 @@ count from u_merge.s3_state, +52.9 ps) and in the S2 registers from S1's set
 compare and forwarding (s1_set to s2_state, +67.9 ps). The key compare off the
 macros (g_way[2].u_key_lo to s2_state) has +88.6 ps. The congestion map shows
 the tightest cells over the middle column, where M6 is the only horizontal
-layer and channel traffic crosses way 1 (120% of what detailed routing can
+layer and channel traffic crosses way 1 (121% of what detailed routing can
 fill at (37.6, 75.2) um, 4.1% of the die above 100%). Spacing the M6
-straps at 10.8 um over the macros would free about 6% of M6 there and keep the
-estimated drop near 0.9%.
+straps at 10.8 um over the macros would free about 6% of M6 there, for a drop
+estimated by hand at about 6 mV (0.9%), which has not been run.
 
 Band cuts at the first global route
 -----------------------------------
