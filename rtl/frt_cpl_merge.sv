@@ -19,17 +19,18 @@ module frt_cpl_merge
   output logic                empty
 );
 
-  // at most one ready is high, so the ready register selects the data and the
-  // late slice valid stays off the 133-bit multiplexer
+  // only the owner's ready can be high, so the owner register selects the data
+  // and the ready register drives little more than the slice pin
   logic         take_local;
   logic         take_upstream;
   logic         take;
   logic [132:0] incoming;
+  logic         owner_upstream;
 
   assign take_local = local_valid && local_ready;
   assign take_upstream = upstream_valid && upstream_ready;
   assign take = take_local || take_upstream;
-  assign incoming = local_ready ? {SLICE, local_kind, local_key} : upstream_data;
+  assign incoming = owner_upstream ? upstream_data : {SLICE, local_kind, local_key};
 
   // head and skid entries
   logic         head_valid;
@@ -76,7 +77,6 @@ module frt_cpl_merge
   logic upstream_pending;
   logic prefer_upstream;
   logic prefer_upstream_next;
-  logic owner_upstream;
   logic owner_upstream_next;
 
   assign local_pending = local_valid && !take_local;
