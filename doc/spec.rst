@@ -97,7 +97,7 @@ op_kind  operation
 ======== ==================================================================
 0        descriptor
 1        settings: op_key[2:0] timeout minus one, [15:8] tiny tcp,
-         [23:16] tiny other; sent to every slice
+         [23:16] tiny other, other bits ignored; sent to every slice
 2        flush; sent to every slice
 3        never sent
 ======== ==================================================================
@@ -210,7 +210,7 @@ around them. A configuration packet's verdict comes from a delay line that
 matches the slices' depth. A flush or rekey answer is queued only when every
 slice's table clear has ended and every slice queue and the completion chain
 are empty. The unit samples that status no earlier than 16 cycles after it
-dispatches the flush operation: by then every slice has raised clear_busy,
+dispatches the flush operation (and after a core reset ends): by then every slice has raised clear_busy,
 and the notice of any descriptor accepted before the packet is in its queue.
 desc_ready stays low until the answer has been transferred.
 
@@ -236,7 +236,8 @@ point and tap registers that keep every slice at the same depth, then the
 output register at the south centre. Only one slice has a verdict in any
 cycle, because dispatch sends at most one descriptor a cycle, every slice has
 the same depth, and a slice presents no verdict for a settings or flush
-operation. Credit returns travel the same registers.
+operation. Credit returns, clear_busy, queue_empty and idle_request travel
+the same registers.
 
 Each half of the completion chain is a chain of two-input merges, one beside
 each slice, each with a two-entry skid buffer, from the end slice to the
@@ -341,18 +342,28 @@ Floorplan
 ===================== ============================================================
 level                 plan
 ===================== ============================================================
-frt_top               about 860 x 175 um (4.9:1); eight slices in one row with
+frt_top               677 x 174 um (3.9:1); eight slices in one row with
                       channels of at most 12 um; a north band of about 14 um (input,
                       hash, dispatch, admission, configuration); a south band of
                       about 14 um (verdict, completion chain, output); margins of
                       about 10 um at the west end (timebase, reset synchronizers,
                       test pins) and at the east end
-frt_slice             about 95 x 146 um at 54% utilization; three columns of four
+frt_slice             72 x 146 um at 54% utilization; three columns of four
                       abutted macros, one column a way, key macros north and state
                       macros south; way 0 on the west edge and way 2 on the east
                       edge, pins facing inward; keep-outs only on the pin side and
                       at the column ends
 ===================== ============================================================
+
+The plan was about 95 x 146 um for the slice and 860 x 175 um (4.9:1) for the
+top, from an estimate of 27,000 cells a slice. The first synthesis gave 11,700
+cells a slice and 15,900 for the top's own logic. At the specification's 54%
+the slice is then 72 um wide, and the top's outline follows at 3.9:1 rather
+than about 5:1. A slice of 95 um would stand at about 41%. The utilization is
+kept and the aspect ratio is listed as open. Four ways would make the slice
+about 92 um wide and the outline about 4.8:1, but with 128 macros against the
+specification's 96, so WAYS stays at 3. The derivation of both outlines is in
+the layout runs record (runs/README.rst).
 
 The slice routes on M1 to M6 with its supply pins on M6. The top routes on M1
 to M7, with M7 straps over the slices joined to their M6 pins. Inside the
