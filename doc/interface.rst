@@ -226,8 +226,9 @@ address name            access fields                         reset value
 
 Statistics counters wrap at 2^32 and are cleared only by rst_n. They count at
 the ports: a verdict when it is presented, a notice when it is transferred. A
-read includes everything presented or transferred before the edge that
-follows the packet's acceptance. CREDITS reads 12 for every slice when the
+read includes every verdict presented up to and including the cycle that
+follows the packet's acceptance edge, and every notice transferred at or
+before that edge. CREDITS reads 12 for every slice when the
 tracker is idle and the completion stream has drained, which is how a
 testbench sees that no credit was lost.
 
@@ -323,11 +324,12 @@ ref_rst_n  4 cycles of ref_clk   stops the timebase; the epoch holds its value a
                                  a false tick; nothing else changes
 ========== ===================== ================================================================
 
-Both clocks must run during a reset. Counting from the first rising edge of
-clk after rst_n falls as edge 1, desc_ready is low from edge 3, and the core is
-in reset from edge 4 until the fourth edge after rst_n rises. verdict_valid and
-cpl_valid are low from edge 4, and desc_ready stays low until the table clear
-ends. The synchronizer can take one more edge when rst_n changes within the
+Both clocks must run during a reset. Count the first rising edge of clk
+after rst_n falls as edge 1 and the first after it rises as edge r. desc_ready
+falls at edge 3, so edge 3 is the last at which a descriptor can be accepted.
+The core's registers are reset at edges 4 to r+2, and edge r+3 is its first
+working edge. verdict_valid and cpl_valid are low from edge 4, and desc_ready
+stays low until the table clear ends. The synchronizer can take one more edge when rst_n changes within the
 setup window of an edge. Descriptors, verdicts and notices in flight at the
 reset are dropped, and the reset closes every open entry. The first epoch tick
 after ref_rst_n rises comes 64 ref_clk cycles later or more.
