@@ -51,6 +51,8 @@
   "bench": {
     "top": "frt_tb",
     "files": [
+      "model/frt_model.sv",
+      "tb/frt_tb_pkg.sv",
       "tb/frt_tb.sv"
     ],
     "inc": [],

@@ -39,6 +39,8 @@
       "rtl/frt_timebase.sv",
       "rtl/frt_verdict_chain.sv",
       "rtl/frt_top.sv",
+      "model/frt_model.sv",
+      "tb/frt_tb_pkg.sv",
       "tb/frt_tb.sv"
     ],
     "inc": [],
