@@ -110,16 +110,16 @@ sim:
 # sign-off
 
 bench-slice:
-	signoff run signoff/frt_slice.toml --only lock,design,bench
+	signoff run -j $(THREADS) signoff/frt_slice.toml --only lock,design,bench
 
 bench-top:
-	signoff run signoff/frt_top.toml --only lock,design,bench
+	signoff run -j $(THREADS) signoff/frt_top.toml --only lock,design,bench
 
 early-slice: $(SLICE)/place.odb
-	signoff run signoff/frt_slice.toml --early $(SLICE)/place.def
+	signoff run -j $(THREADS) signoff/frt_slice.toml --early $(SLICE)/place.def
 
 early-top: $(TOP)/synth.v $(SLICE)/views/frt_slice.lef
-	signoff run signoff/frt_top.toml --early $(TOP)/synth.v
+	signoff run -j $(THREADS) signoff/frt_top.toml --early $(TOP)/synth.v
 
 check-floorplan: $(SLICE)/place.odb
 	FRT_BUILD=$(SLICE) FRT_STAGE=place openroad -exit -no_init checks/floorplan_check.tcl
@@ -129,8 +129,8 @@ ci: bench-slice bench-top place-slice equiv-slice views-slice synth-top early-sl
 signoff:
 	rm -rf $(SLICE) $(TOP)
 	$(MAKE) place-top
-	signoff run signoff/frt_slice.toml
-	signoff run signoff/frt_top.toml
+	signoff run -j $(THREADS) signoff/frt_slice.toml
+	signoff run -j $(THREADS) signoff/frt_top.toml
 
 clean:
 	rm -rf $(SLICE) $(TOP)
