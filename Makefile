@@ -32,8 +32,8 @@ TOP := build/frt_top
 LAYOUT = FRT_BUILD=$(1) FRT_THREADS=$(THREADS) $(ROUTER) $(2) > $(1)/$(basename $(notdir $(2))).log 2>&1 \
   || { tail -30 $(1)/$(basename $(notdir $(2))).log; exit 1; }
 
-.PHONY: all sim synth-slice synth-top floorplan-slice place-slice views-slice floorplan-top place-top \
-  equiv-slice bench-slice bench-top early-slice early-top check-floorplan cell-counts ci signoff clean
+.PHONY: all sim synth-slice synth-top floorplan-slice place-slice cts-slice route-slice finish-slice views-slice \
+  floorplan-top place-top cts-top route-top finish-top equiv-slice bench-slice bench-top early-slice early-top check-floorplan cell-counts ci signoff clean
 
 all: place-slice synth-top
 
@@ -63,12 +63,22 @@ cell-counts: $(SLICE)/synth.v $(TOP)/synth.v
 	done
 
 # layout
+# Each stage restarts from the database of the one before.
 
 $(SLICE)/floorplan.odb: $(SLICE)/synth.v flow/common.tcl flow/slice/settings.tcl flow/slice/floorplan.tcl $(CONSTRAINTS)
 	$(call LAYOUT,$(SLICE),flow/slice/floorplan.tcl)
 
 $(SLICE)/place.odb: $(SLICE)/floorplan.odb flow/slice/place.tcl
 	$(call LAYOUT,$(SLICE),flow/slice/place.tcl)
+
+$(SLICE)/cts.odb: $(SLICE)/place.odb flow/slice/cts.tcl
+	$(call LAYOUT,$(SLICE),flow/slice/cts.tcl)
+
+$(SLICE)/route.odb: $(SLICE)/cts.odb flow/slice/route.tcl
+	$(call LAYOUT,$(SLICE),flow/slice/route.tcl)
+
+$(SLICE)/finish.odb: $(SLICE)/route.odb flow/slice/finish.tcl
+	$(call LAYOUT,$(SLICE),flow/slice/finish.tcl)
 
 $(SLICE)/views/frt_slice.lef: $(SLICE)/place.odb flow/slice/views.tcl
 	$(call LAYOUT,$(SLICE),flow/slice/views.tcl)
@@ -80,11 +90,26 @@ $(TOP)/floorplan.odb: $(TOP)/synth.v $(SLICE)/views/frt_slice.lef flow/common.tc
 $(TOP)/place.odb: $(TOP)/floorplan.odb flow/top/place.tcl
 	$(call LAYOUT,$(TOP),flow/top/place.tcl)
 
+$(TOP)/cts.odb: $(TOP)/place.odb flow/top/cts.tcl
+	$(call LAYOUT,$(TOP),flow/top/cts.tcl)
+
+$(TOP)/route.odb: $(TOP)/cts.odb flow/top/route.tcl
+	$(call LAYOUT,$(TOP),flow/top/route.tcl)
+
+$(TOP)/finish.odb: $(TOP)/route.odb flow/top/finish.tcl
+	$(call LAYOUT,$(TOP),flow/top/finish.tcl)
+
 floorplan-slice: $(SLICE)/floorplan.odb
 place-slice: $(SLICE)/place.odb
+cts-slice: $(SLICE)/cts.odb
+route-slice: $(SLICE)/route.odb
+finish-slice: $(SLICE)/finish.odb
 views-slice: $(SLICE)/views/frt_slice.lef
 floorplan-top: $(TOP)/floorplan.odb
 place-top: $(TOP)/place.odb
+cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/route.odb
+finish-top: $(TOP)/finish.odb
 
 # equivalence of the slice's placed netlist with the RTL
 # The scan outputs are wired only in the layout, so they leave both sides.
@@ -128,7 +153,7 @@ ci: bench-slice bench-top place-slice equiv-slice views-slice synth-top early-sl
 
 signoff:
 	rm -rf $(SLICE) $(TOP)
-	$(MAKE) place-top
+	$(MAKE) finish-slice finish-top
 	signoff run -j $(THREADS) signoff/frt_slice.toml
 	signoff run -j $(THREADS) signoff/frt_top.toml
 
