@@ -44,6 +44,14 @@ output_pct = [0.0, 50.0]
 load_ff = 10.0
 
 [[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
 name = ["*"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
