@@ -505,3 +505,150 @@ proc frt_save_images {stage {extra_lefs {}}} {
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   save_image -area $area -resolution $resolution $reports/${stage}_congestion.png
 }
+
+# timing corners
+
+# Several corners in one session, each from the file list of frt_read_liberty.
+# extra maps a corner to its own files, such as a hardened block's views.
+proc frt_read_corners {corners {extra {}}} {
+  define_corners {*}[string tolower $corners]
+  rename ::read_liberty ::frt_read_liberty_file
+  try {
+    foreach corner $corners {
+      set name [string tolower $corner]
+      proc ::read_liberty {file} "::frt_read_liberty_file -corner $name \$file"
+      frt_read_liberty $corner [expr {[dict exists $extra $corner] ? [dict get $extra $corner] : {}}]
+    }
+  } finally {
+    rename ::read_liberty {}
+    rename ::frt_read_liberty_file ::read_liberty
+  }
+}
+
+# The constraints again once the tree stands, so that port budgets count from
+# the registers' mean clock arrival. Clock wires are estimated on M5, whose
+# resistance is well under the platform's figure for clock nets.
+proc frt_read_built_constraints {} {
+  set ::clock_tree_built 1
+  frt_read_constraints
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer M5
+}
+
+# clock reports
+
+proc frt_scenes {} {
+  return [lmap scene [sta::scenes] {$scene name}]
+}
+
+# the midpoint of the early and late rising arrival at a pin, in ps
+proc frt_clock_arrival {pin scene {clock clk}} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.e]+):(\[-0-9.e]+)" $text -> early late]} {
+    return [frt_ps [expr {($early + $late) / 2}]]
+  }
+  return ""
+}
+
+proc frt_clock_slew {pin scene} {
+  with_output_to_variable text {report_slews -scenes $scene -digits 3 $pin}
+  set worst 0
+  foreach value [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
+    set worst [expr {max($worst, $value)}]
+  }
+  return [frt_ps $worst]
+}
+
+proc frt_stats {values} {
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  return [list [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+}
+
+# Latency, spread and slew at the registers' clock pins for each scene, and
+# the blocks' clock pins (macros, slices) against the registers' mean.
+proc frt_report_clocks {stage {clock clk}} {
+  global reports
+  set blocks {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isBlock]} {
+        lappend blocks [$master getName]
+      }
+    }
+  }
+  set registers {}
+  set macros {}
+  foreach pin [all_registers -clock_pins] {
+    set master [get_property [$pin instance] ref_name]
+    if {$master in $blocks} {
+      lappend macros $pin
+    } elseif {![string match ICG* $master]} {
+      lappend registers $pin
+    }
+  }
+  set name [expr {$clock eq "clk" ? "${stage}_clocks" : "${stage}_${clock}"}]
+  set report [open $reports/$name.rpt w]
+  puts $report "scene  registers  latency_min  latency_mean  latency_max  spread  slew_max  blocks  block_mean  block_lead  block_slew"
+  foreach scene [frt_scenes] {
+    set latencies {}
+    set slews {}
+    foreach pin $registers {
+      set arrival [frt_clock_arrival $pin $scene $clock]
+      if {$arrival ne ""} {
+        lappend latencies $arrival
+        lappend slews [frt_clock_slew $pin $scene]
+      }
+    }
+    if {$latencies eq {}} {
+      continue
+    }
+    lassign [frt_stats $latencies] low mean high
+    set block_mean ""
+    set lead ""
+    set block_slew ""
+    set arrivals [lsearch -all -inline -not [lmap pin $macros {frt_clock_arrival $pin $scene $clock}] {}]
+    if {$arrivals ne {}} {
+      set block_mean [format %.1f [lindex [frt_stats $arrivals] 1]]
+      set lead [format %.1f [expr {$mean - $block_mean}]]
+      set block_slew [format %.1f [tcl::mathfunc::max {*}[lmap pin $macros {frt_clock_slew $pin $scene}]]]
+    }
+    puts $report [format "%-6s %9d  %11.1f  %12.1f  %11.1f  %6.1f  %8.1f  %6d  %10s  %10s  %10s" $scene [llength $latencies] \
+      $low $mean $high [expr {$high - $low}] [tcl::mathfunc::max {*}$slews] [llength $arrivals] $block_mean $lead $block_slew]
+  }
+  close $report
+  foreach scene [frt_scenes] {
+    report_clock_skew -scenes $scene -clocks $clock
+  }
+}
+
+# worst slack of one side (max or min) at one scene, in ps
+proc frt_scene_slack {scene side} {
+  with_output_to_variable text {report_checks -path_delay $side -scenes $scene -digits 3 -format end}
+  set worst ""
+  foreach {match value} [regexp -all -inline {\s(-?[0-9]+\.[0-9]+)\s*\(?(?:VIOLATED|MET)} $text] {
+    if {$worst eq "" || $value < $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+proc frt_report_corners {stage} {
+  global reports
+  set report [open $reports/${stage}_corners.rpt w]
+  puts $report "scene  setup_wns_ps  hold_wns_ps"
+  foreach scene [frt_scenes] {
+    puts $report [format "%-6s %12s  %11s" $scene [frt_scene_slack $scene max] [frt_scene_slack $scene min]]
+  }
+  puts $report "tns_ps [format %.1f [frt_ps [sta::total_negative_slack -max]]]"
+  close $report
+}
+
+# The routed stage also goes by the names final.*, as hard links.
+proc frt_link_final {} {
+  global build
+  foreach suffix {odb def v} {
+    file delete $build/final.$suffix
+    file link -hard $build/final.$suffix $build/finish.$suffix
+  }
+}
