@@ -143,13 +143,13 @@ bench-top:
 early-slice: $(SLICE)/place.odb
 	signoff run -j $(THREADS) signoff/frt_slice.toml --early $(SLICE)/place.def
 
-early-top: $(TOP)/synth.v $(SLICE)/views/frt_slice.lef
+early-top: $(TOP)/synth.v
 	signoff run -j $(THREADS) signoff/frt_top.toml --early $(TOP)/synth.v
 
 check-floorplan: $(SLICE)/place.odb
 	FRT_BUILD=$(SLICE) FRT_STAGE=place openroad -exit -no_init checks/floorplan_check.tcl
 
-ci: bench-slice bench-top place-slice equiv-slice views-slice synth-top early-slice early-top check-floorplan cell-counts
+ci: bench-slice bench-top place-slice equiv-slice synth-top early-slice early-top check-floorplan cell-counts
 
 signoff:
 	rm -rf $(SLICE) $(TOP)
