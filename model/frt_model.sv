@@ -316,6 +316,7 @@ package frt_model_pkg;
 
     // coverage of the cases that the runs aim at
     int unsigned code_seen[16];
+    int unsigned kind_seen[4];
     int unsigned sweeps_proven;
     int unsigned hits_on_due;
     int unsigned relaxed_sets;
@@ -532,7 +533,7 @@ package frt_model_pkg;
     function string describe_key(logic [127:0] key);
       int slice, set;
       hash_of(key, slice, set);
-      foreach (sets[slice][set][i]) if (sets[slice][set][i].key == key) return sets[slice][set][i].describe();
+      for (int i = 0; i < sets[slice][set].size(); i++) if (sets[slice][set][i].key == key) return sets[slice][set][i].describe();
       return $sformatf("key %s, no open entry in slice %0d set %0d", hex128(key), slice, set);
     endfunction
 
@@ -540,7 +541,7 @@ package frt_model_pkg;
     function int live_id(logic [127:0] key);
       int slice, set;
       hash_of(key, slice, set);
-      foreach (sets[slice][set][i]) if (sets[slice][set][i].key == key) return int'(sets[slice][set][i].id);
+      for (int i = 0; i < sets[slice][set].size(); i++) if (sets[slice][set][i].key == key) return int'(sets[slice][set][i].id);
       return -1;
     endfunction
 
@@ -700,7 +701,7 @@ package frt_model_pkg;
       logic [127:0] key = item.data[127:0];
       frt_entry entry = null;
       int wanted;
-      foreach (sets[item.slice][item.set][i]) begin
+      for (int i = 0; i < sets[item.slice][item.set].size(); i++) begin
         if (sets[item.slice][item.set][i].key == key) entry = sets[item.slice][item.set][i];
       end
       if (entry != null && entry.maydue && entry.maydue_time < item.accepted) begin
@@ -735,7 +736,7 @@ package frt_model_pkg;
     endfunction
 
     function void remove_from_set(frt_entry entry);
-      foreach (sets[entry.slice][entry.set][i]) begin
+      for (int i = 0; i < sets[entry.slice][entry.set].size(); i++) begin
         if (sets[entry.slice][entry.set][i] == entry) begin
           sets[entry.slice][entry.set].delete(i);
           break;
@@ -853,7 +854,7 @@ package frt_model_pkg;
       int occupied;
       int wanted = -1;
       frt_entry candidate = null;
-      foreach (sets[item.slice][item.set][i]) begin
+      for (int i = 0; i < sets[item.slice][item.set].size(); i++) begin
         frt_entry other = sets[item.slice][item.set][i];
         if (other.maydue && other.maydue_time < item.accepted) begin
           candidates++;
@@ -872,7 +873,7 @@ package frt_model_pkg;
       else wanted = CODE_NEW_ENTRY;
       if (code != wanted) begin
         string content = "";
-        foreach (sets[item.slice][item.set][i]) content = {content, "\n    ", sets[item.slice][item.set][i].describe()};
+        for (int i = 0; i < sets[item.slice][item.set].size(); i++) content = {content, "\n    ", sets[item.slice][item.set][i].describe()};
         fail($sformatf("descriptor tag %0d (%s) missed in slice %0d set %0d and got code %0d, expected %0d; set holds:%s",
                        item.data[174:166], describe(item.data), item.slice, item.set, code, wanted, content));
         return;
@@ -910,6 +911,7 @@ package frt_model_pkg;
       int kind = value[129:128];
       int slice = value[132:130];
       now = edge_now;
+      kind_seen[kind]++;
       if (value[135:133] != 0) fail($sformatf("completion %034h has spare bits set", value));
       if (kind == KIND_ANSWER) begin
         answer(value);
@@ -972,7 +974,7 @@ package frt_model_pkg;
       if (entry.state == ENTRY_LIVE) begin
         remove_from_set(entry);
       end else begin
-        foreach (swept[slice][i]) begin
+        for (int i = 0; i < swept[slice].size(); i++) begin
           if (swept[slice][i] == entry) begin
             swept[slice].delete(i);
             break;
@@ -997,7 +999,7 @@ package frt_model_pkg;
       end
       void'(expected[slice].pop_front());
       last_definite_transfer = now;
-      foreach (swept[slice][i]) begin
+      for (int i = 0; i < swept[slice].size(); i++) begin
         if (swept[slice][i].swept_time <= notice.time_queued) begin
           fail($sformatf("%s notice for key %s came before the expired notice of %s, freed ahead of edge %0d", kind_name(kind),
                          hex128(key), swept[slice][i].describe(), swept[slice][i].swept_time));
@@ -1067,11 +1069,11 @@ package frt_model_pkg;
         if (pending[i].accepted < wanted.accepted) fail("flush answer came before the verdicts of earlier descriptors");
       end
       foreach (expected[s]) begin
-        foreach (expected[s][i]) begin
+        for (int i = 0; i < expected[s].size(); i++) begin
           fail($sformatf("flush answer came before the %s notice of key %s from slice %0d queued at edge %0d",
                          kind_name(expected[s][i].kind), hex128(expected[s][i].key), s, expected[s][i].time_queued));
         end
-        foreach (swept[s][i]) begin
+        for (int i = 0; i < swept[s].size(); i++) begin
           fail($sformatf("flush answer came before the expired notice of %s", swept[s][i].describe()));
         end
         expected[s].delete();
@@ -1089,9 +1091,9 @@ package frt_model_pkg;
       foreach (answers[i]) fail($sformatf("answer tag %0d (opcode %0d address %02h) never came", answers[i].tag,
                                           answers[i].opcode, answers[i].address));
       foreach (expected[s]) begin
-        foreach (expected[s][i]) fail($sformatf("%s notice for key %s from slice %0d never came", kind_name(expected[s][i].kind),
+        for (int i = 0; i < expected[s].size(); i++) fail($sformatf("%s notice for key %s from slice %0d never came", kind_name(expected[s][i].kind),
                                                 hex128(expected[s][i].key), s));
-        foreach (swept[s][i]) fail($sformatf("expired notice never came for %s", swept[s][i].describe()));
+        for (int i = 0; i < swept[s].size(); i++) fail($sformatf("expired notice never came for %s", swept[s][i].describe()));
       end
     endfunction
 

@@ -124,6 +124,9 @@ module frt_tb;
   } window_t;
 
   window_t windows[$];
+  bit polling;
+  bit poll_hold;
+  bit background;
   real ref_release_ns;
   real ref_first_edge_ns;
   int ref_laps;
@@ -591,8 +594,8 @@ module frt_tb;
       for (int code = 0; code < 12; code++) counts = {counts, $sformatf(" %0d", model.code_seen[code])};
       $display("verdicts by code:%s", counts);
     end
-    $display("notices: %0d complete, %0d expired, %0d dropped since the last reset", model.complete_count, model.expired_count,
-             model.dropped_count);
+    $display("notices: %0d complete, %0d expired, %0d dropped, %0d answers", model.kind_seen[KIND_COMPLETE],
+             model.kind_seen[KIND_EXPIRED], model.kind_seen[KIND_DROPPED], model.kind_seen[KIND_ANSWER]);
     $display("entries swept ahead of a fragment %0d, fragments on due entries %0d", model.sweeps_proven, model.hits_on_due);
     $display("FIGURE cycles %0d", cycle);
     stop(model.errors == 0);
@@ -1024,8 +1027,6 @@ module frt_tb;
   endfunction
 
   // EPOCH_NOW every few cycles across a window in which the epoch may advance, and seldom otherwise
-  bit polling;
-  bit poll_hold;
   task automatic epoch_poller();
     longint last_read = 0;
     while (polling) begin
@@ -1049,7 +1050,6 @@ module frt_tb;
   endtask
 
   // a light stream of short datagrams, quiet while the epoch may advance
-  bit background;
   task automatic background_traffic(int percent);
     while (background) begin
       if (!core_resetting && offers.size() < 2 && !advance_near() && random.chance(percent)) push_stream(3, 2, 30, 30, 20);
@@ -1634,13 +1634,17 @@ module frt_tb;
   endtask
 
   task automatic test_random();
+    int round = 0;
     watchdog_cycles = 60000;
     wait_ready();
     write_register(ADDRESS_EPOCH, 64'(random.below(16)));
     write_register(ADDRESS_TIMEOUT, 64'd0);
     start_polling();
-    for (int round = 0; round < 16; round++) begin
+    // past the first epoch advance, so that entries expire among everything else
+    while (cycle < 10000 || round < 16) begin
       int action = random.below(10);
+      // no flush around the first advance, so that open entries live on to expire
+      if (action < 2 && cycle > 6000 && cycle < 9000) action = 9;
       cpl_mode = random.chance(30) ? CPL_HIGH : CPL_RANDOM;
       cpl_percent = random.range(10, 90);
       push_stream(random.range(100, 300), random.range(2, 16), random.range(0, 80), random.range(0, 30), 25);
@@ -1653,24 +1657,30 @@ module frt_tb;
           flush_tables(1);
         end
         2: write_register(ADDRESS_TINY, 64'(random.next() & 64'h3F3F));
-        3: write_register(ADDRESS_TIMEOUT, 64'(random.below(2)));
+        3: write_register(ADDRESS_TIMEOUT, 64'd0);
         4: read_statistics();
         5: read_register(ADDRESS_CREDITS);
         6: poll_epoch(10, 3);
         default: read_register(ADDRESS_EPOCH_NOW);
       endcase
       push_stream(random.range(50, 200), random.range(2, 12), random.range(0, 80), random.range(0, 30), 25);
-      if (round == 12) begin
-        wait_cycles(random.range(50, 300));
-        core_reset_pulse(0.2);
-        offers.delete();
-        wait_ready();
-        write_register(ADDRESS_EPOCH, 64'd15);
-      end
-      if (round == 14) begin
+      if (round == 9) begin
         wait_cycles(random.range(50, 300));
         ref_reset_pulse(1.5);
       end
+      wait_offers();
+      round++;
+    end
+    wait_cycles(random.range(50, 300));
+    core_reset_pulse(0.2);
+    offers.delete();
+    wait_ready();
+    write_register(ADDRESS_EPOCH, 64'd15);
+    for (int i = 0; i < 3; i++) begin
+      cpl_mode = CPL_RANDOM;
+      push_stream(random.range(100, 300), random.range(2, 16), random.range(0, 80), random.range(0, 30), 25);
+      push_disorder(random.range(10, 60));
+      read_register(ADDRESS_CREDITS);
       wait_offers();
     end
     stop_stimulus();
