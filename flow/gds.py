@@ -1,8 +1,4 @@
-"""Streams a routed DEF to GDS, with the layouts of its cells and blocks merged in.
-
-Run with KLayout's Python ($PYTHON_EXE):
-  gds.py --tech asap7.lyt --lef TECH.lef --lef CELLS.lef --gds CELLS.gds --allow-empty 'fakeregfile.*' IN.def OUT.gds
-"""
+"""Streams a routed DEF to GDS, with the layouts of its cells and blocks merged in."""
 
 import argparse
 import re
@@ -71,7 +67,7 @@ def main():
     options.format = "GDS2"
     options.gds2_write_timestamps = False
     layout.write(args.gds_file, options)
-    print(f"gds.py: wrote {args.gds_file}, top cell {design}, {layout.cells()} cells")
+    print(f"gds.py: wrote {args.gds_file}, top cell {design}, {sum(1 for _ in layout.each_cell())} cells")
 
 
 if __name__ == "__main__":

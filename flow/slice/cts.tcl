@@ -29,6 +29,100 @@ foreach inst [frt_instances_of $macro_master] {
   $inst setPlacementStatus FIRM
 }
 
+# pin positions
+# A port pin on M5 within 0.3 um of an M5 strap's end has no way down beside
+# the strap, and the router's detours on M4 and M6 collide at the edge. Such
+# pins move along their edge to the nearest free track outside these bands,
+# two tracks from any other pin.
+set pin_layer [[ord::get_db_tech] findLayer $pin_layer_vertical]
+set die [$block getDieArea]
+set tracks [[$block findTrackGrid $pin_layer] getGridX]
+set clearance [um 0.3]
+set bands {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $pin_layer} {
+        continue
+      }
+      if {[$box yMax] > [$die yMax] - [um 1] || [$box yMin] < [$die yMin] + [um 1]} {
+        lappend bands [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+      }
+    }
+  }
+}
+proc in_band {x} {
+  foreach band $::bands {
+    if {$x >= [lindex $band 0] && $x <= [lindex $band 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+set edge_pins {}
+set taken {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] ne $pin_layer} {
+        continue
+      }
+      set edge [expr {[$box yMax] == [$die yMax] ? "north" : "south"}]
+      set track [lsearch -exact -integer $tracks [expr {([$box xMin] + [$box xMax]) / 2}]]
+      dict set taken $edge $track 1
+      if {[in_band [lindex $tracks $track]] && [$bterm getName] ne "clk"} {
+        lappend edge_pins [list $bpin $edge $track]
+      }
+    }
+  }
+}
+set reach [um 1.0]
+set moved 0
+foreach entry $edge_pins {
+  lassign $entry bpin edge track
+  dict unset taken $edge $track
+  for {set step 1} {$step < [llength $tracks]} {incr step} {
+    set found ""
+    foreach next [list [expr {$track - $step}] [expr {$track + $step}]] {
+      set x [lindex $tracks $next]
+      if {$x eq "" || $x < [$die xMin] + $reach || $x > [$die xMax] - $reach || [in_band $x]} {
+        continue
+      }
+      if {![dict exists $taken $edge [expr {$next - 1}]] && ![dict exists $taken $edge $next] &&
+          ![dict exists $taken $edge [expr {$next + 1}]]} {
+        set found $next
+        break
+      }
+    }
+    if {$found ne ""} {
+      break
+    }
+  }
+  set shift [expr {[lindex $tracks $found] - [lindex $tracks $track]}]
+  set status [$bpin getPlacementStatus]
+  set boxes [lmap box [$bpin getBoxes] {list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+  set bterm [$bpin getBTerm]
+  odb::dbBPin_destroy $bpin
+  set bpin [odb::dbBPin_create $bterm]
+  foreach box $boxes {
+    lassign $box layer x1 y1 x2 y2
+    odb::dbBox_create $bpin $layer [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2
+  }
+  $bpin setPlacementStatus $status
+  dict set taken $edge $found 1
+  incr moved
+}
+puts "pin positions: $moved pins moved clear of [llength $bands] strap ends"
+
+# port buffers
+# Every input gets a buffer of its own, which repairs keep.
+buffer_ports -inputs
+set_opt_config -keep_port_buffers 1
+detailed_placement
+
 # macros off the register tree
 # The tree builder would balance the macros' clock pins with the registers.
 # They are taken off the clock net here and get a branch of their own below.

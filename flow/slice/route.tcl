@@ -16,6 +16,7 @@ frt_report_timing route_groute
 # repair on the global routes
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 12
+repair_design -slew_margin 10
 detailed_placement
 check_placement -verbose
 global_connect

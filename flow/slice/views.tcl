@@ -6,12 +6,14 @@ file mkdir $views
 frt_read_lefs
 set stage [expr {[info exists ::env(FRT_STAGE)] ? $::env(FRT_STAGE) : "finish"}]
 
-# The abstract comes from this session, and each corner's timing view from a
-# session of its own: with several corners loaded, every view would get the
-# slow corner's clock-to-output.
+# The abstract keeps the slice's shapes within 2 um of its edges, so that the
+# top can reach the pins between them, and closes the rest. It comes from this
+# session, and each corner's timing view from a session of its own: with
+# several corners loaded, every view would get the slow corner's
+# clock-to-output.
 if {![info exists ::env(FRT_CORNER)]} {
   frt_load_stage $stage
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_abstract_lef -edge_detail 2.0 $views/$design.lef
   foreach corner {SS FF TT} {
     exec env FRT_CORNER=$corner FRT_STAGE=$stage [info nameofexecutable] -exit -no_init [info script] >@ stdout 2>@ stderr
   }
