@@ -205,5 +205,6 @@ gate models, the model and the testbench in compile order. Sign-off builds
 the testbench with ``verilator --binary --timing`` and runs each entry with
 ``+period_ns`` appended. The project's simulator runs one entry through the
 Makefile, for example ``make sim TEST=aging SEED=4``, and the commands of the
-simulator stand in the design tools' folder (tools/). Known misses are listed
-in tb/pending, one row each.
+simulator stand in the design tools' folder (tools/). A run that misses is
+listed with the project's other open items under its sign-off key,
+frt_top:bench:RUN, with its reason.

@@ -85,7 +85,6 @@ module frt_tb;
   int cpl_mode;
   int cpl_percent;
   longint descriptors_accepted;
-  longint packets_accepted;
   longint last_accept_edge;
   longint first_accept_edge;
   longint last_config_edge;
@@ -99,7 +98,6 @@ module frt_tb;
   // answers that the runs check against values written from the interface
   logic [63:0] directed_answer[int];
   longint tag_accepted[int];
-  int tag_address[int];
   longint epoch_read_edge[$];
   int epoch_read_value[$];
 
@@ -112,7 +110,6 @@ module frt_tb;
   longint reset_edge;
   longint release_edge;
   longint clear_end_edge;
-  int resets_seen;
 
   // windows in which a timebase tick may reach the epoch
   typedef struct {
@@ -150,7 +147,6 @@ module frt_tb;
     cpl_mode = CPL_HIGH;
     cpl_percent = 50;
     descriptors_accepted = 0;
-    packets_accepted = 0;
     last_accept_edge = 0;
     first_accept_edge = -1;
     last_config_edge = -10;
@@ -166,7 +162,6 @@ module frt_tb;
     reset_edge = 4;
     release_edge = 1 << 40;
     clear_end_edge = -1;
-    resets_seen = 0;
     ref_release_ns = 0.0;
     ref_first_edge_ns = 0.0;
     ref_laps = 0;
@@ -363,7 +358,6 @@ module frt_tb;
     if (n >= 3 && desc_ready === 1'b1) begin
       model.accept(n + 1, offers[0].data, offers[0].expect_code);
       if (offers[0].data[175]) begin
-        packets_accepted++;
         last_config_edge = n + 1;
         tag_accepted[int'(offers[0].data[174:166])] = n + 1;
       end else begin
@@ -401,7 +395,6 @@ module frt_tb;
     core_released = 0;
     model_reset_done = 0;
     release_told = 0;
-    resets_seen++;
   endfunction
 
   task automatic core_reset_release(real fraction);
@@ -596,7 +589,8 @@ module frt_tb;
     end
     $display("notices: %0d complete, %0d expired, %0d dropped, %0d answers", model.kind_seen[KIND_COMPLETE],
              model.kind_seen[KIND_EXPIRED], model.kind_seen[KIND_DROPPED], model.kind_seen[KIND_ANSWER]);
-    $display("entries swept ahead of a fragment %0d, fragments on due entries %0d", model.sweeps_proven, model.hits_on_due);
+    $display("entries swept ahead of a fragment %0d, fragments on due entries %0d, sets left open to either outcome %0d",
+             model.sweeps_proven, model.hits_on_due, model.relaxed_sets);
     $display("FIGURE cycles %0d", cycle);
     stop(model.errors == 0);
   endtask
@@ -992,7 +986,6 @@ module frt_tb;
     finish_run();
   endtask
 
-  // a fragment of the key every distance cycles, with the slice's only free cycle in front of it
   // a fragment of the key every distance cycles, with its slice's only free cycle in front of it
   task automatic sweep_distance(logic [127:0] key, int distance);
     int slice, set;
