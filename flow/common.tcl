@@ -506,6 +506,94 @@ proc frt_save_images {stage {extra_lefs {}}} {
   save_image -area $area -resolution $resolution $reports/${stage}_congestion.png
 }
 
+# layout repairs
+
+# A port pin on an edge within clearance (um) of the end of a strap on its own
+# layer has no way in beside the strap, and the router's detours on the layers
+# below and above collide at the edge. Such pins move along their edge to the
+# nearest free track outside these bands, two tracks from any other pin.
+# Clock pins stay where the floorplan put them.
+proc frt_clear_pins_of_strap_ends {layer_name clearance} {
+  set block [ord::get_db_block]
+  set pin_layer [[ord::get_db_tech] findLayer $layer_name]
+  set die [$block getDieArea]
+  set tracks [[$block findTrackGrid $pin_layer] getGridX]
+  set clearance [um $clearance]
+  set bands {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $pin_layer} {
+          continue
+        }
+        if {[$box yMax] > [$die yMax] - [um 1] || [$box yMin] < [$die yMin] + [um 1]} {
+          lappend bands [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+        }
+      }
+    }
+  }
+  set in_band {{bands x} {
+    foreach band $bands {
+      if {$x >= [lindex $band 0] && $x <= [lindex $band 1]} {
+        return 1
+      }
+    }
+    return 0
+  }}
+  set edge_pins {}
+  set taken {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne $pin_layer} {
+          continue
+        }
+        set edge [expr {[$box yMax] == [$die yMax] ? "north" : "south"}]
+        set track [lsearch -exact -integer $tracks [expr {([$box xMin] + [$box xMax]) / 2}]]
+        dict set taken $edge $track 1
+        if {[apply $in_band $bands [lindex $tracks $track]] && ![string match *clk [$bterm getName]]} {
+          lappend edge_pins [list $bpin $edge $track]
+        }
+      }
+    }
+  }
+  set reach [um 1.0]
+  foreach entry $edge_pins {
+    lassign $entry bpin edge track
+    dict unset taken $edge $track
+    set found ""
+    for {set step 1} {$found eq "" && $step < [llength $tracks]} {incr step} {
+      foreach next [list [expr {$track - $step}] [expr {$track + $step}]] {
+        set x [lindex $tracks $next]
+        if {$x eq "" || $x < [$die xMin] + $reach || $x > [$die xMax] - $reach || [apply $in_band $bands $x]} {
+          continue
+        }
+        if {![dict exists $taken $edge [expr {$next - 1}]] && ![dict exists $taken $edge $next] &&
+            ![dict exists $taken $edge [expr {$next + 1}]]} {
+          set found $next
+          break
+        }
+      }
+    }
+    set shift [expr {[lindex $tracks $found] - [lindex $tracks $track]}]
+    set status [$bpin getPlacementStatus]
+    set boxes [lmap box [$bpin getBoxes] {list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    set bterm [$bpin getBTerm]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      lassign $box layer x1 y1 x2 y2
+      odb::dbBox_create $bpin $layer [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2
+    }
+    $bpin setPlacementStatus $status
+    dict set taken $edge $found 1
+  }
+  puts "frt_clear_pins_of_strap_ends: [llength $edge_pins] pins moved clear of [llength $bands] strap ends"
+}
+
 # timing corners
 
 # Several corners in one session, each from the file list of frt_read_liberty.
