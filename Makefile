@@ -111,6 +111,30 @@ cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/route.odb
 finish-top: $(TOP)/finish.odb
 
+# GDS and the slice's routed views
+# The views come from the routed slice, so the top is laid out against the
+# slice's own clock insertion delay. The register file has no layout and
+# stays an empty cell.
+PYTHON_EXE ?= python3
+KIT_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# $(call STREAM,DEF,GDS,EXTRA_LEFS,EXTRA_GDS)
+STREAM = $(PYTHON_EXE) flow/gds.py --tech $(KIT)/KLayout/asap7.lyt --allow-empty fakeregfile_128x64 \
+  $(foreach lef,$(KIT_LEF) $(3),--lef $(lef)) $(foreach gds,$(KIT_GDS) $(4),--gds $(gds)) $(1) $(2) \
+  > $(2).log 2>&1 || { tail -30 $(2).log; exit 1; }
+
+$(SLICE)/views/frt_slice.lef: $(SLICE)/finish.odb
+
+$(SLICE)/finish.gds: $(SLICE)/finish.odb flow/gds.py
+	$(call STREAM,$(SLICE)/finish.def,$@)
+	ln -f $@ $(SLICE)/final.gds
+
+$(TOP)/finish.gds: $(TOP)/finish.odb $(SLICE)/finish.gds flow/gds.py
+	$(call STREAM,$(TOP)/finish.def,$@,$(SLICE)/views/frt_slice.lef,$(SLICE)/finish.gds)
+	ln -f $@ $(TOP)/final.gds
+
+finish-slice: $(SLICE)/finish.gds
+finish-top: $(TOP)/finish.gds
+
 # equivalence of the slice's placed netlist with the RTL
 # The scan outputs are wired only in the layout, so they leave both sides.
 equiv-slice: export EQUIV_JOB = $(call equiv_job,frt_slice)
