@@ -66,7 +66,7 @@ delay, came out 460 ps short. Every other path meets setup at SS. Hold is
 8 slices and 953,615 fillers, at 75.5% of the core. The tree's latency at
 the registers is 394.5 to 421.7 ps at SS (27.2 ps of spread) and 211.6 to
 238.6 ps at FF, with a largest clock-pin slew of 32.6 ps at TT. ref_clk's
-nine registers have a tree of one buffer (10 ps at SS).
+nine registers are clocked straight from the port (10 ps at SS).
 
 Open items
 ----------
@@ -81,6 +81,9 @@ Open items
   it repairs have not been looked at.
 - rebuffer3 in the slice is 11 ps over the SS slew limit by sign-off's
   reading.
+- The tree builder leaves ref_clk's nine registers on the port's net, which
+  sign-off's clocks and port-buffer checks fail. A buffer inserted on that
+  net after the tree (insert_buffer -net) is not yet in the top's stage.
 - The top's IR drop and the M6 to M7 cut pitch at sign-off's rules are
   unchecked.
 - scan_in[15] reaches its first register, 600 um east, through eleven buffers
