@@ -32,7 +32,7 @@ TOP := build/frt_top
 LAYOUT = FRT_BUILD=$(1) FRT_THREADS=$(THREADS) $(ROUTER) $(2) > $(1)/$(basename $(notdir $(2))).log 2>&1 \
   || { tail -30 $(1)/$(basename $(notdir $(2))).log; exit 1; }
 
-.PHONY: all sim synth-slice synth-top floorplan-slice place-slice cts-slice route-slice finish-slice views-slice \
+.PHONY: gates-slice all sim synth-slice synth-top floorplan-slice place-slice cts-slice route-slice finish-slice views-slice \
   floorplan-top place-top cts-top route-top finish-top equiv-slice bench-slice bench-top early-slice early-top check-floorplan cell-counts ci signoff clean
 
 all: place-slice synth-top
@@ -170,10 +170,16 @@ early-slice: $(SLICE)/place.odb
 early-top: $(TOP)/synth.v
 	signoff run -j $(THREADS) signoff/frt_top.toml --early $(TOP)/synth.v
 
+# unconstrained endpoints, constraints that match nothing, illegal macros, loose supplies
+gates-slice: $(SLICE)/place.odb
+	FRT_BUILD=$(SLICE) FRT_LEVEL=slice FRT_STAGE=place openroad -exit -no_init checks/flow_gates.tcl > $(SLICE)/reports/flow_gates.log 2>&1 \
+	  || { grep -E '^(FAIL|      )' $(SLICE)/reports/flow_gates.log; exit 1; }
+	grep -E '^(pass|FAIL)' $(SLICE)/reports/flow_gates.log
+
 check-floorplan: $(SLICE)/place.odb
 	FRT_BUILD=$(SLICE) FRT_STAGE=place openroad -exit -no_init checks/floorplan_check.tcl
 
-ci: bench-slice bench-top place-slice equiv-slice synth-top early-slice early-top check-floorplan cell-counts
+ci: bench-slice bench-top place-slice gates-slice equiv-slice synth-top early-slice early-top check-floorplan cell-counts
 
 signoff:
 	rm -rf $(SLICE) $(TOP)
