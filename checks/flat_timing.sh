@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Needs ROUTER, the router's command line without a script.
+set -uo pipefail
+
+work=build/checks/flat
+rm -rf "$work"
+mkdir -p "$work/reports"
+
+fail() {
+  echo "FAIL flat timing: $*"
+  exit 1
+}
+
+[[ -n "${ROUTER:-}" ]] || fail "ROUTER is not set"
+for file in build/frt_top/finish.v build/frt_top/finish.odb build/frt_slice/finish.v build/frt_slice/finish.spef; do
+  [[ -f $file ]] || fail "missing $file"
+done
+
+# top parasitics
+# The flow's SPEF is used only when it is newer than the final database.
+top_spef=build/frt_top/finish.spef
+if [[ ! -f $top_spef || $top_spef -ot build/frt_top/finish.odb ]]; then
+  top_spef=$work/frt_top.spef
+  FRT_BUILD=$work FRT_TOP_SPEF=$top_spef $ROUTER checks/extract_top.tcl > "$work/extract.log" 2>&1 \
+    || fail "extraction of the top stopped, see $work/extract.log"
+fi
+
+# one session a corner and mode
+worst_setup=""
+worst_hold=""
+for mode in func shift; do
+  for corner in SS FF; do
+    log=$work/${mode}_${corner,,}.log
+    FRT_BUILD=$work FRT_CORNER=$corner FRT_MODE=$mode FRT_TOP_SPEF=$top_spef \
+      $ROUTER checks/flat_timing.tcl > "$log" 2>&1 || fail "$mode $corner stopped, see $log"
+    line=$(grep -E "^flat $mode $corner setup_wns_ps -?[0-9.]+ hold_wns_ps -?[0-9.]+$" "$log") \
+      || fail "no slack line in $log"
+    read -r _ _ _ _ setup _ hold <<< "$line"
+
+    # A missing or misread SPEF leaves thousands of drivers without parasitics.
+    unannotated=$(grep -oE '^Found [0-9]+ unannotated drivers' "$work/reports/${mode}_${corner,,}_annotation.rpt" | awk '{print $2}')
+    [[ -n $unannotated ]] || fail "no annotation count for $mode $corner"
+    (( unannotated <= 1000 )) || fail "$unannotated drivers without parasitics in $mode $corner"
+
+    echo "$mode $corner: setup $setup ps, hold $hold ps, $unannotated drivers without wires"
+    if [[ -z $worst_setup ]] || awk -v a="$setup" -v b="$worst_setup" 'BEGIN { exit !(a < b) }'; then
+      worst_setup=$setup
+    fi
+    if [[ -z $worst_hold ]] || awk -v a="$hold" -v b="$worst_hold" 'BEGIN { exit !(a < b) }'; then
+      worst_hold=$hold
+    fi
+  done
+done
+
+if awk -v s="$worst_setup" -v h="$worst_hold" 'BEGIN { exit !(s >= 0 && h >= 0) }'; then
+  echo "PASS flat timing: worst setup $worst_setup ps, worst hold $worst_hold ps over func and shift at SS and FF"
+else
+  echo "FAIL flat timing: worst setup $worst_setup ps, worst hold $worst_hold ps over func and shift at SS and FF"
+  exit 1
+fi
