@@ -316,6 +316,10 @@ package frt_model_pkg;
 
     // coverage of the cases that the runs aim at
     int unsigned code_seen[16];
+
+    // entries that fall due together, whose expired notices must follow the sweep's set order
+    bit cohort[int unsigned];
+    int cohort_sets[SLICES][$];
     int unsigned kind_seen[4];
     int unsigned sweeps_proven;
     int unsigned hits_on_due;
@@ -354,6 +358,8 @@ package frt_model_pkg;
       foreach (sets[s, t]) sets[s][t].delete();
       fifo.delete();
       live.delete();
+      cohort.delete();
+      foreach (cohort_sets[s]) cohort_sets[s].delete();
       foreach (expected[s]) expected[s].delete();
       foreach (swept[s]) swept[s].delete();
       pending.delete();
@@ -535,6 +541,24 @@ package frt_model_pkg;
       hash_of(key, slice, set);
       for (int i = 0; i < sets[slice][set].size(); i++) if (sets[slice][set][i].key == key) return sets[slice][set][i].describe();
       return $sformatf("key %s, no open entry in slice %0d set %0d", hex128(key), slice, set);
+    endfunction
+
+    function void cohort_add(logic [127:0] key);
+      int id = live_id(key);
+      if (id >= 0) cohort[id] = 1;
+    endfunction
+
+    // each slice's sets in turn from wherever its sweeper stood: at most one step down, and none past the first
+    function void cohort_check();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        int steps_down = 0;
+        int count = cohort_sets[slice].size();
+        for (int i = 1; i < count; i++) if (cohort_sets[slice][i] < cohort_sets[slice][i - 1]) steps_down++;
+        if (steps_down > 1 || (steps_down == 1 && cohort_sets[slice][count - 1] > cohort_sets[slice][0]))
+          fail($sformatf("expired notices of slice %0d came from sets %p, not in turn", slice, cohort_sets[slice]));
+        cohort_sets[slice].delete();
+      end
+      cohort.delete();
     endfunction
 
     // the key's open entry, or -1
@@ -971,6 +995,10 @@ package frt_model_pkg;
         fail($sformatf("expired notice for %s overtook the %s notice of key %s queued at edge %0d", entry.describe(),
                        kind_name(expected[slice][0].kind), hex128(expected[slice][0].key), expected[slice][0].time_queued));
       end
+      if (cohort.exists(entry.id)) begin
+        cohort_sets[slice].push_back(entry.set);
+        cohort.delete(entry.id);
+      end
       if (entry.state == ENTRY_LIVE) begin
         remove_from_set(entry);
       end else begin
@@ -1082,6 +1110,7 @@ package frt_model_pkg;
       foreach (sets[s, t]) sets[s][t].delete();
       fifo.delete();
       live.delete();
+      cohort.delete();
       flush_outstanding = 0;
     endfunction
 

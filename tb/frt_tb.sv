@@ -749,6 +749,45 @@ module frt_tb;
     end
     settle();
 
+    // misses that write nothing, then the same key and another of its set 1 to 3 cycles behind, in every slice
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int distance = 1; distance <= 3; distance++) begin
+        int set = random.below(SETS);
+        logic [127:0] key = key_in(slice, set);
+        logic [127:0] other = key_in(slice, set);
+        logic [127:0] fillers[3];
+        push_fragment(key, 0, 20, 0, UDP, CODE_WHOLE);
+        push_idle(distance - 1);
+        push_fragment(key, 2, 8, 1, UDP, CODE_NEW_ENTRY);
+        push_fragment(key, 1, 8, 1, TCP, CODE_TINY);
+        push_idle(distance - 1);
+        push_fragment(key, 2, 8, 1, UDP, CODE_NEW_ENTRY);
+        push_fragment(key, 3, 0, 1, UDP, CODE_MALFORMED);
+        push_idle(distance - 1);
+        push_fragment(key, 2, 8, 1, UDP, CODE_NEW_ENTRY);
+        push_fragment(other, 1, 8, 1, TCP, CODE_TINY_MISS);
+        push_idle(distance - 1);
+        push_fragment(other, 2, 8, 1, UDP, CODE_NEW_ENTRY);
+        push_fragment(key, 0, 0, 1, UDP, CODE_MALFORMED);
+        push_fragment(other, 0, 0, 1, UDP, CODE_MALFORMED);
+        foreach (fillers[i]) begin
+          fillers[i] = key_in(slice, set);
+          push_fragment(fillers[i], 2, 8, 1, UDP, CODE_NEW_ENTRY);
+        end
+        push_fragment(key, 2, 8, 1, UDP, CODE_SLOW_PATH);
+        push_idle(distance - 1);
+        push_fragment(key, 3, 8, 1, UDP, CODE_SLOW_PATH);
+        push_fragment(other, 2, 8, 1, UDP, CODE_SLOW_PATH);
+        push_fragment(fillers[0], 0, 0, 1, UDP, CODE_MALFORMED);
+        push_idle(distance - 1);
+        push_fragment(key, 2, 8, 1, UDP, CODE_NEW_ENTRY);
+        push_fragment(fillers[1], 0, 0, 1, UDP, CODE_MALFORMED);
+        push_fragment(fillers[2], 0, 0, 1, UDP, CODE_MALFORMED);
+        push_fragment(key, 0, 0, 1, UDP, CODE_MALFORMED);
+      end
+    end
+    settle();
+
     // two and three keys of one set interleaved back to back
     for (int round = 0; round < 4; round++) begin
       int slice = random.below(SLICES);
@@ -931,6 +970,29 @@ module frt_tb;
     for (int i = 0; i < 4; i++) push_fragment(key, 1 + 2 * i, 8, 1, UDP, i == 0 ? CODE_NEW_ENTRY : CODE_STORED);
     push_fragment(key, 10, 3, 0, UDP, CODE_SLOT_OVERFLOW);
 
+    // four slots, one of them ending at a power of two, then a fifth interval, in every slice
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        for (int b = 2; b <= 13; b++) begin
+          int limit = 1 << b;
+          int last;
+          if (limit <= 4 * slot + 1 || (b == 13 && slot != 3)) continue;
+          key = key_in_slice(slice);
+          for (int j = 0; j < slot; j++) push_fragment(key, 4 * j + 1, 8, 1, UDP, j == 0 ? CODE_NEW_ENTRY : CODE_STORED);
+          if (b == 13) push_fragment(key, 4 * slot + 1, 65535 - 8 * (4 * slot + 1), 0, UDP, CODE_STORED);
+          else push_fragment(key, 4 * slot + 1, 8 * (limit - 4 * slot - 1), 1, UDP, slot == 0 ? CODE_NEW_ENTRY : CODE_STORED);
+          last = limit;
+          for (int k = slot + 1; k < 4; k++) begin
+            push_fragment(key, last + 2, 8, 1, UDP, CODE_STORED);
+            last += 3;
+          end
+          if (slot == 3) push_fragment(key, 3, 8, 1, UDP, CODE_SLOT_OVERFLOW);
+          else push_fragment(key, last + 2, 8, 1, UDP, CODE_SLOT_OVERFLOW);
+        end
+      end
+    end
+    settle();
+
     // complete in order, out of order, from four slots, and at the largest end
     key = random.bits128();
     push_fragment(key, 0, 24, 1, UDP, CODE_NEW_ENTRY);
@@ -1107,8 +1169,16 @@ module frt_tb;
 
     // the expired reserve fills while cpl_ready stays low across epochs, and the epoch wraps past 15
     write_expect(ADDRESS_TIMEOUT, 64'd1, 64'd1);
-    for (int s = 0; s < SLICES; s++) begin
-      for (int i = 0; i < 6; i++) push_fragment(key_in_slice(s), 1, 8, 1);
+    begin
+      logic [127:0] due_keys[$];
+      for (int s = 0; s < SLICES; s++) begin
+        for (int i = 0; i < 6; i++) begin
+          due_keys.push_back(key_in_slice(s));
+          push_fragment(due_keys[due_keys.size() - 1], 1, 8, 1);
+        end
+      end
+      settle();
+      foreach (due_keys[i]) model.cohort_add(due_keys[i]);
     end
     wait_epoch(13);
     wait_cycles(1500);
@@ -1133,6 +1203,7 @@ module frt_tb;
     read_expect(ADDRESS_EPOCH_NOW, 64'd0);
     start_polling();
     wait_expired(expiry_bound());
+    model.cohort_check();
     stop_stimulus();
     read_register(ADDRESS_EXPIRED);
     finish_run();
@@ -1179,22 +1250,36 @@ module frt_tb;
     read_expect(ADDRESS_CREDITS, 64'h0000_0000_CCCC_CCCC);
     settle();
 
-    // expiries and completions into one slice while cpl_ready is low across the epoch's advance
-    for (int i = 0; i < 4; i++) push_fragment(key_in_slice(0), 3, 8, 1, UDP, CODE_NEW_ENTRY);
-    settle();
+    // expiries and completions into every slice while cpl_ready is low across the epoch's advance,
+    // deep enough that each queue holds its credited entries and its full reserve
+    begin
+      logic [127:0] due_keys[$];
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int i = 0; i < 8; i++) begin
+          logic [127:0] key = key_in_slice(slice);
+          due_keys.push_back(key);
+          push_fragment(key, 3, 8, 1, UDP, CODE_NEW_ENTRY);
+        end
+      end
+      settle();
+      foreach (due_keys[i]) model.cohort_add(due_keys[i]);
+    end
     while (!model.timebase.advance_possible()) @(posedge clk);
     cpl_mode = CPL_LOW;
-    for (int i = 0; i < 30; i++) begin
-      logic [127:0] key = key_in_slice(0);
-      // the first fragment may expire before the last one is admitted, so the model alone judges them
-      push_fragment(key, 0, 40, 1);
-      push_fragment(key, 5, 3, 0);
+    for (int i = 0; i < 14; i++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        logic [127:0] key = key_in_slice(slice);
+        // the first fragment may expire before the last one is admitted, so the model alone judges them
+        push_fragment(key, 0, 40, 1);
+        push_fragment(key, 5, 3, 0);
+      end
     end
     wait_epoch(1);
     wait_cycles(1500);
     cpl_mode = CPL_HIGH;
     settle();
     wait_expired(expiry_bound());
+    model.cohort_check();
     wait_cycles(24);
     read_expect(ADDRESS_CREDITS, 64'h0000_0000_CCCC_CCCC);
     finish_run();
