@@ -64,6 +64,8 @@ flush and rekey answer           value 0, after every earlier verdict and every 
                                  before the packet; it closes every entry still open
 entry life                       every opened entry closed exactly once, by its notice, by a
                                  flush or rekey answer, or by a core reset
+sweep order                      expired notices of one slice for entries that fell due together
+                                 come from their sets in turn, starting anywhere
 ================================ ===============================================================
 
 The timebase is a set of possible (epoch, divider count) states. The
@@ -111,20 +113,23 @@ workload     1    about 3,000 fragments of interleaved datagrams (2 to 6   FIGUR
                   back), desc_valid and cpl_ready always high              most 14 and exactly 8
 hazards      2    one key at distances 1 to 6 with idle, same-slice and    codes written by hand for every        C3
                   same-set fillers, a full set and the slow path beyond,   fragment
-                  allocation 1 to 4 cycles after a free, two and three
+                  allocation 1 to 4 cycles after a free, in every slice
+                  misses that write nothing followed 1 to 3 cycles later
+                  by the same key and by another of its set, two and three
                   keys of one set interleaved
 classify     3    every code, hit and miss; each malformed case, tiny for  codes written by hand                  R6, C2
                   TCP, other protocols and TCP offset 1, overlap, slot
-                  overflow, complete in and out of order, a TINY write
-                  between descriptors
+                  overflow, in every slice four slots with one ending at
+                  each power of two, complete in and out of order, a TINY
+                  write between descriptors
 aging        4    divider 15, keys one epoch apart made due one at a time  every key's entry swept, every entry   R1, R2, R12
-                  by lowering TIMEOUT, a fragment 1 to 4 cycles behind the expired within the bound
+                  by lowering TIMEOUT, a fragment 1 to 4 cycles behind the expired within the bound, sweep order
                   sweep (three rounds); cpl_ready low for three epochs
                   with 48 due entries; expiry across the wrap of the epoch
                   past 15
-credits      5    notices out of one slice back to back, random cpl_ready  CREDITS idle after each phase          R1, R3
-                  into one slice, a slice busy in every cycle, expiries
-                  and completions into one slice while cpl_ready is low
+credits      5    notices out of one slice back to back, random cpl_ready  CREDITS idle after each phase, sweep   R1, R3
+                  into one slice, a slice busy in every cycle, expiries    order
+                  and completions into every slice while cpl_ready is low
                   across the epoch's advance
 config       6    every register's reset value, writes with unused bits,   values written by hand                 R5
                   writes to read-only and unused addresses, opcodes 4 to
@@ -180,6 +185,8 @@ Where the interface leaves a point open, the model takes the following.
 - rst_n also restarts the divider's count, and ref_rst_n leaves it.
 - A flush or rekey answer closes every entry that no expired notice closed
   before it.
+- The sweeper visits its sets in increasing order and wraps from 127 to 0,
+  which is how the model reads "in turn".
 - When a miss finds a full set with more than one entry that may have
   expired, the model accepts new entry or slow path until the notices show
   which entries were freed.
