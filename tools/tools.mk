@@ -46,3 +46,6 @@ synth_summary = grep -E 'FLOW-040|PROOF-001' $(1)
 
 # $(call simulate,FILE_LIST,TOP,PLUSARGS): one testbench run
 simulate = $(SIMULATOR) --threads $(THREADS) -f $(1) --top $(2) $(3)
+
+# a netlist run with the kit's cell models, to be followed by -f FILE_LIST --top TOP
+GATE_SIMULATOR = $(SIMULATOR) --threads $(THREADS) -nospecify
