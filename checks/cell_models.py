@@ -34,3 +34,8 @@ def write(path):
             for cell in PHYSICAL:
                 file.write(f"module {cell}_ASAP7_75t_{flavour};\nendmodule\n")
     return path
+
+
+if __name__ == "__main__":
+    import sys
+    write(sys.argv[1])
