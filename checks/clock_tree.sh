@@ -1,6 +1,10 @@
 #!/usr/bin/env bash
-# Needs ROUTER, the router's command line without a script.
+# Needs ROUTER, the router's command line without a script. SLICE and TOP may
+# name other level folders than the final build.
 set -uo pipefail
+
+declare -A folders=([frt_slice]=${SLICE:-build/frt_slice} [frt_top]=${TOP:-build/frt_top})
+export FRT_SLICE_BUILD=${folders[frt_slice]} FRT_TOP_BUILD=${folders[frt_top]}
 
 work=build/checks/clocks
 rm -rf "$work"
@@ -20,14 +24,15 @@ figures() {
 
 summary=()
 for level in frt_slice frt_top; do
-  for file in build/$level/finish.v build/$level/finish.odb; do
+  folder=${folders[$level]}
+  for file in $folder/finish.v $folder/finish.odb; do
     [[ -f $file ]] || fail "missing $file"
   done
 
   # The flow's SPEF is used only when it is newer than the final database.
-  spef=build/$level/finish.spef
-  if [[ ! -f $spef || $spef -ot build/$level/finish.odb ]]; then
-    [[ $level == frt_top ]] || fail "build/frt_slice/finish.spef is missing or older than its database"
+  spef=$folder/finish.spef
+  if [[ ! -f $spef || $spef -ot $folder/finish.odb ]]; then
+    [[ $level == frt_top ]] || fail "$spef is missing or older than its database"
     spef=$work/frt_top.spef
     FRT_BUILD=$work FRT_TOP_SPEF=$spef $ROUTER checks/extract_top.tcl > "$work/extract.log" 2>&1 \
       || fail "extraction of the top stopped, see $work/extract.log"
@@ -37,7 +42,7 @@ for level in frt_slice frt_top; do
   [[ $level == frt_top ]] && clocks="clk ref_clk"
   for corner in SS FF; do
     run=$work/${level}_${corner,,}
-    FRT_BUILD=$run FRT_LEVEL=$level FRT_CORNER=$corner FRT_SPEF=$spef \
+    FRT_BUILD=$run FRT_LEVEL=$level FRT_LEVEL_BUILD=$folder FRT_CORNER=$corner FRT_SPEF=$spef \
       $ROUTER checks/clock_tree.tcl > "$run.log" 2>&1 || fail "$level $corner stopped, see $run.log"
     for clock in $clocks; do
       report=$run/reports/finish_clocks.rpt

@@ -2,14 +2,15 @@ source flow/common.tcl
 
 set level $::env(FRT_LEVEL)
 set corner $::env(FRT_CORNER)
-set level_build build/$level
+set level_build $::env(FRT_LEVEL_BUILD)
 set spef $::env(FRT_SPEF)
 
 set lefs {}
 set libs {}
 if {$level eq "frt_top"} {
-  set lefs [list build/frt_slice/views/frt_slice.lef]
-  set libs [list build/frt_slice/views/frt_slice_[string tolower $corner].lib]
+  set views $::env(FRT_SLICE_BUILD)/views
+  set lefs [list $views/frt_slice.lef]
+  set libs [list $views/frt_slice_[string tolower $corner].lib]
 }
 foreach file [concat $lefs $libs [list $level_build/finish.v $spef constraints/$level.func.sdc]] {
   if {![file exists $file]} {

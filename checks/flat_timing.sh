@@ -1,6 +1,12 @@
 #!/usr/bin/env bash
-# Needs ROUTER, the router's command line without a script.
+# Needs ROUTER, the router's command line without a script. SLICE, TOP and
+# SLICE_SPEF may name other inputs than the final build.
 set -uo pipefail
+
+slice=${SLICE:-build/frt_slice}
+top=${TOP:-build/frt_top}
+slice_spef=${SLICE_SPEF:-$slice/finish.spef}
+export FRT_SLICE_BUILD=$slice FRT_TOP_BUILD=$top FRT_SLICE_SPEF=$slice_spef
 
 work=build/checks/flat
 rm -rf "$work"
@@ -12,14 +18,14 @@ fail() {
 }
 
 [[ -n "${ROUTER:-}" ]] || fail "ROUTER is not set"
-for file in build/frt_top/finish.v build/frt_top/finish.odb build/frt_slice/finish.v build/frt_slice/finish.spef; do
+for file in $top/finish.v $top/finish.odb $slice/finish.v $slice_spef; do
   [[ -f $file ]] || fail "missing $file"
 done
 
 # top parasitics
 # The flow's SPEF is used only when it is newer than the final database.
-top_spef=build/frt_top/finish.spef
-if [[ ! -f $top_spef || $top_spef -ot build/frt_top/finish.odb ]]; then
+top_spef=$top/finish.spef
+if [[ ! -f $top_spef || $top_spef -ot $top/finish.odb ]]; then
   top_spef=$work/frt_top.spef
   FRT_BUILD=$work FRT_TOP_SPEF=$top_spef $ROUTER checks/extract_top.tcl > "$work/extract.log" 2>&1 \
     || fail "extraction of the top stopped, see $work/extract.log"

@@ -2,11 +2,12 @@ source flow/common.tcl
 
 set corner $::env(FRT_CORNER)
 set mode $::env(FRT_MODE)
-set top_build build/frt_top
-set slice_build build/frt_slice
+set top_build $::env(FRT_TOP_BUILD)
+set slice_build $::env(FRT_SLICE_BUILD)
 set top_spef $::env(FRT_TOP_SPEF)
+set slice_spef $::env(FRT_SLICE_SPEF)
 
-foreach file [list $top_build/finish.v $slice_build/finish.v $slice_build/finish.spef $top_spef \
+foreach file [list $top_build/finish.v $slice_build/finish.v $slice_spef $top_spef \
     constraints/frt_top.$mode.sdc] {
   if {![file exists $file]} {
     error "missing $file"
@@ -22,7 +23,7 @@ link_design frt_top
 # parasitics by instance path
 set slices 0
 foreach inst [get_cells u_slice_*] {
-  read_spef -path [get_full_name $inst] $slice_build/finish.spef
+  read_spef -path [get_full_name $inst] $slice_spef
   incr slices
 }
 if {$slices != 8} {

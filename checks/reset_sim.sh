@@ -1,7 +1,11 @@
 #!/usr/bin/env bash
 # Needs GATE_SIMULATOR, the simulator's command line for netlists. Arguments
-# go to the simulator, such as +core_reset_cycles=N.
+# go to the simulator, such as +core_reset_cycles=N. SLICE and TOP may name
+# other level folders than the final build.
 set -uo pipefail
+
+slice=${SLICE:-build/frt_slice}
+top=${TOP:-build/frt_top}
 
 work=build/checks/reset
 rm -rf "$work"
@@ -13,7 +17,7 @@ fail() {
 }
 
 [[ -n "${GATE_SIMULATOR:-}" ]] || fail "GATE_SIMULATOR is not set"
-for file in build/frt_top/finish.v build/frt_slice/finish.v model/fakeregfile_128x64.sv; do
+for file in $top/finish.v $slice/finish.v model/fakeregfile_128x64.sv; do
   [[ -f $file ]] || fail "missing $file"
 done
 
@@ -21,8 +25,7 @@ python3 checks/cell_models.py "$work/cells.v" || fail "no cell models"
 {
   echo "$PWD/$work/cells.v"
   echo "$PWD/model/fakeregfile_128x64.sv"
-  echo "$PWD/build/frt_slice/finish.v"
-  echo "$PWD/build/frt_top/finish.v"
+  realpath "$slice/finish.v" "$top/finish.v"
   echo "$PWD/checks/reset_bench.sv"
 } > "$work/files.f"
 

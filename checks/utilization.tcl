@@ -1,8 +1,8 @@
 set target 54.0
 set tolerance 1.5
-set def [expr {[info exists ::env(FRT_DEF)] ? $::env(FRT_DEF) : "build/frt_slice/finish.def"}]
 
 if {[catch {
+  set def $::env(FRT_DEF)
   if {![file exists $def]} {
     error "missing $def"
   }
