@@ -181,11 +181,42 @@ check-floorplan: $(SLICE)/place.odb
 
 ci: bench-slice bench-top place-slice gates-slice equiv-slice synth-top early-slice early-top check-floorplan cell-counts
 
+# own checks of the final layouts, beside sign-off
+# Each prints one PASS or FAIL line; signoff-checks runs them all and fails if any did.
+SIGNOFF_CHECKS := check-flat-timing check-scan-shift check-reset-sim check-utilization check-slvt check-clock-trees
+.PHONY: signoff-checks $(SIGNOFF_CHECKS)
+
+check-flat-timing:
+	ROUTER="$(ROUTER)" SLICE=$(SLICE) TOP=$(TOP) checks/flat_timing.sh
+
+check-scan-shift:
+	GATE_SIMULATOR="$(GATE_SIMULATOR)" python3 checks/scan_shift.py --slice $(SLICE)/finish.v --top $(TOP)/finish.v
+
+check-reset-sim:
+	GATE_SIMULATOR="$(GATE_SIMULATOR)" SLICE=$(SLICE) TOP=$(TOP) checks/reset_sim.sh
+
+check-utilization:
+	FRT_DEF=$(SLICE)/finish.def openroad -exit -no_init -no_splash -threads 1 checks/utilization.tcl 2>&1 | grep -E '^(PASS|FAIL)'
+
+check-slvt:
+	python3 checks/slvt_share.py frt_slice=$(SLICE)/finish.v frt_top=$(TOP)/finish.v
+
+check-clock-trees:
+	ROUTER="$(ROUTER)" SLICE=$(SLICE) TOP=$(TOP) checks/clock_tree.sh
+
+signoff-checks:
+	@failed=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	exit $$failed
+
 signoff:
 	rm -rf $(SLICE) $(TOP)
 	$(MAKE) finish-slice finish-top
 	signoff run -j $(THREADS) signoff/frt_slice.toml
 	signoff run -j $(THREADS) signoff/frt_top.toml
+	$(MAKE) signoff-checks
 
 clean:
 	rm -rf $(SLICE) $(TOP)
