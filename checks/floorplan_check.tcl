@@ -21,8 +21,9 @@ proc near {a b tolerance} {
 
 proc run_checks {} {
   global build reports macro_master tap_master
-  global core_rows target_utilization planned_size column_roles way_orients way_places
+  global core_rows target_utilization planned_size column_roles way_orients way_places column_shifts
   global pin_keepout end_keepout north_ports south_ports west_ports tap_reach
+  global pin_layer_vertical strap_end_clearance pin_spacing_tracks
   global signal_layers clock_layers supply_pin_layer scan_chains
   global root
   uplevel #0 [list source $root/flow/common.tcl]
@@ -78,10 +79,11 @@ proc run_checks {} {
     set box [[lindex $column 0] getBBox]
     set x1 [dbu_um [$box xMin]]
     set x2 [dbu_um [$box xMax]]
+    set shift [expr {[dict exists $column_shifts $place] ? [dict get $column_shifts $place] : 0}]
     switch $place {
-      west {set ok [near $x1 [dbu_um [[$block getCoreArea] xMin]] 0.001]}
-      east {set ok [near $x2 [dbu_um [[$block getCoreArea] xMax]] 0.06]}
-      middle {set ok [near [expr {($x1 + $x2) / 2}] [expr {$width / 2}] 0.1]}
+      west {set ok [near $x1 [expr {[dbu_um [[$block getCoreArea] xMin]] + $shift}] 0.001]}
+      east {set ok [near $x2 [expr {[dbu_um [[$block getCoreArea] xMax]] + $shift}] 0.06]}
+      middle {set ok [near [expr {($x1 + $x2) / 2}] [expr {$width / 2 + $shift}] 0.1]}
     }
     check "way${way}_place" $ok [format "%s column from x = %.3f to %.3f" $place $x1 $x2]
 
@@ -169,6 +171,54 @@ proc run_checks {} {
   check pin_sides [expr {$misplaced eq {}}] "$counted ports, misplaced: [lrange $misplaced 0 5]"
   set clock_x [dbu_um [lindex [frt_centre [$block findBTerm clk]] 0]]
   check clock_pin [near $clock_x [expr {$width / 2}] 1.0] [format "clk at x = %.2f" $clock_x]
+
+  # pins clear of the M5 strap ends, and apart
+  set pin_layer [[$block getTech] findLayer $pin_layer_vertical]
+  set bands {}
+  foreach option [frt_strap_end_exclusions $pin_layer_vertical $strap_end_clearance] {
+    if {[regexp {^(top|bottom):([0-9.]+)-([0-9.]+)$} $option -> edge x1 x2]} {
+      lappend bands [list [expr {$edge eq "top" ? "north" : "south"}] [um $x1] [um $x2]]
+    }
+  }
+  set crowded {}
+  set edge_pins {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne $pin_layer} {
+          continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set edge [expr {[$box yMax] >= [$die yMax] ? "north" : "south"}]
+        dict lappend edge_pins $edge [list $x [$bterm getName]]
+        if {[$bterm getName] eq "clk"} {
+          continue
+        }
+        foreach band $bands {
+          lassign $band side x1 x2
+          if {$side eq $edge && $x > $x1 && $x < $x2} {
+            lappend crowded [$bterm getName]
+          }
+        }
+      }
+    }
+  }
+  check pins_clear_of_straps [expr {$crowded eq {}}] \
+    "[llength $crowded] pins within $strap_end_clearance um of an M5 strap end: [lrange $crowded 0 5]"
+  set least ""
+  dict for {edge pins} $edge_pins {
+    set pins [lsort -integer -index 0 $pins]
+    foreach a [lrange $pins 0 end-1] b [lrange $pins 1 end] {
+      set gap [expr {[lindex $b 0] - [lindex $a 0]}]
+      if {$least eq "" || $gap < $least} {
+        set least $gap
+        set pair "[lindex $a 1] and [lindex $b 1]"
+      }
+    }
+  }
+  set spacing [expr {$pin_spacing_tracks * [$pin_layer getPitch]}]
+  check pin_spacing [expr {$least >= $spacing}] \
+    [format "closest M5 pins %.3f um apart (%s), at least %.3f" [dbu_um $least] $pair [dbu_um $spacing]]
 
   # taps
   set untapped [frt_check_taps $tap_reach]

@@ -441,6 +441,17 @@ proc frt_chain_length {elements} {
   return $flops
 }
 
+# The functional constraints hold scan_en at 0, and the timer gives a
+# constant net no slew, so the repair would pass over the scan-enable tree,
+# which switches in test. The case is lifted for the repair alone.
+proc frt_repair_design {args} {
+  global scan_enable
+  set port [get_ports $scan_enable]
+  unset_case_analysis $port
+  repair_design {*}$args
+  set_case_analysis 0 $port
+}
+
 # reports
 
 proc frt_utilization {} {
@@ -506,19 +517,17 @@ proc frt_save_images {stage {extra_lefs {}}} {
   save_image -area $area -resolution $resolution $reports/${stage}_congestion.png
 }
 
-# layout repairs
+# pin placement
 
-# A port pin on an edge within clearance (um) of the end of a strap on its own
-# layer has no way in beside the strap, and the router's detours on the layers
-# below and above collide at the edge. Such pins move along their edge to the
-# nearest free track outside these bands, two tracks from any other pin.
-# Clock pins stay where the floorplan put them.
-proc frt_clear_pins_of_strap_ends {layer_name clearance} {
+# A pin within clearance (um) of the end of a strap on its own layer has no
+# way in beside the strap, and the router's detours on the layers below and
+# above collide at the edge. The stretches of the north and south edges
+# around such strap ends are closed to pins, as place_pins -exclude options.
+proc frt_strap_end_exclusions {layer_name clearance} {
   set block [ord::get_db_block]
   set pin_layer [[ord::get_db_tech] findLayer $layer_name]
   set die [$block getDieArea]
-  set tracks [[$block findTrackGrid $pin_layer] getGridX]
-  set clearance [um $clearance]
+  set reach [um 1]
   set bands {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -529,69 +538,23 @@ proc frt_clear_pins_of_strap_ends {layer_name clearance} {
         if {[$box isVia] || [$box getTechLayer] ne $pin_layer} {
           continue
         }
-        if {[$box yMax] > [$die yMax] - [um 1] || [$box yMin] < [$die yMin] + [um 1]} {
-          lappend bands [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+        set x1 [expr {max([dbu_um [$box xMin]] - $clearance, [dbu_um [$die xMin]])}]
+        set x2 [expr {min([dbu_um [$box xMax]] + $clearance, [dbu_um [$die xMax]])}]
+        if {[$box yMax] > [$die yMax] - $reach} {
+          lappend bands [format top:%.3f-%.3f $x1 $x2]
+        }
+        if {[$box yMin] < [$die yMin] + $reach} {
+          lappend bands [format bottom:%.3f-%.3f $x1 $x2]
         }
       }
     }
   }
-  set in_band {{bands x} {
-    foreach band $bands {
-      if {$x >= [lindex $band 0] && $x <= [lindex $band 1]} {
-        return 1
-      }
-    }
-    return 0
-  }}
-  set edge_pins {}
-  set taken {}
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[$box getTechLayer] ne $pin_layer} {
-          continue
-        }
-        set edge [expr {[$box yMax] == [$die yMax] ? "north" : "south"}]
-        set track [lsearch -exact -integer $tracks [expr {([$box xMin] + [$box xMax]) / 2}]]
-        dict set taken $edge $track 1
-        if {[apply $in_band $bands [lindex $tracks $track]] && ![string match *clk [$bterm getName]]} {
-          lappend edge_pins [list $bpin $edge $track]
-        }
-      }
-    }
+  set options {}
+  foreach band [lsort -unique $bands] {
+    lappend options -exclude $band
   }
-  set reach [um 1.0]
-  foreach entry $edge_pins {
-    lassign $entry bpin edge track
-    dict unset taken $edge $track
-    set found ""
-    for {set step 1} {$found eq "" && $step < [llength $tracks]} {incr step} {
-      foreach next [list [expr {$track - $step}] [expr {$track + $step}]] {
-        set x [lindex $tracks $next]
-        if {$x eq "" || $x < [$die xMin] + $reach || $x > [$die xMax] - $reach || [apply $in_band $bands $x]} {
-          continue
-        }
-        if {![dict exists $taken $edge [expr {$next - 1}]] && ![dict exists $taken $edge $next] &&
-            ![dict exists $taken $edge [expr {$next + 1}]]} {
-          set found $next
-          break
-        }
-      }
-    }
-    set shift [expr {[lindex $tracks $found] - [lindex $tracks $track]}]
-    set status [$bpin getPlacementStatus]
-    set boxes [lmap box [$bpin getBoxes] {list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
-    set bterm [$bpin getBTerm]
-    odb::dbBPin_destroy $bpin
-    set bpin [odb::dbBPin_create $bterm]
-    foreach box $boxes {
-      lassign $box layer x1 y1 x2 y2
-      odb::dbBox_create $bpin $layer [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2
-    }
-    $bpin setPlacementStatus $status
-    dict set taken $edge $found 1
-  }
-  puts "frt_clear_pins_of_strap_ends: [llength $edge_pins] pins moved clear of [llength $bands] strap ends"
+  puts "frt_strap_end_exclusions: [expr {[llength $options] / 2}] stretches of the edges closed to pins"
+  return $options
 }
 
 # timing corners

@@ -10,31 +10,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# macro positions
-# The router reaches a register file's edge pins only where no M5 track
-# crosses them in the mirrored west column, and rows that abut the middle
-# column's east edge end their rails 10 nm from its M1 and M2 obstruction.
-# The west column moves 28 nm east and the middle column 0.144 um west (one
-# period of the M2 to M6 tracks, so its pins keep their access), both into
-# their pin-side keep-outs.
-set macro_shifts {0 0.028 1 -0.144}
-foreach inst [frt_instances_of $macro_master] {
-  regexp {way\D*(\d+)} [$inst getName] -> way
-  if {![dict exists $macro_shifts $way]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$x + [um [dict get $macro_shifts $way]]}] $y
-  $inst setPlacementStatus FIRM
-}
-
-# pin positions
-frt_clear_pins_of_strap_ends $pin_layer_vertical 0.3
-
 # port buffers
-# Every input gets a buffer of its own, which repairs keep.
+# Every input gets a buffer of its own, which repairs keep. buffer_ports
+# passes over scan_en, which the constraints hold constant, so it gets one here.
 buffer_ports -inputs
+insert_buffer -net $scan_enable -buffer_cell $port_buffer -buffer_name ${scan_enable}_port \
+  -net_name ${scan_enable}_buffered
 set_opt_config -keep_port_buffers 1
 detailed_placement
 

@@ -56,6 +56,9 @@ foreach place $way_places orient $way_orients way {0 1 2} {
     east {set x [expr {$side_margin + $core_width - $macro_width}]}
     middle {set x [expr {$side_margin + [snap [expr {($core_width - $macro_width) / 2}] $site_width]}]}
   }
+  if {[dict exists $column_shifts $place]} {
+    set x [expr {$x + [dict get $column_shifts $place]}]
+  }
   set placed 0
   foreach inst $macros {
     set name [$inst getName]
@@ -99,23 +102,6 @@ if {[frt_check_taps $tap_reach] > 0} {
   error "rows without a tap in reach"
 }
 
-# pins
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  return $names
-}
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] $core_height] \
-  -force_to_die_boundary
-set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact [port_names $north_ports] clk] -region top:*
-set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:*
-set_io_pin_constraint -pin_names [port_names $west_ports] -region left:0.5-[expr {$column_bottom - $end_keepout}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
-
 # grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -139,6 +125,30 @@ dict for {layer options} $macro_straps {
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
+
+# pins
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] $core_height] \
+  -force_to_die_boundary
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact [port_names $north_ports] clk] -region top:*
+set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:*
+set_io_pin_constraint -pin_names [port_names $west_ports] -region left:0.5-[expr {$column_bottom - $end_keepout}]
+
+# place_pins keeps its spacing among the pins it places, not to clk.
+set clock_x [dbu_um [lindex [frt_centre [[ord::get_db_block] findBTerm clk]] 0]]
+set clock_reach [expr {($pin_spacing_tracks - 0.5) * [dbu_um [[[ord::get_db_tech] findLayer $pin_layer_vertical] getPitch]]}]
+set clock_band [format top:%.3f-%.3f [expr {$clock_x - $clock_reach}] [expr {$clock_x + $clock_reach}]]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0 \
+  -min_distance $pin_spacing_tracks -min_distance_in_tracks -exclude $clock_band \
+  {*}[frt_strap_end_exclusions $pin_layer_vertical $strap_end_clearance]
 
 # scan flops
 if {[frt_scan_swap $scan_enable] > 0} {

@@ -28,7 +28,7 @@ foreach chain $scan_chains group $groups {
 # timing-driven placement and repair
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
-repair_design
+frt_repair_design
 detailed_placement
 check_placement -verbose
 global_connect

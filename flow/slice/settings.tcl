@@ -23,12 +23,25 @@ set side_margin 0.108
 set pin_keepout 1.08
 set end_keepout 1.08
 
+# The router reaches the mirrored west column's pins only where no M5 track
+# crosses them, so that column sits 28 nm east of the core edge. Rows that
+# abut the middle column's east edge would end their rails 10 nm from its M1
+# and M2 obstruction, so that column moves one period of the M2 to M6 tracks
+# (0.144 um) west, which keeps its pins' access. Both moves go into the
+# columns' pin-side keep-outs.
+set column_shifts {west 0.028 middle -0.144}
+
 # pins
 set north_ports {op_* epoch rst_n clk}
 set south_ports {verdict_* cpl_* credit_* clear_busy queue_empty idle_request}
 set west_ports {scan_*}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set strap_end_clearance 0.3
+# The top's wires that entered pins two tracks apart broke M5 spacing, so the
+# pins stand four tracks apart.
+set pin_spacing_tracks 4
+set port_buffer BUFx4_ASAP7_75t_R
 
 # taps
 set tap_distance 25
@@ -61,3 +74,9 @@ set scan_buffer BUFx2_ASAP7_75t_R
 
 # placement
 set place_density 0.60
+
+# fill
+set fill_cells {
+  DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+  FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
+}
