@@ -11,8 +11,8 @@ frt_load_stage route
 frt_read_built_constraints
 
 # fill
-# Plain fillers of each threshold voltage, because decaps placed after
-# routing can break spacing to wires.
+# The route stage has filled the rows. Plain fillers close any gap that is
+# left, because decaps placed after routing can break spacing to wires.
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose

@@ -50,25 +50,6 @@ if {[frt_check_taps $tap_reach] > 0} {
   error "rows without a tap in reach"
 }
 
-# pins
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  return $names
-}
-set centre [expr {$die_width / 2}]
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $centre $die_height] -force_to_die_boundary
-set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact [port_names $north_ports] clk] \
-  -region top:[expr {$centre - $north_span / 2}]-[expr {$centre + $north_span / 2}]
-set_io_pin_constraint -pin_names [port_names $south_ports] \
-  -region bottom:[expr {$centre - $south_span / 2}]-[expr {$centre + $south_span / 2}]
-set_io_pin_constraint -pin_names [port_names $west_ports] -region left:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
-
 # grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -89,6 +70,26 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $slice_cut_pitch
 define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $slice_cut_pitch
 pdngen
+
+# pins
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+set centre [expr {$die_width / 2}]
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list $centre $die_height] -force_to_die_boundary
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact [port_names $north_ports] clk] \
+  -region top:[expr {$centre - $north_span / 2}]-[expr {$centre + $north_span / 2}]
+set_io_pin_constraint -pin_names [port_names $south_ports] \
+  -region bottom:[expr {$centre - $south_span / 2}]-[expr {$centre + $south_span / 2}]
+set_io_pin_constraint -pin_names [port_names $west_ports] -region left:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0 \
+  {*}[frt_strap_end_exclusions $pin_layer_vertical $strap_end_clearance]
 
 # scan flops
 if {[frt_scan_swap $scan_enable] > 0} {

@@ -11,27 +11,56 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -density $place_density
 
 # scan chains
-# Chain c takes the c-th sixteenth of the clk registers, west to east, and then
-# chain c mod 2 of slice c/2. The ref_clk registers form the last chain.
+# Each clk chain begins and ends at the free top register nearest to its own
+# scan pin on the west edge, so that the ports' budgets cover short wires. The
+# registers between take the c-th sixteenth of the rest, west to east, and
+# then chain c mod 2 of slice c/2. The long hops run between registers, on
+# the full period. A synchronizer's first stage may not end a chain.
 set block [ord::get_db_block]
+set flops [frt_scan_flops_of clk]
+set ends {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  foreach side {in out} {
+    set port [$block findBTerm "scan_${side}\[$chain\]"]
+    lassign [frt_centre $port] px py
+    set best ""
+    foreach flop $flops {
+      if {$side eq "out" && [string match *first_stage* [$flop getName]]} {
+        continue
+      }
+      lassign [frt_centre $flop] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $flop
+        set best_distance $distance
+      }
+    }
+    dict set ends $chain $side $best
+    set flops [lsearch -all -inline -not -exact $flops $best]
+    puts [format "chain %d: scan_%s register %s at %.1f um" $chain $side [$best getName] [dbu_um $best_distance]]
+  }
+}
+
 set flops [lsort -command {apply {{a b} {
   expr {[lindex [frt_centre $a] 0] - [lindex [frt_centre $b] 0]}
-}}} [frt_scan_flops_of clk]]
+}}} $flops]
 set share [expr {double([llength $flops]) / $core_chains}]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {int(round($chain * $share))}]
   set last [expr {int(round(($chain + 1) * $share)) - 1}]
   set slice [$block findInst u_slice_[expr {$chain / 2}]]
   set slice_chain [expr {$chain % 2}]
-  set start [frt_centre [$block findBTerm "scan_in\[$chain\]"]]
+  set head [dict get $ends $chain in]
+  set tail [dict get $ends $chain out]
   set end [frt_centre [$slice findITerm "scan_in\[$slice_chain\]"]]
-  set elements [frt_order_by_location [lrange $flops $first $last] $start $end]
-  lappend elements [list $slice "scan_in\[$slice_chain\]" "scan_out\[$slice_chain\]"]
+  set elements [list $head]
+  lappend elements {*}[frt_order_by_location [lrange $flops $first $last] [frt_centre $head] $end]
+  lappend elements [list $slice "scan_in\[$slice_chain\]" "scan_out\[$slice_chain\]"] $tail
   frt_stitch_chain "scan_in\[$chain\]" "scan_out\[$chain\]" $elements $scan_buffer
 }
 
-# A synchronizer's first stage may not end the chain, so one found last moves
-# to the front.
+# The ref_clk registers form the last chain. A synchronizer's first stage
+# found last moves to the front.
 set start [frt_centre [$block findBTerm "scan_in\[$reference_chain\]"]]
 set end [frt_centre [$block findBTerm "scan_out\[$reference_chain\]"]]
 set elements [frt_order_by_location [frt_scan_flops_of ref_clk] $start $end]
@@ -43,7 +72,7 @@ frt_stitch_chain "scan_in\[$reference_chain\]" "scan_out\[$reference_chain\]" $e
 # timing-driven placement and repair
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
-repair_design
+frt_repair_design
 detailed_placement
 check_placement -verbose
 global_connect

@@ -20,13 +20,20 @@ frt_report_timing route_groute
 # repair on the global routes
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
-repair_design
+frt_repair_design
 detailed_placement
 check_placement -verbose
 global_connect
 global_route -verbose -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 frt_report_timing route_repaired
+
+# fill
+# Decaps and fillers go in ahead of the detailed route, largest first, so
+# that the router keeps its wires clear of the decaps' metal.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
 
 # detailed route
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \

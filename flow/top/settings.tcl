@@ -29,6 +29,8 @@ set north_span 40.0
 set south_span 40.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set strap_end_clearance 0.3
+set port_buffer BUFx4_ASAP7_75t_R
 
 # taps
 set tap_distance 25
@@ -47,6 +49,9 @@ set core_straps {
 }
 set slice_cut_pitch 0.078
 
+# clocks
+set reference_buffer BUFx4_ASAP7_75t_R
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -59,3 +64,9 @@ set scan_buffer BUFx2_ASAP7_75t_R
 
 # placement
 set place_density 0.60
+
+# fill
+set fill_cells {
+  DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+  FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
+}
