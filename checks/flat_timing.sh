@@ -48,7 +48,8 @@ for mode in func shift; do
     [[ -n $unannotated ]] || fail "no annotation count for $mode $corner"
     (( unannotated <= 1000 )) || fail "$unannotated drivers without parasitics in $mode $corner"
 
-    echo "$mode $corner: setup $setup ps, hold $hold ps, $unannotated drivers without wires"
+    endpoints=$(grep -E '^worst setup at ' "$log") || fail "no worst endpoints in $log"
+    echo "$mode $corner: setup $setup ps, hold $hold ps, $unannotated drivers without wires; $endpoints"
     if [[ -z $worst_setup ]] || awk -v a="$setup" -v b="$worst_setup" 'BEGIN { exit !(a < b) }'; then
       worst_setup=$setup
     fi

@@ -45,5 +45,15 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 report_checks -path_delay max -digits 1 > $reports/${mode}_[string tolower $corner]_setup.rpt
 report_checks -path_delay min -digits 1 > $reports/${mode}_[string tolower $corner]_hold.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/${mode}_[string tolower $corner]_electrical.rpt
+# worst endpoint of each side
+proc worst_endpoint {side} {
+  set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] 0]
+  if {$path eq ""} {
+    return none
+  }
+  return [get_full_name [get_property $path endpoint]]
+}
+
 puts [format "flat %s %s setup_wns_ps %.1f hold_wns_ps %.1f" $mode $corner \
   [frt_ps [sta::worst_slack -max]] [frt_ps [sta::worst_slack -min]]]
+puts "worst setup at [worst_endpoint max], worst hold at [worst_endpoint min]"
