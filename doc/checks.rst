@@ -1,0 +1,203 @@
+Own sign-off checks
+===================
+
+The sign-off command judges each level on its own, with the slice as a
+timing view at the top. A few checks of the final layouts stand beside it for
+what it does not measure: timing across the hierarchy, the scan chains and
+the reset behaviour of the routed netlists, and some figures that the
+specification sets for this design. ``make signoff`` runs them after the
+command through ``make signoff-checks``, which runs every check even after one
+fails and fails if any did. Each check is also a make target of its own.
+
+Every check reads the final files of both levels as they stand in build/
+(``finish.v``, ``finish.def``, ``finish.spef``, ``finish.odb`` and the slice's
+views), and prints one line that starts with PASS or FAIL and gives its
+figure. A missing file, a tool that stops, or a report that cannot be read
+gives FAIL. The router and the simulator are the commands that the make
+include in tools/ defines.
+
+Checks
+------
+
+===================== ========================================== ==================================== ========
+target                measures                                   passes when                          run time
+===================== ========================================== ==================================== ========
+``check-flat-timing`` setup and hold WNS of both levels linked   no slack is negative                 50 s
+                      flat, func and shift modes, SS and FF
+``check-scan-shift``  length and polarity of the top's 17 chains traced and simulated chains agree,    20 s
+                      and the slice's 2, traced and simulated    every flop is on one chain
+``check-reset-sim``   control outputs and idle data after both   no unknown control output, data      5 s
+                      resets at their minimum lengths            zero while its valid is low
+``check-utilization`` slice utilization from its final DEF       54% within 1.5 points                3 s
+``check-slvt``        SLVT share of each level's final netlist   at most 25% at each level            2 s
+``check-clock-trees`` clock skew and insertion delay of each     the figures can be measured          30 s
+                      level at SS and FF
+===================== ========================================== ==================================== ========
+
+The whole set takes about 80 seconds with four threads.
+
+Flat timing
+~~~~~~~~~~~
+
+Each corner and mode is timed in a session of its own, with the router's
+timer. The top's netlist and the slice's are linked from Liberty as one
+design. The slice's SPEF is read once for every ``u_slice_N`` with
+``read_spef -path``, and the top's own SPEF after it. When the top's SPEF is
+missing or older than its database, it is extracted from the final database
+with the kit's rules. The constraints are the top's (``frt_top.func.sdc`` and
+``frt_top.shift.sdc``) with the clocks propagated. The register files inside
+the slices have a typical view only, so the flat run gives them the same
+derate of 10% that the slice's own constraints do.
+
+A good run leaves about 400 drivers without parasitics: carry outputs that
+drive nothing and tie cells, which have no wire. More than 1,000 means that a
+SPEF was not read, and the check fails.
+
+The port budgets count from the mean clock arrival of the registers (Paju-FRT
+specification, Port budgets). Linked flat, that mean takes in the slices'
+registers as well as the top's. At FF the slices' registers are clocked about
+29 ps after the top's own, so the top's ports are judged against a reference
+about 24 ps later than in the top's own sign-off. The hold slack of the
+output ports falls by about that much.
+
+Scan shift
+~~~~~~~~~~
+
+The chains are first traced in each final netlist. Each starts at
+``scan_in[n]`` and follows buffers, inverters and scan flops (SI to QN) to
+``scan_out[n]``. At the top a chain enters a slice at its ``scan_in`` pin and
+continues from the same chain's ``scan_out`` pin, with the slice's traced
+length and polarity. SDFH has only QN, so every flop inverts, as does every
+inverter on the way. The trace also requires every flop of the level to lie
+on exactly one chain.
+
+The simulator then runs each level in shift mode, with scan_en at 1, both
+clocks from one 10 ns clock, the resets inactive and the other inputs at 0.
+Every chain gets random bits for 64 cycles more than the longest chain, and
+the response at each ``scan_out`` must equal the stimulus delayed by the
+traced length and inverted where the traced chain inverts. The delay and
+polarity that fit the response are also searched for on their own and
+printed. The kit's RVT cell models are copied at run time into build/checks
+under the LVT and SLVT names, with fill, tap and decap cells as empty
+modules, and the register file is the project's model. The runs have no
+specify paths, and the flops' outputs get 10 ps, so that a clock tree without
+delays cannot race the data.
+
+Reset
+~~~~~
+
+The testbench ``checks/reset_bench.sv`` drives the top's final netlist, with
+the slice's netlist inside, from an unknown state. clk runs at 1.1494 ns and
+ref_clk at 8 ns. rst_n is held low for 16 rising edges of clk and ref_rst_n
+for 4 of ref_clk, the minimum lengths (Paju-FRT interface, Resets). scan_en,
+desc_valid and the other inputs are held at 0, and cpl_ready at 1.
+
+From edge 4, counted as in the interface, the outputs are sampled at every
+falling edge of clk until 64 cycles after desc_ready has risen. desc_ready,
+verdict_valid and cpl_valid must be 0 or 1. verdict_data must be zero
+whenever verdict_valid is not 1, and cpl_data whenever cpl_valid is not 1.
+desc_ready must rise within 1,000 edges, which marks the end of the table
+clear. The plusargs ``+core_reset_cycles`` and ``+timebase_reset_cycles``
+change the reset lengths.
+
+Utilization and SLVT share
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's utilization is the area of its cells, taps and macros over the
+core, read from the final DEF with OpenROAD. Cells of LEF class CORE SPACER
+(fill and decap) are left out. The core is the bounding box of the rows.
+
+The SLVT share counts the standard cells of each level's final netlist,
+without fill, tap and decap cells. The top counts only its own cells, since
+the slices are instances of their own netlist.
+
+Clock trees
+~~~~~~~~~~~
+
+Each level is timed at SS and at FF, a session each, from its final netlist
+and SPEF under its functional constraints, with the clocks propagated. The
+top reads the slice's views. For every clock the check prints the number of
+registers, the least, mean and largest insertion delay at their clock pins,
+the skew (largest less least) and the worst slew there. Clock gates and
+macros are not counted as registers. The targets of the project set no bound
+on skew or insertion delay, so the check fails only when it cannot measure
+them.
+
+Clock slew
+~~~~~~~~~~
+
+The constraints of neither level limit slew (no ``set_max_transition``,
+with ``-clock_path`` or without), so there is no separate measurement of slew
+on clock pins against a limit. The clock tree check prints the worst slew at
+the registers' clock pins, and the sign-off command's own slew limit applies
+to every pin.
+
+Results
+-------
+
+On the final layouts in build/ when this page was written (slice routed
+after the top, so the top was laid out against the slice's earlier views):
+
+===================== ====== ==================================================================
+check                 result figure
+===================== ====== ==================================================================
+flat timing           FAIL   setup 39.5 ps (func, SS), hold -7.1 ps at ``cpl_data[113]`` (FF,
+                             both modes); hold inside the slices 31.2 ps at SS
+scan shift            PASS   slice 2 chains of 1,567 flops, inverting; top chains 0 to 15 of
+                             1,907 or 1,908 flops, chain 16 of 9
+reset simulation      PASS   desc_ready rose after edge 155; no unknown control output and no
+                             data without valid from edge 4 to 219
+slice utilization     PASS   54.24%
+SLVT share            PASS   slice 1.3%, top 4.7%
+clock trees           PASS   slice skew 13.0 ps (SS) and 12.1 ps (FF), insertion 238.0 and
+                             142.3 ps; top clk skew 48.2 and 39.0 ps, insertion 389.7 and
+                             215.8 ps; top ref_clk skew 0.2 and 0.3 ps, insertion 73.0 and
+                             37.9 ps
+===================== ====== ==================================================================
+
+The flat hold miss is on the top's completion port at FF, where the top's own
+timing gives +7.4 ps, and is the shift of reference explained under Flat
+timing.
+
+Failures on bad inputs
+----------------------
+
+Each check was run once on a deliberately bad input, with the router and
+simulator command lines of the make include in ``ROUTER`` and
+``GATE_SIMULATOR``:
+
+=================== ================================================= ===========================================================
+check               command                                           failing line
+=================== ================================================= ===========================================================
+flat timing         ``SLICE_SPEF=bad/header_only.spef``               ``FAIL flat timing: func SS stopped, see
+                    ``checks/flat_timing.sh``, with only the first    build/checks/flat/func_ss.log`` (STA-1670, syntax error at
+                    15 lines of the slice's SPEF                      the end of the file)
+scan shift          ``python3 checks/scan_shift.py --slice``          ``FAIL scan shift: ... wrong: frt_slice scan_in[1],
+                    ``bad/slice_se_low.v``, with one flop's SE tied   frt_top scan_in[1], frt_top scan_in[3], ...`` (the slice's
+                    to 0                                              chain 1 and every top chain through it, 64 wrong bits each)
+reset simulation    ``checks/reset_sim.sh +core_reset_cycles=1``      ``FAIL reset simulation: checked edges 4 to 204, desc_ready
+                                                                      rose after edge 140, 199 unknown control samples, 198 data
+                                                                      samples without valid``
+slice utilization   ``FRT_DEF=build/frt_slice/floorplan.def``         ``FAIL slice utilization: 51.37% of the core (13805 cells,
+                    ``openroad -exit checks/utilization.tcl``         taps and macros; 0 fill and decap left out), target 54%
+                                                                      within 1.5 points``
+SLVT share          ``python3 checks/slvt_share.py``                  ``FAIL SLVT share: frt_slice 92.1% (13810 of 14996),
+                    ``frt_slice=bad/slice_all_slvt.v ...``, with      frt_top 4.7% (1582 of 33842), cap 25%``
+                    every RVT cell renamed SLVT
+clock trees         ``SLICE=bad/frt_slice checks/clock_tree.sh``,     ``FAIL clock trees: unreadable clock report
+                    with every clock pin of the slice left open       build/checks/clocks/frt_slice_ss/reports/finish_clocks.rpt``
+=================== ================================================= ===========================================================
+
+``bad/`` stands for build/checks/bad.
+
+Not covered
+-----------
+
+- Flat timing reads the slice's SPEF as extracted for the slice alone, so
+  coupling to the top's wires over the slices is not counted.
+- The scan shift run checks shift only. Capture, and the chains' timing,
+  are left to the sign-off command's shift mode and to flat timing.
+- The reset run starts from one unknown state in four states and drives no
+  traffic. It covers the top with the slices inside, not the slice alone.
+- The cell models are the kit's typical RVT models, renamed for the other
+  threshold voltages, and timing is not simulated.
