@@ -135,8 +135,8 @@ to every pin.
 Results
 -------
 
-On the final layouts in build/ when this page was written (slice routed
-after the top, so the top was laid out against the slice's earlier views):
+On the final layouts in build/ when this page was written, with the top laid
+out against the slice's current views:
 
 ===================== ====== ==================================================================
 check                 result figure
