@@ -11,9 +11,59 @@ set stage [expr {[info exists ::env(FRT_STAGE)] ? $::env(FRT_STAGE) : "finish"}]
 # session, and each corner's timing view from a session of its own: with
 # several corners loaded, every view would get the slow corner's
 # clock-to-output.
+# An obstruction that lies within a pin's own shape, on its layer, reads as
+# another net at the pin, and the top's wire ends there break the M4
+# end-of-line keep-out. Such rectangles leave the abstract.
+proc drop_obstructions_within_pins {path} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set pins {}
+  set section ""
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s} $line]} {
+      set section pin
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+      set section obs
+    } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    } elseif {$section eq "pin" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+      dict lappend pins $layer [list $x1 $y1 $x2 $y2]
+    }
+  }
+  set kept {}
+  set dropped 0
+  set section ""
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set section obs
+    } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    } elseif {$section eq "obs" && [dict exists $pins $layer] &&
+              [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+      set inside 0
+      foreach box [dict get $pins $layer] {
+        lassign $box px1 py1 px2 py2
+        if {$x1 >= $px1 && $y1 >= $py1 && $x2 <= $px2 && $y2 <= $py2} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} {
+        incr dropped
+        continue
+      }
+    }
+    lappend kept $line
+  }
+  set file [open $path w]
+  puts -nonewline $file [join $kept \n]
+  close $file
+  puts "drop_obstructions_within_pins: $dropped obstructions dropped"
+}
+
 if {![info exists ::env(FRT_CORNER)]} {
   frt_load_stage $stage
   write_abstract_lef -edge_detail 2.0 $views/$design.lef
+  drop_obstructions_within_pins $views/$design.lef
   foreach corner {SS FF TT} {
     exec env FRT_CORNER=$corner FRT_STAGE=$stage [info nameofexecutable] -exit -no_init [info script] >@ stdout 2>@ stderr
   }
