@@ -18,9 +18,11 @@ estimate_parasitics -global_routing
 frt_report_timing route_groute
 
 # repair on the global routes
+# repair_design goes first, because its buffers on the nets into and over
+# the slices cost setup that a later timing repair must see.
+frt_repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
-frt_repair_design
 detailed_placement
 check_placement -verbose
 global_connect
