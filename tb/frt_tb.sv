@@ -131,7 +131,10 @@ module frt_tb;
   longint ref_edges;
   longint ref_release_count;
 
+  // The design's own assertions are held off until the reset has reached every
+  // register, because gate-level runs start from random register states.
   initial begin
+    $assertoff;
     clk = 1'b0;
     ref_clk = 1'b0;
     rst_n = 1'b0;
@@ -375,6 +378,7 @@ module frt_tb;
     #(8.0 * REF_HALF_NS + 8.0);
     ref_release();
     while (cycle < 20) @(posedge clk);
+    $asserton;
     @(negedge clk);
     #(0.2 * period_ns);
     core_reset_release_now();
