@@ -1,11 +1,12 @@
 Layout runs
 ===========
 
-Both levels are laid out by the stage scripts in flow/ (floorplan, place and,
-for the slice, views). The router tool and its command line are named in
-tools/. Every stage writes its database, a DEF, a netlist and reports under
-build/LEVEL/, and the placement stage also writes a layout picture and a
-congestion map (reports/place_layout.png, reports/place_congestion.png).
+Both levels are laid out by the stage scripts in flow/ (floorplan, place,
+cts, route and finish, and for the slice, views). The router tool and its
+command line are named in tools/. Every stage writes its database, a DEF, a
+netlist and reports under build/LEVEL/, and the placement and finishing
+stages also write a layout picture and a congestion map
+(reports/place_layout.png, reports/finish_layout.png).
 
 Floorplan sizes
 ---------------
@@ -31,24 +32,61 @@ and the synthesized slice has 11,675.
 The pin-side keep-out of 1.08 um leaves 30 M3 tracks for the M4 pins to turn
 down before the rows begin. The column ends keep 1.08 um (four rows).
 
+Two columns sit off their nominal place, each inside its own pin-side
+keep-out. The mirrored west column starts 28 nm east of the core edge,
+because the router reaches its pins only where no M5 track crosses them. The
+middle column moves 0.144 um west (one period of the M2 to M6 tracks), so
+that the rows beside its east edge end their rails 46 nm from its M1 and M2
+obstruction instead of 10 nm.
+
+The port pins on the north and south edges are M5 pins, four tracks
+(0.192 um) apart, and none lies within 0.3 um of an M5 strap end, where a pin
+has no way in beside the strap. At two tracks the top's wires that entered
+neighbouring pins broke M5 spacing.
+
 Top
 ~~~
+
+The eight slices stand in one row on a pitch of 83.376 um (channels of
+11.232 um), between a south band of 14.4 um and a north band of 14.0 um, so
+the die is 676.94 um by 174.42 um. The north and south ports are M5 pins
+within 20 um of the die's centre line, at the default spacing of two tracks
+and, as in the slice, clear of the M5 strap ends.
+
+Runs
+----
+
+Each row is a run of one level to GDS. Setup is the worst slack at SS and
+hold the worst at FF, both on the extracted routed layout as the finishing
+stage reports them. Markers are the detailed router's count at the end of
+the route.
+
+======= ======== ============ =========== ======== ============ ===============
+run     level    setup (ps)   hold (ps)   markers  fill cells   other instances
+======= ======== ============ =========== ======== ============ ===============
+first   slice    +76.8        +11.9       0        150,732      16,979
+first   top      -346.2       +3.4        18       953,615      47,202
+second  slice    +92.8        +10.1       0        38,382       17,138
+second  top      +39.5        +7.4        2        133,359      45,279
+third   top      -1.5         +5.2        2        131,778      47,781
+fourth  top      +95.0        +6.7        2        131,040      47,345
+======= ======== ============ =========== ======== ============ ===============
+
+Other instances are the cells, taps and blocks. The top's taps and end caps
+are 11,429 in every run.
+
+First run
+~~~~~~~~~
 
 With the slice's abstract written with every used layer closed, its M5
 pins lay inside the M5 obstruction, which also reached 23 nm past the
 slice's edge. The top's first detailed route rose past 9,000 markers, all on
 M5, M6 and V6 along the slices' north and south edges, and was stopped. The
-abstract now keeps the slice's shapes within 2 um of its edges, and the
-route ended at 35 markers: six M5 shorts between the top's port pins and the
-M5 strap ends at the middle of its north and south edges, and M5 spacing at
-a few slice pins. Extraction refused the shorts, so fill was not reached.
-
-The third run moved 49 of the top's port pins clear of the strap ends and
-gave every input a buffer. The route ends at 18 markers, all M5 spacing
-where the top's wires enter slice pins two tracks apart (x = 64, 146, 230,
-314, 396, 480 and 564 um on the slices' edges), and extraction, fill and the
-GDS went through. Setup misses at SS on seven ports of the scan chains alone,
-which the functional constraints time at the clock's period:
+abstract now keeps the slice's shapes within 2 um of its edges. The run
+that the table records moved 49 of the top's port pins clear of the strap
+ends in the tree stage and gave every input a buffer. Its route ended at 18
+markers, 16 of them M5 spacing where the top's wires enter slice pins two
+tracks apart, and setup missed at SS on the scan ports alone:
 
 ::
 
@@ -58,33 +96,117 @@ which the functional constraints time at the clock's period:
    u_slice_5  -> scan_out[11]    -30.1 ps
    scan_in[15] -> g_merge[7].u_merge.tail_data[85]   -2.7 ps
 
-After the tree these paths missed by 1.8 ps. On the global routes the repair
-inserted 3,616 hold buffers and repair_design 6,535 buffers in 6,331 nets,
-and the scan_out paths, 600 um long and held at the output's zero minimum
-delay, came out 460 ps short. Every other path meets setup at SS. Hold is
-+20.8 ps at SS and +3.4 ps at FF. The top holds 35,765 cells, 11,429 taps,
-8 slices and 953,615 fillers, at 75.5% of the core. The tree's latency at
-the registers is 394.5 to 421.7 ps at SS (27.2 ps of spread) and 211.6 to
-238.6 ps at FF, with a largest clock-pin slew of 32.6 ps at TT. ref_clk's
-nine registers are clocked straight from the port (10 ps at SS).
+Sign-off read 12 pins of the slice over the 320 ps slew limit at SS
+(rebuffer37/A at 343.5 ps) and, in the top, ref_clk driving its nine
+registers with no tree or port buffer.
+
+Second run and after
+~~~~~~~~~~~~~~~~~~~~
+
+The slice's slew misses all lay in the scan-enable tree (scan_en through
+rebuffer1484 and the INVx1 rebuffer3 into eleven inverters). The functional
+constraints hold scan_en at 0, and the router's timer gives a constant net
+no slew at all, so repair_design passed the tree over while sign-off, which
+times it, read 331 ps to 343 ps. repair_design now runs with the case on
+scan_en lifted, and scan_en, which buffer_ports leaves out as a constant
+port, gets a port buffer of its own. Sign-off's electrical items now pass
+on the slice at every corner and in both modes:
+
+::
+
+   pass slew/func/SS     0 pins over; worst rebuffer120/A 0.2647 ns (at most 0.32)
+   pass slew/shift/SS    0 pins over; worst rebuffer120/A 0.2647 ns (at most 0.32)
+   pass port_buffers     0 ports meet logic with no buffer or pad between
+
+The column shifts and the pins' clearance of the strap ends, which the first
+run applied in the tree stages, are now part of the floorplans and of
+place_pins (-exclude), and the slice's pins stand four tracks apart. The 16
+M5 markers are gone. The two markers left are M6 spacing between the top's
+VSS strap at y = 16.056 to 16.344 um and u_slice_5 and u_slice_6, 2 um inside
+their south edge, and were in the first run too:
+
+::
+
+   Metal Spacing  net:VSS inst:u_slice_5  (429.248, 16.344) - (429.680, 16.400) on M6
+   Metal Spacing  net:VSS inst:u_slice_6  (580.336, 16.344) - (580.768, 16.400) on M6
+
+Each of the top's sixteen clk chains now begins and ends at the top register
+nearest to its scan pins (87 um to 93 um from them in the fourth run, since
+no clk register stands nearer the west edge), so the long hops to and from
+the slices run between registers on the full period. At SS the worst paths
+are:
+
+=================================== ============ ============
+path                                first run    fourth run
+=================================== ============ ============
+scan_in to its first element        -2.7 ps      +253.2 ps
+last element to scan_out            -346.2 ps    +250.3 ps
+slice scan_out to the last register none         +182.9 ps
+register to slice scan_in           unrecorded   +538.9 ps
+=================================== ============ ============
+
+The chains hold 341 or 342 elements, and none ends on a synchronizer's first
+stage. ref_clk now drives a port buffer beside its pin, which drives one
+clock buffer amid the nine registers (73.0 ps of latency and 0.1 ps of spread
+at SS). The clk tree's spread at the registers is 40.5 ps at SS in the fourth
+run, against 27.2 ps in the first.
+
+The 6,535 buffers that repair_design inserted on the global routes of the
+first run were not on the scan nets. They are the router's own cures for
+nets into or over the slices (RSZ-9972, "into or over blocks that need
+sharper edges": 6,912 nets then), which no limit of the specification asks
+for. In the second run repair_design found 2 slew violations and inserted
+7,138 buffers, 6,389 of them under that cure (load_slew), all after the
+setup repair. The setup that they cost was never repaired, and the top
+came out at +39.5 ps in the second run and -1.5 ps in the third
+(u_admission.desc_ready). From the fourth run on, repair_design comes first
+on the global routes: it found 1 slew violation and inserted 6,940 buffers
+for 6,816 such nets, and the setup repair after it left +53.8 ps on the
+global routes, where the third run had -157.7 ps.
+
+Sign-off's routing check on the second run read 8 M4 end-of-line keep-out
+markers where the top's wires end on the scan_in[1] pin of four slices. The
+slice's abstract held an M4 obstruction equal to that pin, which read as
+another net at the pin. The views now drop obstructions that lie within a
+pin's own shape, and the third and fourth runs were laid out against them.
+
+Sign-off's checks of slack, electrical rules, clocks, routing and placement
+pass on the second slice and the fourth top. Each still reports its pending
+row, under which nothing fails any more. At the top they read:
+
+::
+
+   pass setup/func/SS    0.11427 ns (at least 0), cpl_ready to u_centre.u_tail_gate.u_icg/ENA
+   pass hold/func/FF     0.009577 ns (at least 0)
+   pass slew/func/SS     0 pins over; worst u_slice_7/verdict_code[3] 0.09066 ns (at most 0.32)
+   pass port_buffers     0 ports meet logic with no buffer or pad between
+   pass tree/func        5470 clock pins
+   pass rules            0 violations
+
+The router's two M6 markers do not show in sign-off's routing check.
+
+Decaps of five sizes and the plain fillers now fill the rows ahead of the
+detailed route, largest first, so that the router keeps its wires clear of
+the decaps' metal. The second top run held 75,295 DECAPx10 and 133,359 fill
+cells in all, against 953,615 fillers, and every row is filled.
 
 Open items
 ----------
 
 - The slice is 72 um wide, not the planned 95 um, and the top 677 um, not
   860 um. The specification's floorplan table should follow the netlist.
-- The top's route leaves 18 M5 spacing markers at slice pins.
-- At the top, the scan ports miss setup in the functional mode by up to
-  346 ps after the global-route repair. The slice's routed view gives 458 ps
-  from clk to scan_out, against 365 ps in the placed view.
-- repair_design at the top's global routes inserts 6,535 buffers. The nets
-  it repairs have not been looked at.
-- rebuffer3 in the slice is 11 ps over the SS slew limit by sign-off's
-  reading.
-- The tree builder leaves ref_clk's nine registers on the port's net, which
-  sign-off's clocks and port-buffer checks fail. A buffer inserted on that
-  net after the tree (insert_buffer -net) is not yet in the top's stage.
+- The router leaves two M6 spacing markers between the top's VSS strap and
+  u_slice_5 and u_slice_6, which sign-off's routing check does not report.
+- repair_design at the top's global routes still inserts about 7,000
+  buffers for the router's cures of nets into or over the slices. Turning
+  these cures off is a setting of the router, which belongs with the tool's
+  own files in tools/.
+- The hold repair at the top's global routes inserts about 3,000 buffers
+  (1,390 to 3,402 over the last three runs).
+- The first and last register of each top chain is 87 um to 93 um from its
+  scan pins, because no clk register stands nearer the west edge.
+- The slice's route stage still repairs design rules after timing. It
+  inserts few buffers there, and its order was left as it was.
+- The decaps add leakage that no power figure has counted yet.
 - The top's IR drop and the M6 to M7 cut pitch at sign-off's rules are
   unchecked.
-- scan_in[15] reaches its first register, 600 um east, through eleven buffers
-  (+20.8 ps in the functional mode).
