@@ -159,10 +159,11 @@ sim:
 # sign-off
 
 bench-slice:
-	signoff run -j $(THREADS) signoff/frt_slice.toml --only lock,design,bench
+	signoff run -j $(THREADS) signoff/frt_slice.toml --only lock,design,bench,coverage
 
+# mutants take about seven minutes on eight cores
 bench-top:
-	signoff run -j $(THREADS) signoff/frt_top.toml --only lock,design,bench
+	signoff run -j $$(( $(THREADS) * 2 )) signoff/frt_top.toml --only lock,design,bench,coverage,mutants
 
 early-slice: $(SLICE)/place.odb
 	signoff run -j $(THREADS) signoff/frt_slice.toml --early $(SLICE)/place.def
