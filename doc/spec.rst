@@ -365,6 +365,27 @@ about 92 um wide and the outline about 4.8:1, but with 128 macros against the
 specification's 96, so WAYS stays at 3. The derivation of both outlines is in
 the layout runs record (runs/README.rst).
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit a95ea67. Both levels had then reached GDS, and
+the testbench, gate-level simulation, coverage and mutant checks passed on
+it. The outlines, pins, macros and scan structure are frozen with it, and an
+RTL change after the freeze needs a reason from a report, a review or a
+failing test.
+
+============ ========================== ============== =========================================
+level        die                        area           derivation
+============ ========================== ============== =========================================
+frt_slice    72.144 x 145.8 um          10,519 um2     540 rows for four abutted macros and two
+                                        (core 10,487)  end bands; width for 54% utilization of
+                                                       cells, taps and macros over the core
+frt_top      676.944 x 174.42 um        118,072 um2    eight slices on an 83.376 um pitch (11.232
+                                                       um channels), end margins of about 10 um,
+                                                       a north band of 14.0 um and a south band
+                                                       of 14.4 um around the slices' 145.8 um
+============ ========================== ============== =========================================
+
 The slice routes on M1 to M6 with its supply pins on M6. The top routes on M1
 to M7, with M7 straps over the slices joined to their M6 pins. Inside the
 bands the top can route horizontally only on M4 and M6, which sets the band
