@@ -26,7 +26,7 @@ sdc = ["constraints/frt_top.shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after placement"
 
@@ -44,3 +44,8 @@ reason = "the timebase reset pin is asynchronous and meets only its two-register
 scheme = "synchroniser"
 from = ["u_timebase.level"]
 reason = "the timebase level holds for 32 reference cycles and enters clk through a two-register synchronizer"
+
+[[allow]]
+what = "constant_output"
+names = ["cpl_data[133]", "cpl_data[134]", "cpl_data[135]"]
+reason = "the completion word's spare bits, zero by the interface"
