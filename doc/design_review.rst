@@ -58,9 +58,9 @@ C1   A flush leaves old notices queued behind           serious  The flush answe
 C2   A tiny fragment that misses gets the same code as  serious  Codes 9 (whole), 10 (tiny miss) and 11 (malformed   classify, aging
      a hit, so the user cannot tell whether a dropped            miss); a verdict with no entry never queues a
      notice will follow, and closes the wrong entry              notice
-C3   The first fragment of a datagram meets a full set  minor    After a slow-path verdict the policy engine sends   hazards (full set, then a
-     and goes to the slow path; a later fragment opens           every later fragment of the datagram to the slow    free way)
-     an entry that never completes                               path; the rule is in the interface
+C3   The first fragment of a datagram meets a full set  minor    After a slow-path verdict the policy engine handles hazards (full set, then a
+     and goes to the slow path; a later fragment opens           the whole datagram in the slow path; the entry a   free way); the held way
+     an entry that never completes                               later fragment opens ends by expiry (open)         stays listed as open
 C4   ref_rst_n clears a level of 1 to 0, the edge       serious  The level is set at the prescaler's wrap and        reset_ref (reset at each
      detector counts the fall, and the epoch ticks               cleared 32 cycles later; only its rising edge       of the 64 prescaler
      early                                                       ticks                                              phases)

@@ -15,6 +15,7 @@ name = "frt_slice"
 lef = "build/frt_slice/views/frt_slice.lef"
 gds = "build/frt_slice/finish.gds"
 lib = { slow = "build/frt_slice/views/frt_slice_ss.lib", typical = "build/frt_slice/views/frt_slice_tt.lib", fast = "build/frt_slice/views/frt_slice_ff.lib" }
+report = "build/signoff/frt_slice/report.json"
 
 [[mode]]
 name = "func"
