@@ -45,7 +45,7 @@ set rail_pitch 0.54
 set core_straps {
   M5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7}
   M6 {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4}
-  M7 {-width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.7}
+  M7 {-width 0.544 -spacing 0.128 -pitch 2.7 -offset 1.35}
 }
 set slice_cut_pitch 0.078
 
