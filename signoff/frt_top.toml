@@ -26,10 +26,10 @@ name = "shift"
 sdc = ["constraints/frt_top.shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
+hold = { scan_en = 0, "u_slice_*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and the chains stitched after placement"
+reason = "the scan flops are swapped in after the floorplan and the chains stitched after placement, which rewires the slices' scan inputs; with scan_en at 0 they carry no function"
 
 [[crossing]]
 scheme = "reset"
