@@ -190,11 +190,35 @@ detailed route, largest first, so that the router keeps its wires clear of
 the decaps' metal. The second top run held 75,295 DECAPx10 and 133,359 fill
 cells in all, against 953,615 fillers, and every row is filled.
 
+Sign-off runs
+-------------
+
+Whole sign-off runs, with their status lines kept in runs/signoff/.
+
+======== ======== ================ ========== ========= ========== ===============================================
+run      level    verdict          setup (ps) hold (ps) IR drop    failures other than stale pending rows
+======== ======== ================ ========== ========= ========== ===============================================
+1        slice    FAIL             +62.6      +10.3     n/a        gatesim (assertions before reset), 12 slew pins
+                                                                   over, 9 ports without a buffer
+2        slice    FAIL             +102.4     +9.8      0.61%      none (the record row was stale)
+3        slice    PASS             +102.4     +9.8      0.61%      none
+1        top      FAIL             +114.3     +9.6      1.40%      IR drop, spare constant outputs, rewired slice
+                                                                   scan inputs, level (slice run 2), record
+======== ======== ================ ========== ========= ========== ===============================================
+
+The top's first run read its worst drop at the middle of u_slice_6 (VDD,
+9.5 mV) and u_slice_1 (VSS, 9.8 mV), where each slice's 96 mW enters through
+the crossings of the top's M7 straps with the slice's M6 pins. The M7 pitch
+was halved from 5.4 um to 2.7 um, which doubles the crossings, and the top
+was laid out again (5 minutes, setup and hold still met at the finishing
+stage). The constant spare bits cpl_data[135:133] were listed under
+[[allow]], and the slices' scan inputs, which the chain stitching rewires,
+are held at 0 with scan_en in the equivalence checks; both then passed in
+runs with --only. The whole run took 54 minutes, 49 of them in DRC.
+
 Open items
 ----------
 
-- The slice is 72 um wide, not the planned 95 um, and the top 677 um, not
-  860 um. The specification's floorplan table should follow the netlist.
 - The router leaves two M6 spacing markers between the top's VSS strap and
   u_slice_5 and u_slice_6, which sign-off's routing check does not report.
 - repair_design at the top's global routes still inserts about 7,000
@@ -208,5 +232,5 @@ Open items
 - The slice's route stage still repairs design rules after timing. It
   inserts few buffers there, and its order was left as it was.
 - The decaps add leakage that no power figure has counted yet.
-- The top's IR drop and the M6 to M7 cut pitch at sign-off's rules are
-  unchecked.
+- The top's IR drop with the denser M7 straps is not yet read by a whole
+  run.
