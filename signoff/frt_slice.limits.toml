@@ -29,3 +29,10 @@ uncertainty_ns = [0.010, 0.030]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.010, 0.030]
+
+# outline at the specification's 54% slice utilization, frozen with the RTL:
+# cells, taps and the twelve macros take about 5,680 um2, so 53% to 55% of the core
+[[goal]]
+figure = "die_area_um2"
+min = 10300
+max = 10800

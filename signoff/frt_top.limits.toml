@@ -79,3 +79,9 @@ min = 0.99
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 14
+
+# outline frozen with the RTL: eight slices at 54% utilization, channels of at
+# most 12 um and the two bands, in an outline of about 5:1
+[[goal]]
+figure = "die_area_um2"
+max = 121000
