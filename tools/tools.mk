@@ -2,6 +2,8 @@
 
 SYNTH := gatesyn
 ROUTER := laypnr -exit -no_init -no_splash -threads $(THREADS)
+# the router's own settings, sourced by each layout stage
+ROUTER_SETTINGS := tools/router_settings.tcl
 SIMULATOR := poppy sim
 EQUIV := eqcheck
 
