@@ -29,7 +29,7 @@ EQUIV_BUDGET_S := 900
 
 SLICE := build/frt_slice
 TOP := build/frt_top
-LAYOUT = FRT_BUILD=$(1) FRT_THREADS=$(THREADS) $(ROUTER) $(2) > $(1)/$(basename $(notdir $(2))).log 2>&1 \
+LAYOUT = FRT_BUILD=$(1) FRT_THREADS=$(THREADS) FRT_ROUTER_SETTINGS=$(ROUTER_SETTINGS) $(ROUTER) $(2) > $(1)/$(basename $(notdir $(2))).log 2>&1 \
   || { tail -30 $(1)/$(basename $(notdir $(2))).log; exit 1; }
 
 .PHONY: gates-slice all sim synth-slice synth-top floorplan-slice place-slice cts-slice route-slice finish-slice views-slice \
@@ -65,7 +65,8 @@ cell-counts: $(SLICE)/synth.v $(TOP)/synth.v
 # layout
 # Each stage restarts from the database of the one before.
 
-$(SLICE)/floorplan.odb: $(SLICE)/synth.v flow/common.tcl flow/slice/settings.tcl flow/slice/floorplan.tcl $(CONSTRAINTS)
+$(SLICE)/floorplan.odb: $(SLICE)/synth.v flow/common.tcl flow/slice/settings.tcl flow/slice/floorplan.tcl $(CONSTRAINTS) \
+  $(ROUTER_SETTINGS)
 	$(call LAYOUT,$(SLICE),flow/slice/floorplan.tcl)
 
 $(SLICE)/place.odb: $(SLICE)/floorplan.odb flow/slice/place.tcl
@@ -84,7 +85,7 @@ $(SLICE)/views/frt_slice.lef: $(SLICE)/place.odb flow/slice/views.tcl
 	$(call LAYOUT,$(SLICE),flow/slice/views.tcl)
 
 $(TOP)/floorplan.odb: $(TOP)/synth.v $(SLICE)/views/frt_slice.lef flow/common.tcl flow/top/settings.tcl \
-  flow/top/floorplan.tcl $(CONSTRAINTS)
+  flow/top/floorplan.tcl $(CONSTRAINTS) $(ROUTER_SETTINGS)
 	$(call LAYOUT,$(TOP),flow/top/floorplan.tcl)
 
 $(TOP)/place.odb: $(TOP)/floorplan.odb flow/top/place.tcl

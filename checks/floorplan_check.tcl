@@ -21,7 +21,8 @@ proc near {a b tolerance} {
 
 proc run_checks {} {
   global build reports macro_master tap_master
-  global core_rows target_utilization planned_size column_roles way_orients way_places column_shifts
+  global core_rows target_utilization planned_size column_roles column_orients way_order
+  global track_period mirrored_offset unmirrored_offset pair_gap
   global pin_keepout end_keepout north_ports south_ports west_ports tap_reach
   global pin_layer_vertical strap_end_clearance pin_spacing_tracks
   global signal_layers clock_layers supply_pin_layer scan_chains
@@ -52,22 +53,27 @@ proc run_checks {} {
 
   # macros
   set macros [frt_instances_of $macro_master]
-  check macro_count [expr {[llength $macros] == 3 * [llength $column_roles]}] "[llength $macros] macros"
+  set ways [llength $way_order]
+  check macro_count [expr {[llength $macros] == $ways * [llength $column_roles]}] "[llength $macros] macros"
+  set core_x1 [dbu_um [[$block getCoreArea] xMin]]
+  set core_x2 [dbu_um [[$block getCoreArea] xMax]]
+  set last [expr {[llength $column_roles] - 1}]
   set bodies {}
-  foreach place $way_places orient $way_orients way {0 1 2} {
+  set spans {}
+  foreach role $column_roles orient $column_orients index [lsearch -all $column_roles *] {
     set column {}
     foreach inst $macros {
-      if {[regexp {way\D*(\d+)} [$inst getName] -> index] && $index == $way} {
+      if {[lindex [regexp -inline {(key|state)_(hi|lo)} [$inst getName]] 0] eq $role} {
         lappend column $inst
       }
     }
     set column [lsort -command {apply {{a b} {
       expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}
     }}} $column]
-    set roles [lmap inst $column {lindex [regexp -inline {(key|state)_(hi|lo)} [$inst getName]] 0}]
-    check "way${way}_order" [expr {$roles eq $column_roles}] "north to south: $roles"
+    set order [lmap inst $column {lindex [regexp -inline {way\D*(\d+)} [$inst getName]] 1}]
+    check "${role}_order" [expr {$order eq $way_order}] "ways north to south: $order"
     set orients [lsort -unique [lmap inst $column {$inst getOrient}]]
-    check "way${way}_orient" [expr {$orients eq $orient}] "orientation $orients, planned $orient"
+    check "${role}_orient" [expr {$orients eq $orient}] "orientation $orients, planned $orient"
     set xs [lsort -unique [lmap inst $column {[$inst getBBox] xMin}]]
     set abutted [expr {[llength $xs] == 1}]
     foreach upper [lrange $column 0 end-1] lower [lrange $column 1 end] {
@@ -75,19 +81,25 @@ proc run_checks {} {
         set abutted 0
       }
     }
-    check "way${way}_abutted" $abutted "one x and no gaps in the column"
+    check "${role}_abutted" $abutted "one x and no gaps in the column"
     set box [[lindex $column 0] getBBox]
     set x1 [dbu_um [$box xMin]]
     set x2 [dbu_um [$box xMax]]
-    set shift [expr {[dict exists $column_shifts $place] ? [dict get $column_shifts $place] : 0}]
-    switch $place {
-      west {set ok [near $x1 [expr {[dbu_um [[$block getCoreArea] xMin]] + $shift}] 0.001]}
-      east {set ok [near $x2 [expr {[dbu_um [[$block getCoreArea] xMax]] + $shift}] 0.06]}
-      middle {set ok [near [expr {($x1 + $x2) / 2}] [expr {$width / 2 + $shift}] 0.1]}
-    }
-    check "way${way}_place" $ok [format "%s column from x = %.3f to %.3f" $place $x1 $x2]
+    lappend spans [list $x1 $x2]
 
-    # pins face the logic: inward at the edges
+    # x on the track period, at an offset where the pins are reached
+    set offset [expr {fmod($x1 + 0.0001, $track_period) - 0.0001}]
+    set allowed [expr {$orient eq "MY" ? [list $mirrored_offset] : [list $unmirrored_offset 0.090]}]
+    set on_offset 0
+    foreach value $allowed {
+      if {[near $offset $value 0.0005]} {
+        set on_offset 1
+      }
+    }
+    check "${role}_tracks" $on_offset [format "x = %.3f, %.3f into the %.3f um period (allowed %s)" \
+      $x1 $offset $track_period $allowed]
+
+    # pins face the logic: inward at the edges, outward in the middle pair
     set pin_side ""
     foreach inst $column {
       set centre [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
@@ -99,23 +111,41 @@ proc run_checks {} {
       }
     }
     set pin_side [lsort -unique $pin_side]
-    set inward [dict get {west east middle {east west} east west} $place]
-    check "way${way}_pins" [expr {[llength $pin_side] == 1 && $pin_side in $inward}] "signal pins on the $pin_side side"
+    set facing [expr {$index % 2 == 0 ? "east" : "west"}]
+    check "${role}_pins" [expr {$pin_side eq $facing}] "signal pins on the $pin_side side, planned $facing"
 
-    # keep-outs on the pin side and the column ends, none on the far side
     set y1 [dbu_um [[[lindex $column end] getBBox] yMin]]
     set y2 [dbu_um [[[lindex $column 0] getBBox] yMax]]
     if {$pin_side eq "east"} {
       set keep [list $x1 [expr {$y1 - $end_keepout}] [expr {$x2 + $pin_keepout}] [expr {$y2 + $end_keepout}]]
-      set far_edge $x1
     } else {
       set keep [list [expr {$x1 - $pin_keepout}] [expr {$y1 - $end_keepout}] $x2 [expr {$y2 + $end_keepout}]]
-      set far_edge $x2
     }
-    lappend bodies [list $way $keep $far_edge $y1 $y2 $place]
+    lappend bodies [list $role $keep]
   }
+
+  # columns at the core's edges and a back-to-back pair in the middle
+  check west_column [expr {[lindex $spans 0 0] >= $core_x1 && [lindex $spans 0 0] - $core_x1 < $track_period}] \
+    [format "x = %.3f, core from %.3f" [lindex $spans 0 0] $core_x1]
+  check east_column [near [lindex $spans end 1] $core_x2 0.001] \
+    [format "ends at %.3f, core to %.3f" [lindex $spans end 1] $core_x2]
+  set gap [expr {[lindex $spans 2 0] - [lindex $spans 1 1]}]
+  set pair_centre [expr {([lindex $spans 1 0] + [lindex $spans 2 1]) / 2}]
+  check middle_pair [expr {[near $gap $pair_gap 0.001] && [near $pair_centre [expr {$width / 2}] 0.2]}] \
+    [format "%.3f um apart, centred at %.3f of %.3f" $gap $pair_centre $width]
+  set in_gap 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[dbu_um [$box xMax]] > [lindex $spans 1 1] && [dbu_um [$box xMin]] < [lindex $spans 2 0] &&
+        [dbu_um [$box yMax]] > $y1 && [dbu_um [$box yMin]] < $y2} {
+      incr in_gap
+    }
+  }
+  check pair_gap_rows [expr {$in_gap == 0}] "$in_gap rows between the middle columns"
+
+  # keep-outs on the pin side and the column ends, none on the far side
   foreach body $bodies {
-    lassign $body way keep far_edge y1 y2 place
+    lassign $body role keep
     lassign [lmap v $keep {um $v}] kx1 ky1 kx2 ky2
     set inside 0
     foreach inst [$block getInsts] {
@@ -127,19 +157,25 @@ proc run_checks {} {
         incr inside
       }
     }
-    check "way${way}_keepout" [expr {$inside == 0}] "$inside cells inside the keep-out"
-    if {$place eq "middle"} {
-      set beside 0
-      foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box yMin] >= [um $y1] && [$box yMax] <= [um $y2] &&
-            abs([$box xMin] - [um $far_edge]) <= [um 0.054]} {
-          incr beside
-        }
-      }
-      check "way${way}_far_side" [expr {$beside > 0}] "$beside rows start at the side without pins"
-    }
+    check "${role}_keepout" [expr {$inside == 0}] "$inside cells inside the keep-out"
   }
+
+  # top outline, from this slice and the top's settings
+  set top [interp create]
+  $top eval [list source $root/flow/top/settings.tcl]
+  set outline_settings [dict create row_height 0.27]
+  foreach name {channel slice_step side_margin end_margin slice_count south_band north_band} {
+    dict set outline_settings $name [$top eval [list set $name]]
+  }
+  interp delete $top
+  lassign [frt_top_outline $width $height $outline_settings] top_width top_height pitch first_x
+  set ratio [expr {$top_width / $top_height}]
+  check top_aspect_ratio [expr {$ratio >= 4.75 && $ratio <= 5.25}] \
+    [format "%.3f x %.3f um, %.2f:1, planned 4.75 to 5.25" $top_width $top_height $ratio]
+  set last_x [expr {$first_x + ([dict get $outline_settings slice_count] - 1) * $pitch + $width}]
+  set channels [list [expr {$pitch - $width}] $first_x [expr {$top_width - $last_x}]]
+  check top_channels [expr {[tcl::mathfunc::max {*}$channels] <= 12.0}] \
+    [format "between slices %.3f um, west end %.3f, east end %.3f, at most 12" {*}$channels]
 
   # pins by edge
   set edges [dict create north $north_ports south $south_ports west $west_ports]

@@ -55,11 +55,20 @@ proc frt_load_netlist {top} {
   global build
   read_verilog $build/synth.v
   link_design $top
+  frt_tool_settings
 }
 
 proc frt_load_stage {stage} {
   global build
   read_db $build/$stage.odb
+  frt_tool_settings
+}
+
+# The make include names a file of the router's own settings.
+proc frt_tool_settings {} {
+  if {[info exists ::env(FRT_ROUTER_SETTINGS)] && $::env(FRT_ROUTER_SETTINGS) ne ""} {
+    uplevel #0 [list source $::env(FRT_ROUTER_SETTINGS)]
+  }
 }
 
 proc frt_save_stage {stage} {
@@ -100,6 +109,26 @@ proc frt_instances_of {master_pattern {name_pattern *}} {
     }
   }
   return $found
+}
+
+# top outline
+
+# The top's die from the slice's size and the top's settings: slices on a
+# pitch that keeps them in step with the sites and M5 tracks, end margins at
+# both ends and the bands north and south. Returns the die's width and
+# height, the slice pitch and the first slice's x, in microns. Each division
+# gives up 1e-6 before rounding up, so that a whole number of steps read with
+# float error is not rounded up to the next one.
+proc frt_top_outline {slice_width slice_height settings} {
+  foreach name {channel slice_step side_margin end_margin slice_count south_band north_band row_height} {
+    set $name [dict get $settings $name]
+  }
+  set pitch [expr {ceil(($slice_width + $channel) / $slice_step - 1e-6) * $slice_step}]
+  set first_x [expr {ceil(($side_margin + $end_margin) / $slice_step - 1e-6) * $slice_step}]
+  set last_x [expr {$first_x + ($slice_count - 1) * $pitch + $slice_width}]
+  set die_width [expr {ceil(($last_x + $first_x) / $slice_step - 1e-6) * $slice_step}]
+  set rows [expr {int(ceil(($south_band + $slice_height + $north_band) / $row_height - 1e-6))}]
+  return [list $die_width [expr {$rows * $row_height}] $pitch $first_x]
 }
 
 # rows and taps

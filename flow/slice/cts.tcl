@@ -78,11 +78,10 @@ proc beside_clock_pins {macro} {
 set macro_branch {}
 set columns {}
 foreach inst $macros {
-  regexp {way\D*(\d+)} [$inst getName] -> way
-  dict lappend columns $way $inst
+  dict lappend columns [lindex [regexp -inline {(key|state)_(hi|lo)} [$inst getName]] 0] $inst
 }
-dict for {way members} $columns {
-  set column [clock_buffer way${way}_macro_clock $column_buffer_cell $trunk]
+dict for {role members} $columns {
+  set column [clock_buffer ${role}_macro_clock $column_buffer_cell $trunk]
   set column_net [[$column findITerm Y] getNet]
   set ys {}
   foreach inst $members {

@@ -32,6 +32,14 @@ set core_height [expr {$core_rows * $row_height}]
 set share [expr {$target_utilization - $tap_allowance - $repair_allowance}]
 set core_width [expr {($cell_area + $scan_growth + $macro_area) / $share / $core_height}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+proc track_offset {x} {
+  global track_period
+  set offset [expr {fmod($x, $track_period)}]
+  return [expr {$offset > $track_period - 0.0005 ? 0.0 : $offset}]
+}
+while {abs([track_offset [expr {$side_margin + $core_width - $macro_width}]] - $unmirrored_offset) > 0.0005} {
+  set core_width [expr {$core_width + $site_width}]
+}
 puts [format "core: %.3f x %.3f um for %.0f um2 of cells, %.0f of scan growth and %.0f of macros" \
   $core_width $core_height $cell_area $scan_growth $macro_area]
 
@@ -41,43 +49,45 @@ initialize_floorplan -die_area [list 0 0 $die_width $core_height] \
 source $platform/openRoad/make_tracks.tcl
 
 # macros
-# Each way is one column, key macros north and state macros south, found by
-# master and by the way and role in the instance name.
+# Each column holds one role, found in the instance name, with its ways in
+# order from north to south.
 set columns [llength $column_roles]
-if {[llength $macros] != 3 * $columns} {
-  error "expected [expr {3 * $columns}] instances of $macro_master, found [llength $macros]"
+set ways [llength $way_order]
+if {[llength $macros] != $ways * $columns} {
+  error "expected [expr {$ways * $columns}] instances of $macro_master, found [llength $macros]"
 }
-set column_bottom [snap [expr {($core_height - $columns * $macro_height) / 2}] 0.048]
-set column_top [expr {$column_bottom + $columns * $macro_height}]
+set column_bottom [snap [expr {($core_height - $ways * $macro_height) / 2}] 0.048]
+set column_top [expr {$column_bottom + $ways * $macro_height}]
+
+set west_x [expr {$side_margin - [track_offset $side_margin] + $mirrored_offset}]
+if {$west_x < $side_margin} {
+  set west_x [expr {$west_x + $track_period}]
+}
+set east_x [expr {$side_margin + $core_width - $macro_width}]
+set pair_x [expr {$side_margin + $core_width / 2 + $pair_gap / 2}]
+set pair_x [expr {$pair_x - [track_offset $pair_x] + $mirrored_offset}]
+set column_xs [list $west_x [expr {$pair_x - $pair_gap - $macro_width}] $pair_x $east_x]
+
 set keepouts {}
-foreach place $way_places orient $way_orients way {0 1 2} {
-  switch $place {
-    west {set x $side_margin}
-    east {set x [expr {$side_margin + $core_width - $macro_width}]}
-    middle {set x [expr {$side_margin + [snap [expr {($core_width - $macro_width) / 2}] $site_width]}]}
-  }
-  if {[dict exists $column_shifts $place]} {
-    set x [expr {$x + [dict get $column_shifts $place]}]
-  }
+foreach role $column_roles orient $column_orients x $column_xs {
   set placed 0
   foreach inst $macros {
     set name [$inst getName]
-    if {![regexp {way\D*(\d+)} $name -> index] || $index != $way} {
+    if {[lindex [regexp -inline {(key|state)_(hi|lo)} $name] 0] ne $role} {
       continue
     }
-    set role [lsearch -exact $column_roles [lindex [regexp -inline {(key|state)_(hi|lo)} $name] 0]]
-    if {$role < 0} {
-      error "no role in the name of macro $name"
+    if {![regexp {way\D*(\d+)} $name -> way] || [lsearch -exact $way_order $way] < 0} {
+      error "no way in the name of macro $name"
     }
-    set y [expr {$column_top - ($role + 1) * $macro_height}]
+    set y [expr {$column_top - ([lsearch -exact $way_order $way] + 1) * $macro_height}]
     $inst setOrient $orient
     $inst setLocation [um $x] [um $y]
     $inst setPlacementStatus FIRM
-    puts [format "macro %s: way %d %s at %.3f %.3f %s" $name $way [lindex $column_roles $role] $x $y $orient]
+    puts [format "macro %s: %s way %d at %.3f %.3f %s" $name $role $way $x $y $orient]
     incr placed
   }
-  if {$placed != $columns} {
-    error "way $way has $placed macros"
+  if {$placed != $ways} {
+    error "column $role has $placed macros"
   }
 
   # keep-outs on the pin side and at both column ends only
@@ -93,6 +103,8 @@ foreach place $way_places orient $way_orients way {0 1 2} {
     [list $x [expr {$column_bottom - $end_keepout}] $x2 $column_bottom] \
     [list $x $column_top $x2 [expr {$column_top + $end_keepout}]]
 }
+lappend keepouts [list [expr {$pair_x - $pair_gap}] [expr {$column_bottom - $end_keepout}] $pair_x \
+  [expr {$column_top + $end_keepout}]]
 
 # rows and taps
 frt_cut_rows $keepouts

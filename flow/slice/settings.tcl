@@ -5,31 +5,42 @@ if {[info exists ::env(FRT_SDC)]} {
 }
 
 # floorplan
-# Four abutted macros (134.4 um) and an end band of 5.7 um at each column end
-# give 540 rows. The width follows from the netlist at the target utilization,
-# counted after the scan swap, with allowances for taps and repair buffers.
-set planned_size {95 146}
+# Three abutted macros (100.8 um) and end bands of about 12.5 um give 466
+# rows, so that eight slices, their channels and the top's bands make an
+# outline of about 5:1. The width follows from the netlist at the target
+# utilization, counted after the scan swap, with allowances for taps and
+# repair buffers.
+set planned_size {84 126}
 set site asap7sc7p5t
-set core_rows 540
+set core_rows 466
 set target_utilization 0.54
 set tap_allowance 0.012
 set repair_allowance 0.02
+
+# One column for each macro role, west to east, each holding the three ways
+# from north to south. The key halves face the tag compare between them and
+# the state halves face the merge network; the two middle columns stand back
+# to back.
 set column_roles {key_hi key_lo state_hi state_lo}
-set way_orients {MY R0 R0}
-set way_places {west middle east}
+set column_orients {MY R0 MY R0}
+set way_order {0 1 2}
 # Two sites on each side keep the rails of full-width rows off the side
 # edges, where they would become supply pins below M6.
 set side_margin 0.108
 set pin_keepout 1.08
 set end_keepout 1.08
 
-# The router reaches the mirrored west column's pins only where no M5 track
-# crosses them, so that column sits 28 nm east of the core edge. Rows that
-# abut the middle column's east edge would end their rails 10 nm from its M1
-# and M2 obstruction, so that column moves one period of the M2 to M6 tracks
-# (0.144 um) west, which keeps its pins' access. Both moves go into the
-# columns' pin-side keep-outs.
-set column_shifts {west 0.028 middle -0.144}
+# Column x positions repeat with the 0.144 um period of the M2 to M6 tracks,
+# counted from the die's west edge. The router reaches a column's pins only at
+# some offsets in that period: 0.136 um for a mirrored column, and 0.028 or
+# 0.090 for an unmirrored one. The west column sits 0.028 um east of the core
+# edge, the core width is rounded so that the east column ends on the core
+# edge at 0.028, and the middle pair stands 0.038 um apart, which puts its
+# mirrored column at 0.136 and the other at 0.090.
+set track_period 0.144
+set mirrored_offset 0.136
+set unmirrored_offset 0.028
+set pair_gap 0.038
 
 # pins
 set north_ports {op_* epoch rst_n clk}

@@ -13,12 +13,11 @@ set slice_height [dbu_um [[$db findMaster $slice_master] getHeight]]
 set site_width [dbu_um [[frt_site $site] getWidth]]
 set row_height [dbu_um [[frt_site $site] getHeight]]
 
-set pitch [expr {ceil(($slice_width + $channel) / $slice_step) * $slice_step}]
-set first_x [expr {ceil(($side_margin + $end_margin) / $slice_step) * $slice_step}]
-set last_x [expr {$first_x + ($slice_count - 1) * $pitch + $slice_width}]
-set die_width [expr {ceil(($last_x + $first_x) / $slice_step) * $slice_step}]
-set rows [expr {int(ceil(($south_band + $slice_height + $north_band) / $row_height))}]
-set die_height [expr {$rows * $row_height}]
+set outline_settings {}
+foreach name {channel slice_step side_margin end_margin slice_count south_band north_band row_height} {
+  dict set outline_settings $name [set $name]
+}
+lassign [frt_top_outline $slice_width $slice_height $outline_settings] die_width die_height pitch first_x
 puts [format "die: %.3f x %.3f um, slices %.3f x %.3f on a pitch of %.3f (channels %.3f)" \
   $die_width $die_height $slice_width $slice_height $pitch [expr {$pitch - $slice_width}]]
 

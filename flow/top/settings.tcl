@@ -12,7 +12,7 @@ set slice_count 8
 # tracks in step), so that their pins stay on the top's tracks. The bands
 # carry the dispatch bus north and the collection chains south.
 set site asap7sc7p5t
-set planned_size {860 175}
+set planned_size {771 155}
 set end_margin 10.0
 set channel 11.232
 set south_band 14.4
