@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Needs ROUTER, the router's command line without a script. SLICE, TOP and
-# SLICE_SPEF may name other inputs than the final build.
+# SLICE_SPEF may name other inputs than the final build, and FLAT_WORK another
+# work folder.
 set -uo pipefail
 
 slice=${SLICE:-build/frt_slice}
@@ -8,7 +9,7 @@ top=${TOP:-build/frt_top}
 slice_spef=${SLICE_SPEF:-$slice/finish.spef}
 export FRT_SLICE_BUILD=$slice FRT_TOP_BUILD=$top FRT_SLICE_SPEF=$slice_spef
 
-work=build/checks/flat
+work=${FLAT_WORK:-build/checks/flat}
 rm -rf "$work"
 mkdir -p "$work/reports"
 
