@@ -19,7 +19,7 @@ fail() {
 }
 
 [[ -n "${ROUTER:-}" ]] || fail "ROUTER is not set"
-for file in $top/finish.v $top/finish.odb $slice/finish.v $slice_spef; do
+for file in $top/finish.v $top/finish.odb $slice/finish.v $slice_spef $slice/views/frt_slice_ss.lib $slice/views/frt_slice_ff.lib; do
   [[ -f $file ]] || fail "missing $file"
 done
 
@@ -37,8 +37,20 @@ worst_setup=""
 worst_hold=""
 for mode in func shift; do
   for corner in SS FF; do
-    log=$work/${mode}_${corner,,}.log
+    # The port budgets count from the registers that the top's own timing
+    # picks with the slices as views, in a session of their own.
+    log=$work/${mode}_${corner,,}_reference.log
     FRT_BUILD=$work FRT_CORNER=$corner FRT_MODE=$mode FRT_TOP_SPEF=$top_spef \
+      $ROUTER checks/flat_reference.tcl > "$log" 2>&1 || fail "$mode $corner reference stopped, see $log"
+    references=""
+    for clock in clk ref_clk; do
+      pin=$(grep -E "^reference $clock \S+$" "$log" | awk '{print $3}')
+      [[ $(wc -w <<< "$pin") == 1 ]] || fail "no single reference register for $clock in $log"
+      references+="$clock $pin "
+    done
+
+    log=$work/${mode}_${corner,,}.log
+    FRT_BUILD=$work FRT_CORNER=$corner FRT_MODE=$mode FRT_TOP_SPEF=$top_spef FRT_REFERENCE_PINS=$references \
       $ROUTER checks/flat_timing.tcl > "$log" 2>&1 || fail "$mode $corner stopped, see $log"
     line=$(grep -E "^flat $mode $corner setup_wns_ps -?[0-9.]+ hold_wns_ps -?[0-9.]+$" "$log") \
       || fail "no slack line in $log"
@@ -50,7 +62,8 @@ for mode in func shift; do
     (( unannotated <= 1000 )) || fail "$unannotated drivers without parasitics in $mode $corner"
 
     endpoints=$(grep -E '^worst setup at ' "$log") || fail "no worst endpoints in $log"
-    echo "$mode $corner: setup $setup ps, hold $hold ps, $unannotated drivers without wires; $endpoints"
+    boundary=$(grep -E '^hold inside the slices ' "$log") || fail "no slice hold line in $log"
+    echo "$mode $corner: setup $setup ps, hold $hold ps, $unannotated drivers without wires; $endpoints; $boundary"
     if [[ -z $worst_setup ]] || awk -v a="$setup" -v b="$worst_setup" 'BEGIN { exit !(a < b) }'; then
       worst_setup=$setup
     fi

@@ -32,10 +32,40 @@ if {$slices != 8} {
 read_spef $top_spef
 report_parasitic_annotation > $reports/${mode}_[string tolower $corner]_annotation.rpt
 
+# port budgets from the top's own registers
+# Linked flat, at_mean_arrival would also count the slices' registers, which
+# are clocked later than the top's own. Each time the constraints source the
+# helper, it is replaced by the reference registers that the top's timing
+# picks with the slices as views.
+set reference_pins $::env(FRT_REFERENCE_PINS)
+set referenced {}
+proc flat_reference_pins {args} {
+  proc ::at_mean_arrival {clock} {
+    global reference_pins referenced
+    if {![dict exists $reference_pins $clock]} {
+      error "no reference register for $clock"
+    }
+    set pin [sta::find_pin [dict get $reference_pins $clock]]
+    if {$pin eq "" || $pin eq "NULL"} {
+      error "reference register [dict get $reference_pins $clock] of $clock is not in the design"
+    }
+    lappend referenced $clock
+    return [list -clock $clock -reference_pin $pin]
+  }
+}
+trace add execution source leave flat_reference_pins
+
 # constraints of the routed design
 set ::clock_tree_built 1
 read_sdc constraints/frt_top.$mode.sdc
 set_propagated_clock [all_clocks]
+trace remove execution source leave flat_reference_pins
+foreach clock [dict keys $reference_pins] {
+  if {$clock ni $referenced} {
+    error "the constraints took no reference register for $clock"
+  }
+  puts "reference $clock [dict get $reference_pins $clock]"
+}
 
 # The register files inside the slices have a typical view only, so they carry
 # twice the cells' derate, as in the slice's own constraints.
@@ -46,14 +76,41 @@ report_checks -path_delay max -digits 1 > $reports/${mode}_[string tolower $corn
 report_checks -path_delay min -digits 1 > $reports/${mode}_[string tolower $corner]_hold.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/${mode}_[string tolower $corner]_electrical.rpt
 # worst endpoint of each side
-proc worst_endpoint {side} {
-  set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] 0]
+proc worst_path {side args} {
+  set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 {*}$args] 0]
   if {$path eq ""} {
+    return {none none}
+  }
+  return [list [frt_ps [get_property $path slack]] [get_full_name [get_property $path endpoint]]]
+}
+
+proc endpoint_text {path} {
+  if {[lindex $path 0] eq "none"} {
     return none
   }
-  return [get_full_name [get_property $path endpoint]]
+  return [format "%.1f ps at %s" {*}$path]
 }
 
 puts [format "flat %s %s setup_wns_ps %.1f hold_wns_ps %.1f" $mode $corner \
   [frt_ps [sta::worst_slack -max]] [frt_ps [sta::worst_slack -min]]]
-puts "worst setup at [worst_endpoint max], worst hold at [worst_endpoint min]"
+puts "worst setup at [lindex [worst_path max] 1], worst hold at [lindex [worst_path min] 1]"
+
+# hold inside the slices and across their boundary
+set pins {slice_clock {} top_clock {} slice_data {} top_data {}}
+foreach side {clock data} {
+  foreach pin [all_registers -${side}_pins] {
+    set level [expr {[string match u_slice_* [get_full_name $pin]] ? "slice" : "top"}]
+    dict lappend pins ${level}_$side $pin
+  }
+}
+set inside [worst_path min -to [dict get $pins slice_data]]
+set across {none none}
+foreach {from to} {top_clock slice_data slice_clock top_data} {
+  set path [worst_path min -from [dict get $pins $from] -to [dict get $pins $to]]
+  if {[lindex $path 0] ne "none" && ([lindex $across 0] eq "none" || [lindex $path 0] < [lindex $across 0])} {
+    set across $path
+  }
+}
+set ports [worst_path min -to [all_outputs]]
+puts "hold inside the slices [endpoint_text $inside], across their boundary [endpoint_text $across],\
+  at the outputs [endpoint_text $ports]"
