@@ -53,12 +53,32 @@ A good run leaves about 400 drivers without parasitics: carry outputs that
 drive nothing and tie cells, which have no wire. More than 1,000 means that a
 SPEF was not read, and the check fails.
 
-The port budgets count from the mean clock arrival of the registers (Paju-FRT
-specification, Port budgets). Linked flat, that mean takes in the slices'
-registers as well as the top's. At FF the slices' registers are clocked about
-29 ps after the top's own, so the top's ports are judged against a reference
-about 24 ps later than in the top's own sign-off. The hold slack of the
-output ports falls by about that much.
+The port budgets count from the register whose clock arrives nearest the
+mean clock arrival of the registers (Paju-FRT specification, Port budgets),
+which ``at_mean_arrival`` picks from the registers that the session sees. The
+top's own sign-off reads the slices as views, so its mean covers the top's
+registers alone. Linked flat, the mean would also take in the slices'
+registers. At FF these are clocked about 29 ps after the top's own, and the
+top's ports would be judged against a reference about 24 ps later than in the
+top's own sign-off, with the hold slack of the output ports lower by about as
+much.
+
+The flat run therefore takes its reference registers from the top's own
+timing. Before each flat session, a short session of the same corner and mode
+(``checks/flat_reference.tcl``) links the top with the slice's Liberty view
+of that corner (``views/frt_slice_ss.lib`` or ``views/frt_slice_ff.lib``),
+reads the top's SPEF and constraints with the clocks propagated, and prints
+the registers that ``at_mean_arrival`` picks for clk and ref_clk. The flat
+session replaces ``at_mean_arrival`` with a lookup of these registers as soon
+as the constraints have sourced the helper, so the rest of the constraints is
+read unchanged. The register picked differs between SS and FF, which is why
+every corner and mode has a reference session of its own. A missing view, a
+clock without a reference register, a register that is not in the flat
+design, or constraints that never ask for one all give FAIL.
+
+For each corner and mode the check also prints the worst hold inside the
+slices, across their boundary (from a register of the top to one of a slice,
+or back) and at the output ports.
 
 Scan shift
 ~~~~~~~~~~
@@ -172,6 +192,11 @@ check               command                                           failing li
 flat timing         ``SLICE_SPEF=bad/header_only.spef``               ``FAIL flat timing: func SS stopped, see
                     ``checks/flat_timing.sh``, with only the first    build/checks/flat/func_ss.log`` (STA-1670, syntax error at
                     15 lines of the slice's SPEF                      the end of the file)
+flat timing         ``TOP=bad/frt_top checks/flat_timing.sh``, both   ``FAIL flat timing: worst setup 92.8 ps, worst hold -135.4
+                    levels from a layout of an earlier floorplan,     ps over func and shift at SS and FF`` (from
+                    with the clk buffer of ``u_slice_2`` and          ``u_dispatch.band[2][184]`` to
+                    ``u_slice_3`` (``clkbuf_leaf_1_clk``) changed to  ``u_slice_3/u_lookup.s0_set[5]`` at SS, -75.2 ps at FF)
+                    ``HB4xp67_ASAP7_75t_R`` in the top's netlist
 scan shift          ``python3 checks/scan_shift.py --slice``          ``FAIL scan shift: ... wrong: frt_slice scan_in[1],
                     ``bad/slice_se_low.v``, with one flop's SE tied   frt_top scan_in[1], frt_top scan_in[3], ...`` (the slice's
                     to 0                                              chain 1 and every top chain through it, 64 wrong bits each)
