@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
-# Needs ROUTER, the router's command line without a script. SLICE, TOP and
-# SLICE_SPEF may name other inputs than the final build, and FLAT_WORK another
-# work folder.
+# Needs ROUTER, the router's command line without a script, and the top's
+# sign-off run in TOP_SIGNOFF. SLICE, TOP and SLICE_SPEF may name other inputs
+# than the final build, and FLAT_WORK another work folder.
 set -uo pipefail
 
 slice=${SLICE:-build/frt_slice}
 top=${TOP:-build/frt_top}
 slice_spef=${SLICE_SPEF:-$slice/finish.spef}
+top_signoff=${TOP_SIGNOFF:-build/signoff/frt_top}
 export FRT_SLICE_BUILD=$slice FRT_TOP_BUILD=$top FRT_SLICE_SPEF=$slice_spef
 
 work=${FLAT_WORK:-build/checks/flat}
@@ -19,7 +20,7 @@ fail() {
 }
 
 [[ -n "${ROUTER:-}" ]] || fail "ROUTER is not set"
-for file in $top/finish.v $top/finish.odb $slice/finish.v $slice_spef $slice/views/frt_slice_ss.lib $slice/views/frt_slice_ff.lib; do
+for file in $top/finish.v $top/finish.odb $slice/finish.v $slice_spef; do
   [[ -f $file ]] || fail "missing $file"
 done
 
@@ -37,15 +38,15 @@ worst_setup=""
 worst_hold=""
 for mode in func shift; do
   for corner in SS FF; do
-    # The port budgets count from the registers that the top's own timing
-    # picks with the slices as views, in a session of their own.
-    log=$work/${mode}_${corner,,}_reference.log
-    FRT_BUILD=$work FRT_CORNER=$corner FRT_MODE=$mode FRT_TOP_SPEF=$top_spef \
-      $ROUTER checks/flat_reference.tcl > "$log" 2>&1 || fail "$mode $corner reference stopped, see $log"
+    # The port budgets count from the registers that the top's own sign-off
+    # picked for this mode and corner, with the slices read as views.
+    constraints=$top_signoff/timing/$mode/$corner/effective.sdc
+    [[ -f $constraints ]] || fail "missing $constraints"
     references=""
     for clock in clk ref_clk; do
-      pin=$(grep -E "^reference $clock \S+$" "$log" | awk '{print $3}')
-      [[ $(wc -w <<< "$pin") == 1 ]] || fail "no single reference register for $clock in $log"
+      pin=$(grep -oE "\-clock \[get_clocks \{$clock\}\] .*-reference_pin \[get_pins \{[^}]+\}\]" "$constraints" \
+        | sed -E 's/.*-reference_pin \[get_pins \{([^}]+)\}\]/\1/' | sort -u)
+      [[ $(wc -w <<< "$pin") == 1 ]] || fail "no single reference register for $clock in $constraints"
       references+="$clock $pin "
     done
 

@@ -64,17 +64,18 @@ top's own sign-off, with the hold slack of the output ports lower by about as
 much.
 
 The flat run therefore takes its reference registers from the top's own
-timing. Before each flat session, a short session of the same corner and mode
-(``checks/flat_reference.tcl``) links the top with the slice's Liberty view
-of that corner (``views/frt_slice_ss.lib`` or ``views/frt_slice_ff.lib``),
-reads the top's SPEF and constraints with the clocks propagated, and prints
-the registers that ``at_mean_arrival`` picks for clk and ref_clk. The flat
-session replaces ``at_mean_arrival`` with a lookup of these registers as soon
-as the constraints have sourced the helper, so the rest of the constraints is
-read unchanged. The register picked differs between SS and FF, which is why
-every corner and mode has a reference session of its own. A missing view, a
-clock without a reference register, a register that is not in the flat
-design, or constraints that never ask for one all give FAIL.
+sign-off. For each mode and corner it reads the constraints as the sign-off
+run applied them (``timing/MODE/CORNER/effective.sdc`` under the top's
+sign-off folder, ``build/signoff/frt_top`` by default) and takes the register
+named as the reference of clk and of ref_clk. The flat session replaces
+``at_mean_arrival`` with a lookup of these registers as soon as the
+constraints have sourced the helper, so the rest of the constraints is read
+unchanged. The sign-off's own timer picks the register, because the router's
+timer computes the mean differently and picked another register (on an
+earlier layout, 30 ps apart at FF). The register differs between SS and FF.
+A missing sign-off run, a clock without a single reference register, a
+register that is not in the flat design, or constraints that never ask for
+one all give FAIL, so the check runs after the top's sign-off.
 
 For each corner and mode the check also prints the worst hold inside the
 slices, across their boundary (from a register of the top to one of a slice,
@@ -192,6 +193,8 @@ check               command                                           failing li
 flat timing         ``SLICE_SPEF=bad/header_only.spef``               ``FAIL flat timing: func SS stopped, see
                     ``checks/flat_timing.sh``, with only the first    build/checks/flat/func_ss.log`` (STA-1670, syntax error at
                     15 lines of the slice's SPEF                      the end of the file)
+flat timing         ``TOP_SIGNOFF=/nonexistent``                      ``FAIL flat timing: missing
+                    ``checks/flat_timing.sh``                         /nonexistent/timing/func/SS/effective.sdc``
 flat timing         ``TOP=bad/frt_top checks/flat_timing.sh``, both   ``FAIL flat timing: worst setup 92.8 ps, worst hold -135.4
                     levels from a layout of an earlier floorplan,     ps over func and shift at SS and FF`` (from
                     with the clk buffer of ``u_slice_2`` and          ``u_dispatch.band[2][184]`` to
