@@ -1,14 +1,16 @@
 #!/usr/bin/env bash
-# Needs ROUTER, the router's command line without a script. SLICE, TOP and
-# SLICE_SPEF may name other inputs than the final build.
+# Needs ROUTER, the router's command line without a script, and the top's
+# sign-off run in TOP_SIGNOFF. SLICE, TOP and SLICE_SPEF may name other inputs
+# than the final build, and FLAT_WORK another work folder.
 set -uo pipefail
 
 slice=${SLICE:-build/frt_slice}
 top=${TOP:-build/frt_top}
 slice_spef=${SLICE_SPEF:-$slice/finish.spef}
+top_signoff=${TOP_SIGNOFF:-build/signoff/frt_top}
 export FRT_SLICE_BUILD=$slice FRT_TOP_BUILD=$top FRT_SLICE_SPEF=$slice_spef
 
-work=build/checks/flat
+work=${FLAT_WORK:-build/checks/flat}
 rm -rf "$work"
 mkdir -p "$work/reports"
 
@@ -36,8 +38,20 @@ worst_setup=""
 worst_hold=""
 for mode in func shift; do
   for corner in SS FF; do
+    # The port budgets count from the registers that the top's own sign-off
+    # picked for this mode and corner, with the slices read as views.
+    constraints=$top_signoff/timing/$mode/$corner/effective.sdc
+    [[ -f $constraints ]] || fail "missing $constraints"
+    references=""
+    for clock in clk ref_clk; do
+      pin=$(grep -oE "\-clock \[get_clocks \{$clock\}\] .*-reference_pin \[get_pins \{[^}]+\}\]" "$constraints" \
+        | sed -E 's/.*-reference_pin \[get_pins \{([^}]+)\}\]/\1/' | sort -u)
+      [[ $(wc -w <<< "$pin") == 1 ]] || fail "no single reference register for $clock in $constraints"
+      references+="$clock $pin "
+    done
+
     log=$work/${mode}_${corner,,}.log
-    FRT_BUILD=$work FRT_CORNER=$corner FRT_MODE=$mode FRT_TOP_SPEF=$top_spef \
+    FRT_BUILD=$work FRT_CORNER=$corner FRT_MODE=$mode FRT_TOP_SPEF=$top_spef FRT_REFERENCE_PINS=$references \
       $ROUTER checks/flat_timing.tcl > "$log" 2>&1 || fail "$mode $corner stopped, see $log"
     line=$(grep -E "^flat $mode $corner setup_wns_ps -?[0-9.]+ hold_wns_ps -?[0-9.]+$" "$log") \
       || fail "no slack line in $log"
@@ -49,7 +63,8 @@ for mode in func shift; do
     (( unannotated <= 1000 )) || fail "$unannotated drivers without parasitics in $mode $corner"
 
     endpoints=$(grep -E '^worst setup at ' "$log") || fail "no worst endpoints in $log"
-    echo "$mode $corner: setup $setup ps, hold $hold ps, $unannotated drivers without wires; $endpoints"
+    boundary=$(grep -E '^hold inside the slices ' "$log") || fail "no slice hold line in $log"
+    echo "$mode $corner: setup $setup ps, hold $hold ps, $unannotated drivers without wires; $endpoints; $boundary"
     if [[ -z $worst_setup ]] || awk -v a="$setup" -v b="$worst_setup" 'BEGIN { exit !(a < b) }'; then
       worst_setup=$setup
     fi
