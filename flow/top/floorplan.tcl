@@ -66,7 +66,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $slice_cut_pitch
 
 # The slices' supply pins are their M6 straps, which the M7 straps cross.
-define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE -halo {0 0 0 0}
+# The halo keeps the top's own M6 straps out of the slices. Without it they
+# reached up to 2 um into a slice, and their via arrays there stood 34 nm from
+# the slice grid's arrays under the same M7 strap, where V6 spacing needs 45.
+define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE \
+  -halo [list $keep_x $keep_y $keep_x $keep_y]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $slice_cut_pitch
 pdngen
 
