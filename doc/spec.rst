@@ -342,48 +342,57 @@ Floorplan
 ===================== ============================================================
 level                 plan
 ===================== ============================================================
-frt_top               677 x 174 um (3.9:1); eight slices in one row with
-                      channels of at most 12 um; a north band of about 14 um (input,
+frt_top               770 x 154 um (5.0:1); eight slices in one row with
+                      channels of 11.2 um; a north band of about 14 um (input,
                       hash, dispatch, admission, configuration); a south band of
                       about 14 um (verdict, completion chain, output); margins of
                       about 10 um at the west end (timebase, reset synchronizers,
                       test pins) and at the east end
-frt_slice             72 x 146 um at 54% utilization; three columns of four
-                      abutted macros, one column a way, key macros north and state
-                      macros south; way 0 on the west edge and way 2 on the east
-                      edge, pins facing inward; keep-outs only on the pin side and
-                      at the column ends
+frt_slice             84 x 126 um at 54% utilization; four columns of three
+                      abutted macros, one column for each role (key_hi, key_lo,
+                      state_hi, state_lo from west to east), each holding ways 0,
+                      1 and 2 from north to south; the key columns face the tag
+                      compare between them and the state columns face the merge
+                      network, and the two middle columns stand back to back;
+                      keep-outs only on the pin side and at the column ends
 ===================== ============================================================
 
 The plan was about 95 x 146 um for the slice and 860 x 175 um (4.9:1) for the
 top, from an estimate of 27,000 cells a slice. The first synthesis gave 11,700
-cells a slice and 15,900 for the top's own logic. At the specification's 54%
-the slice is then 72 um wide, and the top's outline follows at 3.9:1 rather
-than about 5:1. A slice of 95 um would stand at about 41%. The utilization is
-kept and the aspect ratio is listed as open. Four ways would make the slice
-about 92 um wide and the outline about 4.8:1, but with 128 macros against the
-specification's 96, so WAYS stays at 3. The derivation of both outlines is in
-the layout runs record (runs/README.rst).
+cells a slice and 15,900 for the top's own logic. The first floorplan kept
+one column of four macros for each way, which fixed the slice's height at
+146 um, so at the specification's 54% the slice was 72 um wide and the
+top's outline 3.9:1. The slice's shape is free at a given area. Columns of
+three macros make the slice 466 rows (125.8 um) tall and, at the same
+utilization, 83.8 um wide, and the top's outline then comes to 5.0:1 with
+the same channels and bands. A column for each role keeps the three ways of
+a key half at the same distance from the compare logic, and the hit that
+selects the state crosses the middle pair on M6. The derivation of both
+outlines is in the layout runs record (runs/README.rst).
 
 RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit a95ea67. Both levels had then reached GDS, and
 the testbench, gate-level simulation, coverage and mutant checks passed on
-it. The outlines, pins, macros and scan structure are frozen with it, and an
-RTL change after the freeze needs a reason from a report, a review or a
-failing test.
+it. The outline was changed after the freeze from 3.9:1 to 5.0:1, without
+any change to the RTL, to meet the specification's outline of about 5:1.
+The outlines, pins, macros and scan structure below are frozen with this
+layout, for the timing ECO, and an RTL change needs a reason from a report,
+a review or a failing test.
 
 ============ ========================== ============== =========================================
 level        die                        area           derivation
 ============ ========================== ============== =========================================
-frt_slice    72.144 x 145.8 um          10,519 um2     540 rows for four abutted macros and two
-                                        (core 10,487)  end bands; width for 54% utilization of
-                                                       cells, taps and macros over the core
-frt_top      676.944 x 174.42 um        118,072 um2    eight slices on an 83.376 um pitch (11.232
+frt_slice    83.808 x 125.82 um         10,545 um2     466 rows for three abutted macros and two
+                                        (core 10,517)  end bands of 12.5 um; width for 54%
+                                                       utilization of cells, taps and macros over
+                                                       the core, rounded to the macros' track
+                                                       period
+frt_top      769.824 x 154.44 um        118,892 um2    eight slices on a 95.04 um pitch (11.232
                                                        um channels), end margins of about 10 um,
                                                        a north band of 14.0 um and a south band
-                                                       of 14.4 um around the slices' 145.8 um
+                                                       of 14.4 um around the slices' 125.82 um
 ============ ========================== ============== =========================================
 
 The slice routes on M1 to M6 with its supply pins on M6. The top routes on M1

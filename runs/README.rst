@@ -14,30 +14,41 @@ Floorplan sizes
 Slice
 ~~~~~
 
-The slice is 540 rows (145.8 um) tall: one column of four abutted
-fakeregfile_128x64 macros (4 x 33.6 = 134.4 um) and an end band of 5.7 um at
-each column end for the port registers. Its width follows from the netlist at
-54% utilization counted over the core, after the scan swap, with 1.2 points
-kept for taps and 2 for repair buffers:
+The slice is 466 rows (125.82 um) tall: columns of three abutted
+fakeregfile_128x64 macros (3 x 33.6 = 100.8 um) and an end band of about
+12.5 um at each column end. Its width follows from the netlist at 54%
+utilization counted over the core, after the scan swap, with 1.2 points kept
+for taps and 2 for repair buffers:
 
 .. math::
 
-   W = \frac{A_\mathrm{cells} + A_\mathrm{scan} + A_\mathrm{macros}}{(0.54 - 0.012 - 0.02) \cdot 145.8\ \mathrm{um}}
+   W = \frac{A_\mathrm{cells} + A_\mathrm{scan} + A_\mathrm{macros}}{(0.54 - 0.012 - 0.02) \cdot 125.82\ \mathrm{um}}
 
 With 1,726 um² of cells, 228 um² of scan growth and 3,371 um² of macros this
-gives a core of 71.93 um, and the die is 72.14 um wide with two sites at each
-side. The specification planned about 95 um from an estimate of 27,000 cells,
-and the synthesized slice has 11,675.
+gives a core of 83.31 um. The core is then widened by whole sites until the
+east column, flush with the core's east edge, stands on its track offset
+(below), which gives 83.592 um, and the die is 83.808 um wide with two sites
+at each side. The specification planned about 95 um from an estimate of
+27,000 cells, and the synthesized slice has 11,675.
+
+The height was chosen for the top's outline. With eight slices of width W
+and height H at the same area (W H of about 10,500 um²), channels of
+11.232 um, end margins of about 10.4 um and bands of 28.4 um in all, the top
+is 8 W + 91.3 um wide and H + 28.4 um tall, and 5:1 needs H of about 126 um.
+The first floorplan, with columns of four macros, was 145.8 um tall and gave
+3.9:1.
 
 The pin-side keep-out of 1.08 um leaves 30 M3 tracks for the M4 pins to turn
 down before the rows begin. The column ends keep 1.08 um (four rows).
 
-Two columns sit off their nominal place, each inside its own pin-side
-keep-out. The mirrored west column starts 28 nm east of the core edge,
-because the router reaches its pins only where no M5 track crosses them. The
-middle column moves 0.144 um west (one period of the M2 to M6 tracks), so
-that the rows beside its east edge end their rails 46 nm from its M1 and M2
-obstruction instead of 10 nm.
+The router reaches a column's M4 pins only at some x offsets within the
+0.144 um period of the M2 to M6 tracks: 0.136 um for a mirrored column (whose
+pins then clear the M5 tracks), and 0.028 or 0.090 um for an unmirrored one,
+as the first floorplan's three columns showed. The west column (key_hi,
+mirrored) starts 28 nm east of the core edge, the east column (state_lo) ends
+on the core edge at offset 0.028, and the middle pair (key_lo and state_hi)
+stands 38 nm apart at offsets 0.090 and 0.136, which leaves no room for a
+wire or a row between them.
 
 The port pins on the north and south edges are M5 pins, four tracks
 (0.192 um) apart, and none lies within 0.3 um of an M5 strap end, where a pin
@@ -47,11 +58,11 @@ neighbouring pins broke M5 spacing.
 Top
 ~~~
 
-The eight slices stand in one row on a pitch of 83.376 um (channels of
+The eight slices stand in one row on a pitch of 95.04 um (channels of
 11.232 um), between a south band of 14.4 um and a north band of 14.0 um, so
-the die is 676.94 um by 174.42 um. The north and south ports are M5 pins
-within 20 um of the die's centre line, at the default spacing of two tracks
-and, as in the slice, clear of the M5 strap ends.
+the die is 769.824 um by 154.44 um (4.98:1). The north and south ports are
+M5 pins within 20 um of the die's centre line, at the default spacing of two
+tracks and, as in the slice, clear of the M5 strap ends.
 
 Runs
 ----
