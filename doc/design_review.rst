@@ -103,3 +103,36 @@ D8   A write of a smaller EPOCH.divider while the tick  minor    The divider cou
      count is above it would wait for the counter to             equal, so the new value takes effect at the next
      wrap                                                        tick
 ==== ================================================= ======== ================================================== ==========================
+
+Review of the changed floorplan
+-------------------------------
+
+The plan with the slice in four columns of three macros and the top at
+5.0:1 was reviewed by a reader who had only the requirements, the
+specification and the interface. The reader recomputed the outline (slice
+83.808 x 125.82 um, 10,545 um2, top 769.824 x 154.44 um, 4.98:1, channels and
+end margins of 11.232 and 10.368 um), the pin density at each column edge,
+the dispatch and verdict wires over half the outline, the compare-to-select
+path across the middle pair, the credits and queue, aging and the SLVT room
+for the ECO, and found no fault in these.
+
+==== ================================================= ======== ================================================== ==========================
+id   failing case                                      severity fix                                                covered by
+==== ================================================= ======== ================================================== ==========================
+F1   The bands of 14.0 and 14.4 um and the slice's      minor    The specification states that the die is rounded   floorplan check (outline
+     125.82 um add to 154.22 um, but the die is 572              up to whole rows, so the north band is 14.22 um    from the slice and the
+     rows (154.44 um)                                                                                               top's settings)
+F2   The end bands grew from 5.7 um to 12.5 um, so the  minor    None in the layout. The slice's area is set by     floorplan check (54%
+     5.0:1 rests on a height that no cell count                  54% utilization over the whole core and its        utilization, height of
+     derives                                                     height by the outline; the end bands hold rows of  466 rows)
+                                                                 logic like the rest of the core. The specification
+                                                                 now says so
+F3   The grid is sized for 7.7 mW a macro (the          minor    None. A grid that meets its share of the drop at   sign-off IR drop at both
+     Liberty's 4.7 mW plus the specification's 3 mW),            7.7 mW a macro meets it at 3 mW, since the drop    levels
+     not for the specification's 3 mW alone                      grows with the current
+F4   A datagram of 8,192 fragments, all into one        serious  Open. The forced idle cycle after 64 busy cycles   no run yet (listed as open
+     slice: every 65th cycle is a forced idle cycle,             (D3) is RTL, which stays frozen in this layout     in the README)
+     so one slice accepts 64 descriptors in 65 cycles            change. The interface now states the bound. A
+     (98.5%), against the specification's one a cycle            forced idle cycle only when the sweep falls behind
+     for back-to-back fragments                                  its deadline would lose at most one cycle in 115
+==== ================================================= ======== ================================================== ==========================

@@ -303,7 +303,9 @@ following hold:
 A descriptor that is accepted never waits inside the tracker, and its verdict
 is presented exactly eight cycles after the edge of its acceptance. The
 tracker sustains one descriptor per cycle while cpl_ready stays high and no
-slice receives more than its share of completing datagrams.
+slice receives more than its share of completing datagrams. A stream of
+descriptors into one slice alone (one large datagram, say) meets a forced
+idle cycle after every 64, so it is accepted at 64 descriptors in 65 cycles.
 
 The completion stream keeps cpl_valid and cpl_data stable until the transfer.
 cpl_ready may change at any edge.

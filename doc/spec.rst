@@ -365,7 +365,10 @@ one column of four macros for each way, which fixed the slice's height at
 top's outline 3.9:1. The slice's shape is free at a given area. Columns of
 three macros make the slice 466 rows (125.8 um) tall and, at the same
 utilization, 83.8 um wide, and the top's outline then comes to 5.0:1 with
-the same channels and bands. A column for each role keeps the three ways of
+the same channels and bands. The end bands above and below the columns
+(12.5 um) hold rows of logic like the rest of the core, and the die is
+rounded up to whole rows, so the top is 572 rows (154.44 um) with a north
+band of 14.22 um. A column for each role keeps the three ways of
 a key half at the same distance from the compare logic, and the hit that
 selects the state crosses the middle pair on M6. The derivation of both
 outlines is in the layout runs record (runs/README.rst).
