@@ -32,7 +32,7 @@ TOP := build/frt_top
 LAYOUT = FRT_BUILD=$(1) FRT_THREADS=$(THREADS) FRT_ROUTER_SETTINGS=$(ROUTER_SETTINGS) $(ROUTER) $(2) > $(1)/$(basename $(notdir $(2))).log 2>&1 \
   || { tail -30 $(1)/$(basename $(notdir $(2))).log; exit 1; }
 
-.PHONY: gates-slice all sim synth-slice synth-top floorplan-slice place-slice cts-slice route-slice finish-slice views-slice \
+.PHONY: views-top handoff gates-slice all sim synth-slice synth-top floorplan-slice place-slice cts-slice route-slice finish-slice views-slice \
   floorplan-top place-top cts-top route-top finish-top equiv-slice bench-slice bench-top early-slice early-top check-floorplan cell-counts ci signoff clean
 
 all: place-slice synth-top
@@ -100,6 +100,9 @@ $(TOP)/route.odb: $(TOP)/cts.odb flow/top/route.tcl
 $(TOP)/finish.odb: $(TOP)/route.odb flow/top/finish.tcl
 	$(call LAYOUT,$(TOP),flow/top/finish.tcl)
 
+$(TOP)/views/frt_top.lef: $(TOP)/finish.odb flow/top/views.tcl
+	$(call LAYOUT,$(TOP),flow/top/views.tcl)
+
 floorplan-slice: $(SLICE)/floorplan.odb
 place-slice: $(SLICE)/place.odb
 cts-slice: $(SLICE)/cts.odb
@@ -111,6 +114,7 @@ place-top: $(TOP)/place.odb
 cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/route.odb
 finish-top: $(TOP)/finish.odb
+views-top: $(TOP)/views/frt_top.lef
 
 # GDS and the slice's routed views
 # The views come from the routed slice, so the top is laid out against the
@@ -135,6 +139,20 @@ $(TOP)/finish.gds: $(TOP)/finish.odb $(SLICE)/finish.gds flow/gds.py
 
 finish-slice: $(SLICE)/finish.gds
 finish-top: $(TOP)/finish.gds
+
+# hand-off views of both levels: GDS, abstract, timing views by corner,
+# netlist, parasitics and constraints by mode
+HANDOFF := build/handoff
+handoff: $(SLICE)/finish.gds $(SLICE)/views/frt_slice.lef $(TOP)/finish.gds $(TOP)/views/frt_top.lef
+	rm -rf $(HANDOFF)
+	for level in frt_slice frt_top; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/finish.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp build/$$level/finish.v $(HANDOFF)/$$level/$$level.v; \
+	  cp build/$$level/finish.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib constraints/$$level.*.sdc $(HANDOFF)/$$level/; \
+	done
+	ls $(HANDOFF)/*
 
 # equivalence of the slice's placed netlist with the RTL
 # The scan outputs are wired only in the layout, so they leave both sides.
