@@ -1,14 +1,14 @@
 # synthesis, layout, simulation and equivalence commands
 
 SYNTH := gatesyn
-ROUTER := laypnr -exit -no_init -no_splash -threads $(THREADS)
+ROUTER := laypnr -exit -no_init -no_splash -threads $(FLOW_THREADS)
 # the router's own settings, sourced by each layout stage
 ROUTER_SETTINGS := tools/router_settings.tcl
 SIMULATOR := poppy sim
 EQUIV := eqcheck
 
 # $(call synthesize,LEVEL): writes build/LEVEL/synth.v and its stages
-synthesize = FRT_LIBERTY="$(SS_LIBERTY)" FRT_LEF="$(KIT_LEF)" FRT_THREADS=$(THREADS) \
+synthesize = FRT_LIBERTY="$(SS_LIBERTY)" FRT_LEF="$(KIT_LEF)" FRT_THREADS=$(FLOW_THREADS) \
   FRT_CLK_PERIOD=$(SYNTH_PERIOD_PS) \
   $(SYNTH) tools/synth.tcl $(1) build/$(1) $(RTL)
 
