@@ -1,4 +1,7 @@
 THREADS ?= 4
+# Synthesis and the router repeat their results exactly only at one thread
+# count, so the flow always runs with eight, whatever THREADS says.
+FLOW_THREADS := 8
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
@@ -29,7 +32,7 @@ EQUIV_BUDGET_S := 900
 
 SLICE := build/frt_slice
 TOP := build/frt_top
-LAYOUT = FRT_BUILD=$(1) FRT_THREADS=$(THREADS) FRT_ROUTER_SETTINGS=$(ROUTER_SETTINGS) $(ROUTER) $(2) > $(1)/$(basename $(notdir $(2))).log 2>&1 \
+LAYOUT = FRT_BUILD=$(1) FRT_THREADS=$(FLOW_THREADS) FRT_ROUTER_SETTINGS=$(ROUTER_SETTINGS) $(ROUTER) $(2) > $(1)/$(basename $(notdir $(2))).log 2>&1 \
   || { tail -30 $(1)/$(basename $(notdir $(2))).log; exit 1; }
 
 .PHONY: views-top handoff gates-slice all sim synth-slice synth-top floorplan-slice place-slice cts-slice route-slice finish-slice views-slice \
