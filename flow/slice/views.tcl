@@ -11,10 +11,13 @@ set stage [expr {[info exists ::env(FRT_STAGE)] ? $::env(FRT_STAGE) : "finish"}]
 # session, and each corner's timing view from a session of its own: with
 # several corners loaded, every view would get the slow corner's
 # clock-to-output.
-# An obstruction that lies within a pin's own shape, on its layer, reads as
-# another net at the pin, and the top's wire ends there break the M4
-# end-of-line keep-out. Such rectangles leave the abstract.
-proc drop_obstructions_within_pins {path} {
+# An obstruction on a pin's layer that lies within the pin's width, touches
+# it and reaches no further than the pin's length beyond it is the pin's own
+# metal, such as the stub of the slice's wire leaving the pin.
+# In the abstract it reads as another net at the pin, and the top's wire ends
+# there break the end-of-line keep-out (M4 at scan_in[1], M5 at op_key[98]).
+# Such rectangles leave the abstract.
+proc drop_own_pin_metal {path} {
   set file [open $path]
   set lines [split [read $file] \n]
   close $file
@@ -42,7 +45,15 @@ proc drop_obstructions_within_pins {path} {
       set inside 0
       foreach box [dict get $pins $layer] {
         lassign $box px1 py1 px2 py2
-        if {$x1 >= $px1 && $y1 >= $py1 && $x2 <= $px2 && $y2 <= $py2} {
+        set length [expr {max($px2 - $px1, $py2 - $py1)}]
+        if {$px2 - $px1 < $py2 - $py1} {
+          set own [expr {$x1 >= $px1 && $x2 <= $px2 && $y1 <= $py2 && $y2 >= $py1 &&
+                         $y1 >= $py1 - $length && $y2 <= $py2 + $length}]
+        } else {
+          set own [expr {$y1 >= $py1 && $y2 <= $py2 && $x1 <= $px2 && $x2 >= $px1 &&
+                         $x1 >= $px1 - $length && $x2 <= $px2 + $length}]
+        }
+        if {$own} {
           set inside 1
           break
         }
@@ -57,13 +68,13 @@ proc drop_obstructions_within_pins {path} {
   set file [open $path w]
   puts -nonewline $file [join $kept \n]
   close $file
-  puts "drop_obstructions_within_pins: $dropped obstructions dropped"
+  puts "drop_own_pin_metal: $dropped obstructions dropped"
 }
 
 if {![info exists ::env(FRT_CORNER)]} {
   frt_load_stage $stage
   write_abstract_lef -edge_detail 2.0 $views/$design.lef
-  drop_obstructions_within_pins $views/$design.lef
+  drop_own_pin_metal $views/$design.lef
   foreach corner {SS FF TT} {
     exec env FRT_CORNER=$corner FRT_STAGE=$stage [info nameofexecutable] -exit -no_init [info script] >@ stdout 2>@ stderr
   }
