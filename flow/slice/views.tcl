@@ -71,10 +71,66 @@ proc drop_own_pin_metal {path} {
   puts "drop_own_pin_metal: $dropped obstructions dropped"
 }
 
+# The abstract has no cut layers, so the top's router can land a via on a
+# pin right beside the slice's own via there (V4 spacing, 33 nm, at
+# cpl_key[2]). The cuts of the slice's signal vias within the edge detail
+# join the abstract as obstructions on their cut layers.
+proc add_edge_cuts {path def depth} {
+  set tech [ord::get_db_tech]
+  set cuts {}
+  foreach via [$tech getVias] {
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
+        dict set cuts [$via getName] [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set file [open $def]
+  set text [read $file]
+  close $file
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units
+  regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> die_x1 die_y1 die_x2 die_y2
+  set start [string first "\nNETS " $text]
+  set nets [string range $text $start [string first "\nEND NETS" $text $start]]
+  set reach [expr {round($depth * $units)}]
+  set shapes {}
+  foreach {- x y name} [regexp -all -inline {\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \) (VIA\w+)} $nets] {
+    if {![dict exists $cuts $name] || $x eq "*" || $y eq "*"} {
+      continue
+    }
+    if {$x - $die_x1 > $reach && $die_x2 - $x > $reach && $y - $die_y1 > $reach && $die_y2 - $y > $reach} {
+      continue
+    }
+    lassign [dict get $cuts $name] layer cx1 cy1 cx2 cy2
+    dict lappend shapes $layer [format "      RECT %.4f %.4f %.4f %.4f ;" \
+      [expr {double($x + $cx1) / $units}] [expr {double($y + $cy1) / $units}] \
+      [expr {double($x + $cx2) / $units}] [expr {double($y + $cy2) / $units}]]
+  }
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set at [lsearch -regexp $lines {^\s*OBS\s*$}]
+  if {$at < 0} {
+    error "no OBS section in $path"
+  }
+  set added {}
+  set count 0
+  dict for {layer rects} $shapes {
+    lappend added "    LAYER $layer ;" {*}$rects
+    incr count [llength $rects]
+  }
+  set file [open $path w]
+  puts -nonewline $file [join [linsert $lines [expr {$at + 1}] {*}$added] \n]
+  close $file
+  puts "add_edge_cuts: $count cuts within $depth um of the edges"
+}
+
 if {![info exists ::env(FRT_CORNER)]} {
   frt_load_stage $stage
   write_abstract_lef -edge_detail 2.0 $views/$design.lef
   drop_own_pin_metal $views/$design.lef
+  add_edge_cuts $views/$design.lef $build/$stage.def 2.0
   foreach corner {SS FF TT} {
     exec env FRT_CORNER=$corner FRT_STAGE=$stage [info nameofexecutable] -exit -no_init [info script] >@ stdout 2>@ stderr
   }
