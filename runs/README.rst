@@ -81,6 +81,8 @@ second  slice    +92.8        +10.1       0        38,382       17,138
 second  top      +39.5        +7.4        2        133,359      45,279
 third   top      -1.5         +5.2        2        131,778      47,781
 fourth  top      +95.0        +6.7        2        131,040      47,345
+third   slice    +54.2        +11.4       0        38,543       16,517
+fifth   top      +112.5       +9.9        0        115,293      35,598
 ======= ======== ============ =========== ======== ============ ===============
 
 Other instances are the cells, taps and blocks. The top's taps and end caps
@@ -201,6 +203,51 @@ detailed route, largest first, so that the router keeps its wires clear of
 the decaps' metal. The second top run held 75,295 DECAPx10 and 133,359 fill
 cells in all, against 953,615 fillers, and every row is filled.
 
+Third slice and fifth top run: four columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice was laid out again in four columns of three macros (one column
+for each role) for the top's outline of 5.0:1, and the router's crosstalk
+cures were turned off at both levels (tools/). The slice's worst path runs
+from a key macro through the tag compare and the hit select into
+u_lookup.s2_state, across the middle pair on M6: at the placement's global
+routes it read -94.2 ps (u_lookup.s2_state[61]), after the tree's repair
++40.7 ps, and +54.2 ps extracted. The first floorplan's slice came out at
++92.8 ps. The slice's route is the same at eight threads from synthesis on
+(route.def hashes equal), and the flow now pins that thread count.
+
+Without the cures the top holds 162 load_slew buffers where it held 7,416,
+and 25,335 cells where it held 34,238 (the slices 14,677 where they held
+14,996); the hold buffers rose from 4,222 to 5,926. Setup and hold still
+close at the finishing stage, and sign-off's slack and electrical checks
+pass on both levels.
+
+The top's own M6 straps had reached up to 2 um into the slices, where their
+M6-M7 via arrays stood 34 nm from the slices' grid arrays under the same M7
+strap. A halo on the slices' grid keeps them out, and no two V6 arrays of
+the grid stand closer than 45 nm. The router's two M6 markers at u_slice_5
+and u_slice_6 went with them.
+
+Sign-off's trial run on this top (not recorded) passed DRC's V6 rule and
+read two other faults:
+
+::
+
+   fail rules/Lef58EolKeepOut/M5: 16 ... _06832_ and inst:u_slice_4 at 397.680 140.118 um ...
+   fail rule/V4.S.1-2-3: 2 of 'Min. spacing between V4 : 33nm' at (147.90, 14.44) in frt_top, (52.86, 14.44)
+
+The first are the top's wires ending on op_key[98] of each slice, where the
+slice's own wire leaves the pin on M5 through a 35 nm stub that the
+abstract listed as an obstruction. Such stubs of a pin's own metal now
+leave the abstract. The second are the top's M4 wires landing a via on the
+M5 pin cpl_key[2] of u_slice_0 and u_slice_1, 12 nm inside the slice, 24 nm
+from the slice's own V4 cut under the pin, which the abstract did not show:
+write_abstract_lef writes no cut layers. The abstract now carries the cuts
+of the slice's signal vias within 2 um of its edges (2,007 cuts on V1 to V5)
+as obstructions. Strips of M4 and M6 inside the slices' edges were tried
+first at the top and left 16 router markers (shorts of V5 landings with the
+strips and M5 spacing at the north pins), so they were taken out again.
+
 Sign-off runs
 -------------
 
@@ -230,18 +277,12 @@ runs with --only. The whole run took 54 minutes, 49 of them in DRC.
 Open items
 ----------
 
-- The router leaves two M6 spacing markers between the top's VSS strap and
-  u_slice_5 and u_slice_6, which sign-off's routing check does not report.
-- repair_design at the top's global routes still inserts about 7,000
-  buffers for the router's cures of nets into or over the slices. Turning
-  these cures off is a setting of the router, which belongs with the tool's
-  own files in tools/.
-- The hold repair at the top's global routes inserts about 3,000 buffers
-  (1,390 to 3,402 over the last three runs).
+- The hold repair at the top's global routes inserts about 6,000 buffers
+  (5,926 in the fifth run).
 - The first and last register of each top chain is 87 um to 93 um from its
   scan pins, because no clk register stands nearer the west edge.
 - The slice's route stage still repairs design rules after timing. It
   inserts few buffers there, and its order was left as it was.
 - The decaps add leakage that no power figure has counted yet.
-- The top's IR drop with the denser M7 straps is not yet read by a whole
-  run.
+- DRC reads 247 of the top's 1,232 windows, so a marker outside them is not
+  seen.
