@@ -520,6 +520,15 @@ module frt_tb;
     return model.key_for(slice, random.below(SETS), random.bits128());
   endfunction
 
+  // a key of the slice outside the set that the run keeps for itself there
+  int reserved_sets[int];
+
+  function automatic logic [127:0] key_in_unreserved(int slice);
+    int set = random.below(SETS);
+    if (reserved_sets.exists(slice) && set == reserved_sets[slice]) set = (set + 1) % SETS;
+    return model.key_for(slice, set, random.bits128());
+  endfunction
+
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -997,6 +1006,27 @@ module frt_tb;
     end
     settle();
 
+    // a hit on each way of one set whose second slot starts at 256, so that bit 8 of a second slot's
+    // start decides between complete and overlap; three keys interleaved, then one at a time with
+    // idle cycles between, so that the word comes from the write history and from the macros
+    for (int spacing = 0; spacing < 2; spacing++) begin
+      int slice = random.below(SLICES);
+      int set = random.below(SETS);
+      logic [127:0] keys[3];
+      foreach (keys[i]) keys[i] = key_in(slice, set);
+      for (int step = 0; step < 3; step++) begin
+        foreach (keys[i]) begin
+          case (step)
+            0: push_fragment(keys[i], 0, 64, 1, UDP, CODE_NEW_ENTRY);
+            1: push_fragment(keys[i], 256, 64, 0, UDP, CODE_STORED);
+            default: push_fragment(keys[i], 8, 8 * 248, 1, UDP, CODE_COMPLETE);
+          endcase
+          if (spacing == 1) push_idle(4);
+        end
+      end
+    end
+    settle();
+
     // complete in order, out of order, from four slots, and at the largest end
     key = random.bits128();
     push_fragment(key, 0, 24, 1, UDP, CODE_NEW_ENTRY);
@@ -1258,9 +1288,23 @@ module frt_tb;
     // deep enough that each queue holds its credited entries and its full reserve
     begin
       logic [127:0] due_keys[$];
+      // in two slices a set whose only entry, and so its only due way, is the last way;
+      // the other keys of this phase keep out of those sets
+      reserved_sets.delete();
+      for (int round = 0; round < 2; round++) begin
+        int slice = 2 * round + random.below(2);
+        int set = random.below(SETS);
+        logic [127:0] keys[3];
+        reserved_sets[slice] = set;
+        foreach (keys[i]) begin
+          keys[i] = key_in(slice, set);
+          push_fragment(keys[i], 3, 8, 0, UDP, CODE_NEW_ENTRY);
+        end
+        for (int i = 0; i < 2; i++) push_fragment(keys[i], 0, 24, 1, UDP, CODE_COMPLETE);
+      end
       for (int slice = 0; slice < SLICES; slice++) begin
         for (int i = 0; i < 8; i++) begin
-          logic [127:0] key = key_in_slice(slice);
+          logic [127:0] key = key_in_unreserved(slice);
           due_keys.push_back(key);
           push_fragment(key, 3, 8, 1, UDP, CODE_NEW_ENTRY);
         end
@@ -1272,7 +1316,7 @@ module frt_tb;
     cpl_mode = CPL_LOW;
     for (int i = 0; i < 14; i++) begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        logic [127:0] key = key_in_slice(slice);
+        logic [127:0] key = key_in_unreserved(slice);
         // the first fragment may expire before the last one is admitted, so the model alone judges them
         push_fragment(key, 0, 40, 1);
         push_fragment(key, 5, 3, 0);
