@@ -235,6 +235,13 @@ package frt_model_pkg;
       record(now);
     endfunction
 
+    // ticks that can come before the one that advances the epoch, in every possible state
+    function int ticks_before_advance();
+      int ticks = divider;
+      foreach (state_count[i]) if (divider - state_count[i] < ticks) ticks = divider - state_count[i];
+      return ticks;
+    endfunction
+
     function bit advance_possible();
       foreach (state_count[i]) if (state_count[i] >= divider) return 1;
       return 0;

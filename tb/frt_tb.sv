@@ -82,6 +82,10 @@ module frt_tb;
 
   offer_t offers[$];
   int next_tag;
+
+  // kinds of the notices transferred from one slice, for runs that follow its queue
+  int watch_slice = -1;
+  int watch_kinds[$];
   int cpl_mode;
   int cpl_percent;
   longint descriptors_accepted;
@@ -244,6 +248,8 @@ module frt_tb;
 
     if (transfer_pending) begin
       transfer_pending = 0;
+      if (transfer_data[129:128] != KIND_ANSWER && int'(transfer_data[132:130]) == watch_slice)
+        watch_kinds.push_back(int'(transfer_data[129:128]));
       record_answer(transfer_data);
       model.completion(n, transfer_data);
     end
@@ -681,6 +687,7 @@ module frt_tb;
       "reset_ref": test_reset_ref();
       "reset_both": test_reset_both();
       "random": test_random();
+      "full_queue": test_full_queue();
       default: begin
         $display("unknown run %s", test_name);
         stop(0);
@@ -1330,6 +1337,164 @@ module frt_tb;
     model.cohort_check();
     wait_cycles(24);
     read_expect(ADDRESS_CREDITS, 64'h0000_0000_CCCC_CCCC);
+    settle();
+
+    // the east end slice's queue at its full depth, as the run full_queue does for the west end
+    full_queue(SLICES - 1);
+    finish_run();
+  endtask
+
+  // notices that the completion chain holds between a slice and the output while cpl_ready is low:
+  // a two-entry skid buffer in each merge from the slice to the centre, then the centre's output
+  // register and skid buffer (doc/spec.rst, Verdict collection and completion chain)
+  function automatic int chain_depth(int slice);
+    int merges = slice < SLICES / 2 ? SLICES / 2 - slice : slice - SLICES / 2 + 1;
+    return 2 * merges + 2;
+  endfunction
+
+  // until no descriptor has been accepted for 40 cycles
+  task automatic wait_admission_stops();
+    longint quiet = 0;
+    while (quiet < 40) begin
+      longint seen = descriptors_accepted;
+      @(negedge clk);
+      quiet = descriptors_accepted == seen ? quiet + 1 : 0;
+    end
+  endtask
+
+  // until the epoch is settled and at least the given number of ticks cannot advance it
+  task automatic wait_fresh_epoch(int ticks);
+    while (model.timebase.window_open || model.timebase.epoch_min() != model.timebase.epoch_max() ||
+           model.timebase.ticks_before_advance() < ticks) @(posedge clk);
+  endtask
+
+  // cpl_ready held low until one slice's queue holds 14 entries, its full depth: 12 credited and the
+  // 2 expired of its reserve. Each closing fragment completes an entry, so it queues a notice and
+  // keeps its slice's credit until the notice leaves the queue.
+  // - The first closers fill the chain between the slice and the output; leaving the queue, they
+  //   return their credits.
+  // - Three entries of one set fall due together. The sweeper frees the two lowest ways into the
+  //   reserve and, finding no room, stays on the set without freeing the third, which still takes
+  //   a fragment (an overlap); the full reserve returns nothing and holds no descriptor back.
+  // - The next closers are admitted until the slice's credits run out, 11 beside the overlap's
+  //   notice; desc_ready then stays low.
+  // - When cpl_ready rises, the credits come back, desc_ready rises again, and the slice's notices
+  //   leave in queue order, each once: the chain's closers, the two expired notices, the dropped
+  //   one, the 11 closers, then those admitted after the rise.
+  task automatic full_queue(int slice);
+    int depth = chain_depth(slice);
+    int set = random.range(SETS / 2, SETS - 1);
+    int spare = 6;
+    logic [127:0] closing[$];
+    logic [127:0] due[3];
+    int epoch_before;
+    int queued;
+    longint accepted_before;
+    longint accepted_fill;
+    longint release_cycle;
+    int kinds[$];
+    int wanted[$];
+    write_expect(ADDRESS_EPOCH, 64'd15, 64'd15);
+    write_expect(ADDRESS_TIMEOUT, 64'd0, 64'd0);
+    settle();
+    wait_fresh_epoch(4);
+    epoch_before = model.timebase.epoch_max();
+
+    // three entries in one set (ways 0 to 2) that fall due at the next advance, and the entries that
+    // the chain's closers complete, each in a set of its own
+    foreach (due[i]) begin
+      due[i] = key_in(slice, set);
+      push_fragment(due[i], 1, 8, 1, UDP, CODE_NEW_ENTRY);
+    end
+    for (int i = 0; i < depth + CREDITS + spare; i++) closing.push_back(key_in(slice, i));
+    for (int i = 0; i < depth; i++) push_fragment(closing[i], 0, 40, 1, UDP, CODE_NEW_ENTRY);
+    settle();
+
+    // with cpl_ready low, the chain's share of closers, which leave the queue and return their credits
+    cpl_mode = CPL_LOW;
+    wait_cycles(4);
+    accepted_before = descriptors_accepted;
+    for (int i = 0; i < depth; i++) push_fragment(closing[i], 5, 3, 0, UDP, CODE_COMPLETE);
+    wait_admission_stops();
+    if (descriptors_accepted - accepted_before != depth)
+      model.fail($sformatf("slice %0d took %0d of the %0d closers that fill the chain", slice, descriptors_accepted - accepted_before,
+                           depth));
+    if (model.timebase.epoch_min() != epoch_before) model.fail("the epoch advanced before the chain was full");
+
+    // the advance, and a full sweep of at most 512 visits, one in each free cycle: two expired notices
+    // fill the reserve; then the entries of the other closers, opened after the advance so that none
+    // of them falls due in this run
+    while (model.timebase.epoch_min() <= epoch_before) @(posedge clk);
+    wait_cycles(600);
+    for (int i = depth; i < closing.size(); i++) push_fragment(closing[i], 0, 40, 1, UDP, CODE_NEW_ENTRY);
+    wait_offers();
+
+    // the third due entry is still there and takes a fragment right behind the sweeper's visit to its set
+    push_idle(2);
+    push_fragment(due[2], 1, 8, 1, UDP, CODE_OVERLAP);
+    release_cycle = cycle;
+    while (offers.size() > 0) begin
+      @(negedge clk);
+      if (cycle > release_cycle + 16) begin
+        model.fail($sformatf("a descriptor waited 16 cycles while slice %0d held only its reserve's expired notices", slice));
+        break;
+      end
+    end
+
+    // then the rest back to back: the slice's remaining 11 credits' worth is admitted
+    accepted_before = descriptors_accepted;
+    for (int i = depth; i < closing.size(); i++) push_fragment(closing[i], 5, 3, 0, UDP, CODE_COMPLETE);
+    wait_admission_stops();
+    accepted_fill = descriptors_accepted - accepted_before;
+    queued = 2 + 1 + int'(accepted_fill);
+    $display("full queue: slice %0d holds %0d notices behind a chain of %0d: 2 expired, 1 dropped, %0d closers", slice, queued,
+             depth, accepted_fill);
+    if (accepted_fill != CREDITS - 1)
+      model.fail($sformatf("slice %0d took %0d closers into its queue beside one credited notice, its credits allow %0d", slice,
+                           accepted_fill, CREDITS - 1));
+
+    // desc_ready stays low while the credits are out
+    repeat (200) begin
+      @(negedge clk);
+      if (desc_ready !== 1'b0) model.fail($sformatf("desc_ready high while slice %0d has no credit", slice));
+    end
+    if (descriptors_accepted != accepted_before + accepted_fill)
+      model.fail($sformatf("%0d descriptors accepted while slice %0d had no credit", descriptors_accepted - accepted_before -
+                           accepted_fill, slice));
+
+    // release: the credits come back, desc_ready rises, and the slice's notices leave in queue order
+    watch_slice = slice;
+    watch_kinds.delete();
+    cpl_mode = CPL_HIGH;
+    release_cycle = cycle;
+    while (desc_ready !== 1'b1) begin
+      @(negedge clk);
+      if (cycle > release_cycle + 64) begin
+        model.fail($sformatf("desc_ready still low 64 cycles after cpl_ready rose over the full queue of slice %0d", slice));
+        break;
+      end
+    end
+    $display("full queue: desc_ready high again %0d cycles after cpl_ready rose", cycle - release_cycle);
+    settle();
+    kinds = watch_kinds;
+    watch_slice = -1;
+    repeat (depth) wanted.push_back(KIND_COMPLETE);
+    wanted.push_back(KIND_EXPIRED);
+    wanted.push_back(KIND_EXPIRED);
+    wanted.push_back(KIND_DROPPED);
+    repeat (closing.size() - depth) wanted.push_back(KIND_COMPLETE);
+    if (kinds != wanted) model.fail($sformatf("slice %0d gave the notice kinds %p after cpl_ready rose, its full queue holds %p", slice,
+                                              kinds, wanted));
+    wait_cycles(24);
+    read_expect(ADDRESS_CREDITS, 64'h0000_0000_CCCC_CCCC);
+  endtask
+
+  // the west end slice, whose notices pass every merge of its half; right after the power-up reset,
+  // so its first notices meet the merges as the reset left them
+  task automatic test_full_queue();
+    watchdog_cycles = 20000;
+    wait_ready();
+    full_queue(0);
     finish_run();
   endtask
 
