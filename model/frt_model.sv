@@ -282,6 +282,231 @@ package frt_model_pkg;
     endfunction
   endclass
 
+
+  // one word on the completion chain: a notice (kind 0 to 2) or an answer (kind 3), whose value the
+  // register model judges apart, so only its tag, opcode and address are carried here
+  typedef struct {
+    logic [132:0] data;
+    bit answer;
+  } frt_word;
+
+  // The completion path cycle by cycle: the slice queues, one merge beside each slice with its head
+  // and skid entries and its round robin between the slice and the chain behind it, the centre's
+  // round robin over west, east and the answer buffer, its output register and skid entry, and the
+  // answer buffer. The readies are registers, granted a cycle ahead. Its inputs are the edges at
+  // which each notice enters its slice queue (six edges after the descriptor's acceptance, at the
+  // edge that loads S3), the edges at which each answer enters the buffer (two after the packet's
+  // acceptance), and cpl_ready at every edge. It gives cpl_valid and cpl_data after every edge.
+  class frt_chain;
+    // slice queues
+    frt_word queue[SLICES][$];
+    // merges
+    bit m_head_valid[SLICES];
+    bit m_tail_valid[SLICES];
+    frt_word m_head[SLICES];
+    frt_word m_tail[SLICES];
+    bit m_prefer_upstream[SLICES];
+    bit m_owner_upstream[SLICES];
+    bit m_local_ready[SLICES];
+    bit m_upstream_ready[SLICES];
+    // centre
+    bit c_head_valid;
+    bit c_tail_valid;
+    frt_word c_head;
+    frt_word c_tail;
+    int c_last;
+    bit [2:0] c_owner;
+    bit [2:0] c_source_ready;
+    // answer buffer
+    frt_word answers[$];
+    // pending inputs, by the edge at which they arrive
+    frt_word pushes[longint][$];
+    int push_slice[longint][$];
+    frt_word answer_pushes[longint][$];
+    longint edge_done;
+
+    function new();
+      reset(0);
+    endfunction
+
+    function void reset(longint edge_now);
+      foreach (queue[s]) queue[s].delete();
+      for (int s = 0; s < SLICES; s++) begin
+        m_head_valid[s] = 0;
+        m_tail_valid[s] = 0;
+        m_head[s] = '{default: '0};
+        m_tail[s] = '{default: '0};
+        m_prefer_upstream[s] = 0;
+        m_owner_upstream[s] = 0;
+        m_local_ready[s] = 0;
+        m_upstream_ready[s] = 0;
+      end
+      c_head_valid = 0;
+      c_tail_valid = 0;
+      c_head = '{default: '0};
+      c_tail = '{default: '0};
+      c_last = 2;
+      c_owner = 3'b001;
+      c_source_ready = 3'b000;
+      answers.delete();
+      pushes.delete();
+      push_slice.delete();
+      answer_pushes.delete();
+      edge_done = edge_now;
+    endfunction
+
+    function void add_notice(longint at_edge, int slice, int kind, logic [127:0] key);
+      frt_word word;
+      word.data = {3'(slice), 2'(kind), key};
+      word.answer = 0;
+      pushes[at_edge].push_back(word);
+      push_slice[at_edge].push_back(slice);
+    endfunction
+
+    function void add_answer(longint at_edge, int tag, int opcode, int address);
+      frt_word word;
+      word.data = {3'd0, KIND_ANSWER, 43'd0, 9'(tag), 4'(opcode), 8'(address), 64'd0};
+      word.answer = 1;
+      answer_pushes[at_edge].push_back(word);
+    endfunction
+
+    // nothing held anywhere
+    function bit empty();
+      foreach (queue[s]) if (queue[s].size() > 0 || m_head_valid[s] || m_tail_valid[s]) return 0;
+      return !c_head_valid && !c_tail_valid && answers.size() == 0 && pushes.size() == 0 && answer_pushes.size() == 0;
+    endfunction
+
+    // the registers as the edge leaves them, from those before it
+    function void edge_step(longint edge_now, bit cpl_ready);
+      bit local_valid[SLICES];
+      bit up_valid[SLICES];
+      frt_word up_data[SLICES];
+      bit out_ready[SLICES];
+      bit take_local[SLICES];
+      bit take_up[SLICES];
+      bit [2:0] source_valid;
+      frt_word source_data[3];
+      bit [2:0] take;
+      bit take_any;
+      frt_word incoming;
+      bit head_open;
+      bit head_valid_next;
+      bit tail_valid_next;
+      bit [2:0] pending;
+      int last_next;
+      bit [2:0] owner_next;
+
+      // inputs of every merge, from the registers before the edge
+      for (int s = 0; s < SLICES; s++) begin
+        local_valid[s] = queue[s].size() > 0;
+        if (s == 0 || s == SLICES - 1) begin
+          up_valid[s] = 0;
+          up_data[s] = '{default: '0};
+        end else if (s < SLICES / 2) begin
+          up_valid[s] = m_head_valid[s - 1];
+          up_data[s] = m_head[s - 1];
+        end else begin
+          up_valid[s] = m_head_valid[s + 1];
+          up_data[s] = m_head[s + 1];
+        end
+        if (s == SLICES / 2 - 1) out_ready[s] = c_source_ready[0];
+        else if (s == SLICES / 2) out_ready[s] = c_source_ready[1];
+        else if (s < SLICES / 2) out_ready[s] = m_upstream_ready[s + 1];
+        else out_ready[s] = m_upstream_ready[s - 1];
+        take_local[s] = local_valid[s] && m_local_ready[s];
+        take_up[s] = up_valid[s] && m_upstream_ready[s];
+      end
+
+      // centre
+      source_valid = {answers.size() > 0, m_head_valid[SLICES / 2], m_head_valid[SLICES / 2 - 1]};
+      source_data[0] = m_head[SLICES / 2 - 1];
+      source_data[1] = m_head[SLICES / 2];
+      source_data[2] = answers.size() > 0 ? answers[0] : '{default: '0};
+      take = source_valid & c_source_ready;
+      take_any = |take;
+      incoming = '{default: '0};
+      for (int i = 0; i < 3; i++) if (take[i]) incoming = source_data[i];
+      head_open = !c_head_valid || cpl_ready;
+      head_valid_next = head_open ? c_tail_valid || take_any : 1'b1;
+      tail_valid_next = head_open ? c_tail_valid && take_any : c_tail_valid || take_any;
+      pending = source_valid & ~take;
+      last_next = c_last;
+      for (int i = 0; i < 3; i++) if (take[i]) last_next = i;
+      owner_next = c_owner;
+      if (|pending) begin
+        owner_next = '0;
+        for (int step = 3; step >= 1; step--) if (pending[(last_next + step) % 3]) owner_next = 3'b001 << ((last_next + step) % 3);
+      end
+      if (head_open && (c_head_valid || c_tail_valid || take_any)) c_head = c_tail_valid ? c_tail : incoming;
+      if (take_any && (!head_open || c_tail_valid)) c_tail = incoming;
+      c_head_valid = head_valid_next;
+      c_tail_valid = tail_valid_next;
+      c_last = last_next;
+      c_owner = owner_next;
+      c_source_ready = tail_valid_next ? 3'b000 : owner_next;
+      if (take[2]) void'(answers.pop_front());
+
+      // merges, all from the values before the edge
+      begin
+        bit new_head_valid[SLICES];
+        bit new_tail_valid[SLICES];
+        frt_word new_head[SLICES];
+        frt_word new_tail[SLICES];
+        for (int s = 0; s < SLICES; s++) begin
+          bit take_s = take_local[s] || take_up[s];
+          frt_word local_word = local_valid[s] ? queue[s][0] : '{default: '0};
+          frt_word in_word = m_owner_upstream[s] ? up_data[s] : local_word;
+          bit open = !m_head_valid[s] || out_ready[s];
+          bit local_pending = local_valid[s] && !take_local[s];
+          bit up_pending = up_valid[s] && !take_up[s];
+          bit prefer_next = take_local[s] || (m_prefer_upstream[s] && !take_up[s]);
+          bit owner_up_next;
+          new_head[s] = m_head[s];
+          new_tail[s] = m_tail[s];
+          if (open && (m_tail_valid[s] || take_s)) new_head[s] = m_tail_valid[s] ? m_tail[s] : in_word;
+          if (take_s && (!open || m_tail_valid[s])) new_tail[s] = in_word;
+          new_head_valid[s] = open ? m_tail_valid[s] || take_s : 1'b1;
+          new_tail_valid[s] = open ? m_tail_valid[s] && take_s : m_tail_valid[s] || take_s;
+          if (up_pending && (!local_pending || prefer_next)) owner_up_next = 1;
+          else if (local_pending) owner_up_next = 0;
+          else owner_up_next = m_owner_upstream[s];
+          m_prefer_upstream[s] = prefer_next;
+          m_owner_upstream[s] = owner_up_next;
+          m_local_ready[s] = !new_tail_valid[s] && !owner_up_next;
+          m_upstream_ready[s] = !new_tail_valid[s] && owner_up_next;
+        end
+        for (int s = 0; s < SLICES; s++) begin
+          m_head_valid[s] = new_head_valid[s];
+          m_tail_valid[s] = new_tail_valid[s];
+          m_head[s] = new_head[s];
+          m_tail[s] = new_tail[s];
+          if (take_local[s]) void'(queue[s].pop_front());
+        end
+      end
+
+      // words that enter the slice queues and the answer buffer at this edge
+      if (pushes.exists(edge_now)) begin
+        foreach (pushes[edge_now][i]) queue[push_slice[edge_now][i]].push_back(pushes[edge_now][i]);
+        pushes.delete(edge_now);
+        push_slice.delete(edge_now);
+      end
+      if (answer_pushes.exists(edge_now)) begin
+        foreach (answer_pushes[edge_now][i]) answers.push_back(answer_pushes[edge_now][i]);
+        answer_pushes.delete(edge_now);
+      end
+      edge_done = edge_now;
+    endfunction
+
+    // cpl_valid and cpl_data after the last edge stepped; an answer's value is not compared
+    function bit head_agrees(bit valid, logic [135:0] data, output string wanted);
+      logic [135:0] mask = c_head.answer ? {{72{1'b1}}, 64'd0} : '1;
+      wanted = c_head_valid ? $sformatf("%034h", {3'd0, c_head.data}) : "nothing";
+      if (valid != c_head_valid) return 0;
+      if (!valid) return 1;
+      return ((data ^ {3'd0, c_head.data}) & mask) == '0;
+    endfunction
+  endclass
+
   class frt_model;
     int errors;
     longint now;
@@ -333,6 +558,14 @@ package frt_model_pkg;
     int unsigned relaxed_sets;
     int latency_max;
 
+    // the completion path cycle by cycle, exact from a core reset until an expired notice may be
+    // queued, because the sweeper's position cannot be seen at the ports; a flush or rekey answer
+    // waits for the table clear, so the path is taken up again when that answer leaves the centre
+    frt_chain chain;
+    bit chain_exact;
+    int chain_flush_tag;
+    longint chain_edges_judged;
+
     // pivots that give a key of any hash under the active secret
     logic [9:0] pivot_hash[10];
     logic [127:0] pivot_key[10];
@@ -342,6 +575,8 @@ package frt_model_pkg;
       errors = 0;
       now = 0;
       timebase = new();
+      chain = new();
+      chain_edges_judged = 0;
       reset_core(0);
     endfunction
 
@@ -380,7 +615,43 @@ package frt_model_pkg;
       flush_outstanding = 0;
       flush_accepted = 0;
       timebase.reset(edge_now);
+      chain.reset(edge_now);
+      chain_exact = 1;
+      chain_flush_tag = -1;
       build_pivots();
+    endfunction
+
+    // an expired notice may now be queued, at an edge that the ports do not show
+    function void chain_lost(string why);
+      if (chain_exact) $display("edge %0d: the completion path is judged by order alone from here, %s", now, why);
+      chain_exact = 0;
+    endfunction
+
+    // cpl_valid and cpl_data after the edge, against the path stepped to that edge
+    function void chain_judge(longint edge_at, bit valid, logic [135:0] data);
+      string wanted;
+      if (!chain_exact) return;
+      if (chain_flush_tag >= 0 && valid && data[129:128] == KIND_ANSWER && int'(data[84:76]) == chain_flush_tag) begin
+        if (!chain.empty()) begin
+          fail($sformatf("flush or rekey answer tag %0d left at edge %0d while the completion path still held words", chain_flush_tag,
+                         edge_at));
+        end
+        // the centre took the answer at this edge, alone, and keeps its grant
+        chain.c_head.data = data[132:0];
+        chain.c_head.answer = 1;
+        chain.c_head_valid = 1;
+        chain.c_tail_valid = 0;
+        chain.c_last = 2;
+        chain.c_owner = 3'b100;
+        chain.c_source_ready = 3'b100;
+        chain_flush_tag = -1;
+      end
+      chain_edges_judged++;
+      if (!chain.head_agrees(valid, data, wanted)) begin
+        fail($sformatf("completion stream after edge %0d: cpl_valid %0b cpl_data %034h, the completion path gives %s", edge_at, valid,
+                       data, wanted));
+        chain_exact = 0;
+      end
     endfunction
 
     // hash and key search
@@ -444,6 +715,7 @@ package frt_model_pkg;
         if (!entry.maydue && high - entry.stamp_min >= timeout) begin
           entry.maydue = 1;
           entry.maydue_time = when;
+          chain_lost("an entry may be due");
         end
       end
     endfunction
@@ -625,6 +897,9 @@ package frt_model_pkg;
       foreach (answers[i]) begin
         if (answers[i].tag == answer.tag) fail($sformatf("testbench reused tag %0d while its answer is outstanding", answer.tag));
       end
+      // an answer enters the buffer two edges after its packet; a flush or rekey answer waits for the clear
+      if (opcode == OPCODE_FLUSH || opcode == OPCODE_REKEY) chain_flush_tag = answer.tag;
+      else chain.add_answer(item.accepted + 2, answer.tag, opcode, address);
       case (opcode)
         OPCODE_WRITE: begin
           write_register(address, data);
@@ -858,6 +1133,8 @@ package frt_model_pkg;
         remove_from_set(entry);
         entry.state = ENTRY_CLOSING;
         expected[entry.slice].push_back(notice);
+        // queued at the edge that loads S3, six after acceptance
+        chain.add_notice(item.accepted + 6, entry.slice, notice.kind, entry.key);
       end
       return code;
     endfunction
@@ -933,6 +1210,7 @@ package frt_model_pkg;
       if (timebase.epoch_max() - entry.stamp_min >= timeout_epochs()) begin
         entry.maydue = 1;
         entry.maydue_time = item.accepted;
+        chain_lost("an entry may be due");
       end
     endfunction
 

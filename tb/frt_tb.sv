@@ -256,6 +256,7 @@ module frt_tb;
 
     timebase_events(n);
     model.step(n);
+    chain_check(n);
 
     if (core_resetting) reset_checks(n);
     if (n == last_config_edge && desc_ready === 1'b1) model.fail("desc_ready high in the cycle after a configuration packet");
@@ -264,6 +265,35 @@ module frt_tb;
     if (n > watchdog_cycles) model.fail($sformatf("watchdog: the run passed %0d cycles", watchdog_cycles));
     if (model.errors >= max_errors) stop(0);
     drive(n);
+  endfunction
+
+  // the completion path, judged cycle by cycle two edges behind the ports, once the verdicts have
+  // told every notice queued up to the edge judged
+  bit seen_valid[longint];
+  logic [135:0] seen_data[longint];
+  bit ready_at[longint];
+
+  function automatic void chain_check(longint n);
+    seen_valid[n] = cpl_valid === 1'b1;
+    seen_data[n] = cpl_data;
+    while (model.chain.edge_done < n - 2) begin
+      longint e = model.chain.edge_done + 1;
+      model.chain.edge_step(e, ready_at.exists(e) ? ready_at[e] : 1'b0);
+      if (seen_valid.exists(e)) model.chain_judge(e, seen_valid[e], seen_data[e]);
+    end
+    while (seen_valid.size() > 0) begin
+      longint first;
+      void'(seen_valid.first(first));
+      if (first > model.chain.edge_done) break;
+      seen_valid.delete(first);
+      seen_data.delete(first);
+    end
+    while (ready_at.size() > 0) begin
+      longint first;
+      void'(ready_at.first(first));
+      if (first > model.chain.edge_done) break;
+      ready_at.delete(first);
+    end
   endfunction
 
   // edge 1 is the first after rst_n falls: desc_ready is low from edge 3, the valids from edge 4
@@ -346,6 +376,7 @@ module frt_tb;
       CPL_LOW: cpl_ready = 1'b0;
       default: cpl_ready = random.chance(cpl_percent);
     endcase
+    ready_at[n + 1] = cpl_ready;
     if (n >= 3 && cpl_valid === 1'b1) begin
       if (cpl_ready) begin
         transfer_pending = 1;
@@ -610,6 +641,7 @@ module frt_tb;
              model.kind_seen[KIND_EXPIRED], model.kind_seen[KIND_DROPPED], model.kind_seen[KIND_ANSWER]);
     $display("entries swept ahead of a fragment %0d, fragments on due entries %0d, sets left open to either outcome %0d",
              model.sweeps_proven, model.hits_on_due, model.relaxed_sets);
+    $display("completion path judged cycle by cycle after %0d edges", model.chain_edges_judged);
     $display("FIGURE cycles %0d", cycle);
     stop(model.errors == 0);
   endtask
@@ -1257,6 +1289,17 @@ module frt_tb;
     write_register(ADDRESS_TIMEOUT, 64'd0);
     settle();
 
+    // the first notices after the power-up reset come from the two end slices alone, so that every
+    // merge of both halves first serves its upstream side as the reset left it
+    for (int i = 0; i < 4; i++) begin
+      for (int end_slice = 0; end_slice < SLICES; end_slice += SLICES - 1) begin
+        logic [127:0] key = key_in_slice(end_slice);
+        push_fragment(key, 0, 40, 1, UDP, CODE_NEW_ENTRY);
+        push_fragment(key, 5, 3, 0, UDP, CODE_COMPLETE);
+      end
+    end
+    settle();
+
     // back-to-back notices out of one slice, down to its last credits
     begin
       logic [127:0] keys[$];
@@ -1771,6 +1814,16 @@ module frt_tb;
       end
       settle();
     end
+
+    // a reset while the centre's last grant is the answer buffer's; the first answer after it is
+    // granted as after power-up
+    read_register(ADDRESS_ID);
+    settle();
+    core_reset_pulse(0.3);
+    offers.delete();
+    wait_ready();
+    read_expect(ADDRESS_ID, 64'h0000_0000_0346_5254);
+    settle();
     push_stream(300, 8, 40, 0, 20);
     finish_run();
   endtask
