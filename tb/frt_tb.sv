@@ -227,6 +227,10 @@ module frt_tb;
     longint n = cycle;
     bit in_reset;
     model.now = n;
+    // the macros' enables at this edge; after a core reset every slice clears its table, one set a
+    // cycle, for 128 cycles from about the first working edge, and reads no macro meanwhile
+    if (frt_macro_pkg::judge(core_released && n >= release_edge + 8 && n <= release_edge + 120) != 0)
+      model.fail("a register file enable was asserted where no access is needed (above)");
     if (n < 3) begin
       drive(n);
       return;
