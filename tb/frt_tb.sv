@@ -961,6 +961,14 @@ module frt_tb;
     key = random.bits128();
     push_fragment(key, 10, 16, 1, UDP, CODE_NEW_ENTRY);
     push_fragment(key, 0, 40, 0, UDP, CODE_MALFORMED);
+    // a last fragment that ends before the largest stored end, held in each slot in turn, in every slice
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int last = 0; last < 4; last++) begin
+        key = key_in_slice(slice);
+        for (int j = 0; j <= last; j++) push_fragment(key, 1 + 3 * j, 8, 1, UDP, j == 0 ? CODE_NEW_ENTRY : CODE_STORED);
+        push_fragment(key, 3 * last, 4, 0, UDP, CODE_MALFORMED);
+      end
+    end
     // the same end twice is an overlap, not malformed
     key = random.bits128();
     push_fragment(key, 10, 40, 0, UDP, CODE_NEW_ENTRY);
