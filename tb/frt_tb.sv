@@ -1407,6 +1407,19 @@ module frt_tb;
     return 2 * merges + 2;
   endfunction
 
+  // the offers, accepted within the given number of cycles while a slice's queue holds only the
+  // expired notices of its reserve, which take no credit
+  task automatic wait_reserve_offers(int slice, int limit);
+    longint start = cycle;
+    while (offers.size() > 0) begin
+      @(negedge clk);
+      if (cycle > start + limit) begin
+        model.fail($sformatf("descriptors waited %0d cycles while slice %0d held only its reserve's expired notices", limit, slice));
+        break;
+      end
+    end
+  endtask
+
   // until no descriptor has been accepted for 40 cycles
   task automatic wait_admission_stops();
     longint quiet = 0;
@@ -1482,19 +1495,12 @@ module frt_tb;
     while (model.timebase.epoch_min() <= epoch_before) @(posedge clk);
     wait_cycles(600);
     for (int i = depth; i < closing.size(); i++) push_fragment(closing[i], 0, 40, 1, UDP, CODE_NEW_ENTRY);
-    wait_offers();
+    wait_reserve_offers(slice, closing.size() - depth + 16);
 
     // the third due entry is still there and takes a fragment right behind the sweeper's visit to its set
     push_idle(2);
     push_fragment(due[2], 1, 8, 1, UDP, CODE_OVERLAP);
-    release_cycle = cycle;
-    while (offers.size() > 0) begin
-      @(negedge clk);
-      if (cycle > release_cycle + 16) begin
-        model.fail($sformatf("a descriptor waited 16 cycles while slice %0d held only its reserve's expired notices", slice));
-        break;
-      end
-    end
+    wait_reserve_offers(slice, 16);
 
     // then the rest back to back: the slice's remaining 11 credits' worth is admitted
     accepted_before = descriptors_accepted;
