@@ -66,7 +66,55 @@ entry life                       every opened entry closed exactly once, by its 
                                  flush or rekey answer, or by a core reset
 sweep order                      expired notices of one slice for entries that fell due together
                                  come from their sets in turn, starting anywhere
+completion path                  cpl_valid and cpl_data after every edge, cycle by cycle, against
+                                 a model of the slice queues, the merges and the centre (below)
+register file enables            read and write enables of the 96 macros, once a cycle (below)
 ================================ ===============================================================
+
+Completion path
+~~~~~~~~~~~~~~~
+
+The model (class frt_chain) steps the completion path edge by edge: each
+slice queue, the merge beside each slice with its head and skid entries and
+its round robin between the slice and the chain behind it, the centre's round
+robin over west, east and the answer buffer (starting from the source after
+the last one served), its output register and skid entry, and the answer
+buffer. Every merge's readies are registers, granted a cycle ahead. A notice
+enters its slice queue at the edge that loads S3, six edges after its
+descriptor's acceptance, and an answer enters the buffer two edges after its
+packet's. The testbench gives it cpl_ready at every edge and compares
+cpl_valid and cpl_data with it after every edge (an answer's value aside,
+which the register model judges), two edges behind the ports, because a
+notice is known from its verdict two edges after it is queued. The order of
+notices from different slices is free at the interface; this check holds the
+arbitration to the order that the chain's round robin gives.
+
+The sweeper's position cannot be seen at the ports, so the check holds from
+each core reset until an entry may fall due, and the run's notices are judged
+by order alone from then on until the next core reset. A flush or rekey
+answer waits for the table clear, so the check stops at such a packet and
+takes the path up again when its answer leaves the centre, with the path
+otherwise empty. Each run prints the number of edges judged this way.
+
+Register file enables
+~~~~~~~~~~~~~~~~~~~~~
+
+The macro model (model/fakeregfile_128x64.sv) records the pins of each
+instance at every rising edge, placed by slice, way and macro from its
+instance path (an instance whose path does not give them is left out). The
+testbench judges them at each falling edge, and counts a failure as an error:
+
+- a slice reads all twelve of its macros at one address, or none: a
+  descriptor or a sweeper visit reads every way's key and state words;
+- no slice reads while it clears its table, from 8 to 120 edges after the
+  core's first working edge w (the clear takes 128 cycles, one set a cycle);
+- each word (key or state) is written in both halves at once, at one address;
+- a key is written only when an entry is opened: beside a state write of the
+  same way and address that writes a valid word where the stored word was not
+  valid.
+
+An enable that is wrong in these ways changes no output, only the power, so
+no comparison at the ports can see it.
 
 The timebase is a set of possible (epoch, divider count) states. The
 testbench supplies a window for each tick, from 512 ns x k after ref_rst_n
@@ -120,17 +168,21 @@ hazards      2    one key at distances 1 to 6 with idle, same-slice and    codes
 classify     3    every code, hit and miss; each malformed case, tiny for  codes written by hand                  R6, C2
                   TCP, other protocols and TCP offset 1, overlap, slot
                   overflow, in every slice four slots with one ending at
-                  each power of two, complete in and out of order, a TINY
-                  write between descriptors
+                  each power of two, a hit on each way of one set whose
+                  second slot starts at 256, complete in and out of order,
+                  a TINY write between descriptors
 aging        4    divider 15, keys one epoch apart made due one at a time  every key's entry swept, every entry   R1, R2, R12
                   by lowering TIMEOUT, a fragment 1 to 4 cycles behind the expired within the bound, sweep order
                   sweep (three rounds); cpl_ready low for three epochs
                   with 48 due entries; expiry across the wrap of the epoch
                   past 15
-credits      5    notices out of one slice back to back, random cpl_ready  CREDITS idle after each phase, sweep   R1, R3
-                  into one slice, a slice busy in every cycle, expiries    order
+credits      5    notices from the two end slices alone after power-up,    CREDITS idle after each phase, sweep   R1, R3
+                  notices out of one slice back to back, random cpl_ready  order, as full_queue
+                  into one slice, a slice busy in every cycle, expiries
                   and completions into every slice while cpl_ready is low
-                  across the epoch's advance
+                  across the epoch's advance, in two slices a set whose
+                  only due way is way 2, then the full queue of run
+                  full_queue in the east end slice (7)
 config       6    every register's reset value, writes with unused bits,   values written by hand                 R5
                   writes to read-only and unused addresses, opcodes 4 to
                   15, 12 reads back to back with cpl_ready low, statistics
@@ -142,8 +194,8 @@ backpressure 8    datagram streams and disordered fragments under          order
                   cpl_ready high in 8% to 90% of cycles                    once
 reset_core   9    the shortest rst_n in mid-traffic, three times, once     the first descriptor accepted at the
                   after the epoch has moved and once 0.05 of a period      first edge desc_ready allows;
-                  after a falling edge                                     registers, statistics, epoch and table
-                                                                           as after power-up; the first advance
+                  after a falling edge; a fourth after the last word       registers, statistics, epoch and table
+                  served was an answer                                     as after power-up; the first advance
                                                                            16 ticks after the reset
 reset_ref    10   the shortest ref_rst_n at each of the 64 prescaler       no early, false or lost tick, traffic  R11, C4
                   phases, counted from the lap after a release, with       unaffected
@@ -155,16 +207,63 @@ reset_both   11   both resets at their shortest, together, core first and  the f
 random       12   a random mix of streams, disordered fragments, flushes,  as the model
                   rekeys, TINY and TIMEOUT writes, reads, a ref_rst_n and
                   a rst_n pulse, past the first epoch advance
+full_queue   13   right after power-up, in the west end slice (0):         the chain's closers all admitted; the
+                  cpl_ready low, closing fragments that fill the chain     third due entry still open; a full
+                  between the slice and the output, three entries of one   reserve holds no descriptor back;
+                  set due at the next advance, a fragment on the third     exactly 11 closers admitted beside the
+                  behind the sweeper's visit to its set, then closing      dropped notice (14 entries queued);
+                  fragments until the slice's credits run out; cpl_ready   desc_ready low for 200 cycles, high
+                  high again                                               within 64 after cpl_ready rises; the
+                                                                           slice's notice kinds in queue order;
+                                                                           CREDITS idle
 ============ ==== ======================================================== ====================================== ===========
 
 The findings R7 to R10 concern the floorplan and the supply grid, and no run
 covers them.
 
-The twelve runs take about ten seconds of processor time in Verilator at the
-base clock, of which aging takes three and the two reset runs of the
-timebase two each. The divider's floor of 15 makes an epoch about 7,100
-cycles long, and the aging run needs seventeen of them to see an expiry
+The thirteen runs take about fifteen seconds of processor time in Verilator
+at the base clock, of which aging takes four and the two reset runs of the
+timebase three each; full_queue takes about 0.4 s (8,000 cycles) and credits
+about 0.6 s (15,200 cycles). The divider's floor of 15 makes an epoch about
+7,100 cycles long, and the aging run needs seventeen of them to see an expiry
 after the wrap.
+
+Full queue
+~~~~~~~~~~
+
+A slice's queue has 14 entries: 12 for the notices that hold the slice's
+credits and 2 of reserve for expired notices. The run full_queue (and the end
+of credits, for the east end slice) brings one queue to all 14, as the
+specification states the edge:
+
+- cpl_ready is held low. A closing fragment completes an entry, so its notice
+  keeps its credit until it leaves the queue. The first closers, as many as
+  the chain holds between the slice and the output (a two-entry skid buffer
+  in each merge from the slice to the centre, then the centre's output
+  register and skid entry: 10 for an end slice), all leave the queue and
+  return their credits.
+- Three entries of one set fall due at the next epoch advance. The sweeper
+  frees the two lowest ways into the reserve and, finding no room, leaves the
+  third in place and stays on the set; a fragment on the third, right behind
+  the sweeper's visit, still hits it (an overlap, which queues a dropped
+  notice). The full reserve takes no credit: the fragment is accepted at once.
+- The next closers are admitted until the slice's credits run out: exactly 11,
+  beside the dropped notice, so the queue holds 2 + 1 + 11 = 14. desc_ready
+  then stays low (every slice needs three credits), for 200 cycles.
+- cpl_ready rises: desc_ready is high again within 64 cycles, the rest of the
+  closers are admitted, and the slice's notices leave once each in queue
+  order: the chain's closers, the two expired, the dropped one, the 11
+  closers, the rest. CREDITS then reads 12 for every slice.
+
+The closers that fill the queue are offered only once the chain is full, so
+that no credit comes back during their burst; with returns trickling in
+during a burst, the admission can stop with one or two credits unused, which
+the credit rule allows.
+
+The bench list in design.json holds twelve runs, the most that sign-off
+takes, and full_queue is not among them: sign-off sees the full queue
+through the end of the credits run, and full_queue runs through the
+simulator (``make sim TEST=full_queue SEED=13``) or the Verilator binary.
 
 Model assumptions
 -----------------
@@ -200,9 +299,137 @@ free cycle in every period, which fixes the distance between the sweep and
 the fragment that follows it, but the trial that ends with the expired notice
 ahead of the fragment's verdict is not told apart. A false tick during a core
 reset changes only the divider's count, which the runs see through the first
-advance after the reset, 16 ticks later. The answer buffer's depth and the
-number of descriptors admitted while cpl_ready is low are not checked,
-because the interface does not fix them.
+advance after the reset, 16 ticks later. The answer buffer's depth is not
+checked, because the interface does not fix it; the number of descriptors
+admitted while cpl_ready is low is checked only where the credit rule and the
+chain's depth fix it (full_queue). The completion stream is judged cycle by
+cycle only from a core reset until an entry may fall due, and by order within
+each slice after that; in aging, credits and full_queue that is from the
+first epoch advance on.
+
+Mutants
+-------
+
+Sign-off's mutant check draws its mutants from each expression's text, so the
+frozen RTL gives the same draw at every run; at the top every slice instance
+is drawn apart. The counts are of the run ``signoff run -j 8
+signoff/frt_LEVEL.toml --only design,bench,mutants``, before these tests and
+with them; the slice's took 3 min 23 s both times, and the top's mutants
+took 7 min 10 s before and 5 min 40 s after (with coverage), because fewer
+survivors run every entry.
+
+======== ======================= ==============================================
+level    survivors before        survivors after
+======== ======================= ==============================================
+slice    6 (0, 23, 28, 93, 94,   3 (0, 94, 103)
+         103)
+top      7 (3, 5, 11, 26, 92,    1 (5)
+         99, 107)
+======== ======================= ==============================================
+
+Each survivor and what answers it:
+
+========= ========================================================= ======================================================
+mutant    change                                                    answer
+========= ========================================================= ======================================================
+slice 23  frt_slice_lookup.sv:279, bit 49 of the hit way's state    classify: a hit on each way of one set whose second
+          word stuck at 0 (bit 8 of slot 1's start)                 slot starts at 256; complete becomes overlap
+slice 28  frt_slice_merge.sv:83, bit 1 of ~due_way stuck at 0       credits: a set whose only due way is way 2; the visit
+                                                                    queues an expired notice for no entry
+slice 93  frt_cpl_queue.sv:50, entry 12 does not shift on a pop     full_queue, credits: the queue at 14 entries
+top 99    frt_cpl_queue.sv:50, u_slice_7's entry 12 loads at every  credits: the east end slice's queue at 14 entries
+          push
+top 107   frt_slice_merge.sv:75, u_slice_7 takes S3's word for the  credits: the third due entry, which a full reserve
+          same key even when the operation one ahead wrote no entry keeps, hit right behind the sweeper's visit
+top 3     frt_sram.sv:11, u_slice_6 way 0 key_lo's read enable      the register file enables: the slice's twelve macros
+          stuck at 1 (power only)                                   read together or not at all
+top 11    frt_cpl_centre.sv:127, the centre's grant not reset       completion path, cycle by cycle: reset_core's fourth
+                                                                    reset, after a grant to the answer buffer
+top 26    frt_cpl_merge.sv:87, merge 1 gives the chain behind it    completion path, cycle by cycle (backpressure, random)
+          every tie
+top 92    frt_cpl_centre.sv:116, the centre drops its grant when    completion path, cycle by cycle (every run)
+          nothing is pending
+top 23    frt_interval_merge.sv:43, u_slice_5's beyond[2] stuck at  classify: a last fragment that ends before the largest
+          0 (caught before only through credits' random draws)      stored end, held in each slot in turn
+========= ========================================================= ======================================================
+
+Survivors that no test can catch, with the reason:
+
+- slice 0, frt_interval_merge.sv:65, '&absorbed' stuck at 1 in single.
+  Logically redundant on every reachable entry: single matters only for
+  complete, which also needs the joined interval to be [0, final end).
+  Stored intervals are disjoint, never touch and never pass the final end (a
+  fragment past it is malformed, and a last fragment short of a stored end
+  too), so a used slot that the fragment neither joins nor overlaps would
+  have to lie inside the joined interval and so meet the fragment or a joined
+  slot. The proof from zeros cannot see these invariants of the stored state.
+- slice 94, frt_cpl_queue.sv:50, entry 13's load on a pop stuck at 0.
+  Entry 13 holds a word only at 14 entries, which are 12 credited and 2
+  expired (the credit rule bounds the credited ones at 12). At 14 no push
+  can come: an expired one needs room in the reserve, and a credited one a
+  descriptor in flight, whose credit would be a thirteenth. So after a pop at
+  14 entry 13 is never read before a push reloads it.
+- slice 103, frt_sweeper.sv:44, '!sweep_clear' dropped from the end of
+  clear_busy. It matters only when a flush reaches a slice while the clear
+  of set 127 of an earlier pass is still in S1 to S3. Through frt_top a flush
+  is accepted only when desc_ready is high, after every slice's clear_busy
+  has fallen and the previous flush's answer has been transferred, so no
+  bench of frt_top can bring it about.
+- top 5, frt_config.sv:215, verdict_valid_next stuck at 1 in the event of
+  VERDICTS_7 (slow path). Logically redundant: the verdict collection gives
+  code 0 whenever no verdict is valid (slices drive zero codes when not
+  valid), so code 7 is never seen without a valid verdict. Every run already
+  reads all 15 statistics counters at its end and compares each exactly with
+  the model, which catches the same mutant for code 0.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each check added for these survivors was run once on its mutant (sign-off's
+mutated netlist built with the current testbench, ``+signoff_mutant=N``) or
+on a broken copy of the RTL outside the repository:
+
+- classify's hits with a second slot at 256 fail on slice mutant 23 ("got
+  code 3, the test expects 2").
+- classify's last fragments short of the largest end fail on top mutant 23
+  ("got code 0, the test expects 6").
+- credits' set with only way 2 due fails on slice mutant 28 ("expired notice
+  for key 0 ... which has no open entry of that key").
+- full_queue's notice order fails on slice mutant 93, in full_queue and in
+  credits, and on top mutant 99 in credits (a notice with a wrong key).
+- full_queue's fragment on the third due entry fails on top mutant 107 ("got
+  code 0, the test expects 3").
+- full_queue's count of admitted closers fails on a copy whose admission
+  needs two credits instead of three (its own credit assertions commented
+  out): "took 18 closers ... its credits allow 11".
+- full_queue's check that desc_ready stays low while the credits are out
+  fails on the same copy (with +max_errors).
+- full_queue's check that desc_ready rises within 64 cycles fails on a copy
+  whose admission drops credit_queue returns.
+- full_queue's check that a full reserve holds no descriptor back fails on a
+  copy that keeps desc_ready low while any slice queue holds a notice.
+- The completion path comparison fails on top mutant 92 in every run, on top
+  mutant 11 in reset_core and on top mutant 26 in backpressure and random.
+- The read-together check fails on top mutant 3 in every run.
+- The check of no read during the clear fails on a copy whose read enable
+  is also high for the clear's operations.
+- The half-word check fails on a copy whose key_lo write enable also follows
+  the state write enable.
+- The key-on-open check fails on a copy that rewrites the key at every store,
+  which changes no output.
+
+Observations
+~~~~~~~~~~~~
+
+- An idle slice visits each set about three times: the sweeper moves on only
+  when the visit's result reaches S2, and the visits issued meanwhile go to
+  the same set, so a sweep of an idle slice takes about 384 cycles where the
+  interface counts 128 visits plus one for each due entry. No bound is
+  broken (with one visit in 72 cycles each visit's result is known before the
+  next), but a first version of full_queue that waited 400 cycles after the
+  advance (``+test=full_queue +seed=13``) saw the third due entry hit before
+  the sweeper had reached its set; the run now waits 600 cycles, above the
+  specification's 512 visits.
 
 Running
 -------
