@@ -82,6 +82,10 @@ module frt_tb;
 
   offer_t offers[$];
   int next_tag;
+
+  // kinds of the notices transferred from one slice, for runs that follow its queue
+  int watch_slice = -1;
+  int watch_kinds[$];
   int cpl_mode;
   int cpl_percent;
   longint descriptors_accepted;
@@ -223,6 +227,10 @@ module frt_tb;
     longint n = cycle;
     bit in_reset;
     model.now = n;
+    // the macros' enables at this edge; after a core reset every slice clears its table, one set a
+    // cycle, for 128 cycles from about the first working edge, and reads no macro meanwhile
+    if (frt_macro_pkg::judge(core_released && n >= release_edge + 8 && n <= release_edge + 120) != 0)
+      model.fail("a register file enable was asserted where no access is needed (above)");
     if (n < 3) begin
       drive(n);
       return;
@@ -244,12 +252,15 @@ module frt_tb;
 
     if (transfer_pending) begin
       transfer_pending = 0;
+      if (transfer_data[129:128] != KIND_ANSWER && int'(transfer_data[132:130]) == watch_slice)
+        watch_kinds.push_back(int'(transfer_data[129:128]));
       record_answer(transfer_data);
       model.completion(n, transfer_data);
     end
 
     timebase_events(n);
     model.step(n);
+    chain_check(n);
 
     if (core_resetting) reset_checks(n);
     if (n == last_config_edge && desc_ready === 1'b1) model.fail("desc_ready high in the cycle after a configuration packet");
@@ -258,6 +269,35 @@ module frt_tb;
     if (n > watchdog_cycles) model.fail($sformatf("watchdog: the run passed %0d cycles", watchdog_cycles));
     if (model.errors >= max_errors) stop(0);
     drive(n);
+  endfunction
+
+  // the completion path, judged cycle by cycle two edges behind the ports, once the verdicts have
+  // told every notice queued up to the edge judged
+  bit seen_valid[longint];
+  logic [135:0] seen_data[longint];
+  bit ready_at[longint];
+
+  function automatic void chain_check(longint n);
+    seen_valid[n] = cpl_valid === 1'b1;
+    seen_data[n] = cpl_data;
+    while (model.chain.edge_done < n - 2) begin
+      longint e = model.chain.edge_done + 1;
+      model.chain.edge_step(e, ready_at.exists(e) ? ready_at[e] : 1'b0);
+      if (seen_valid.exists(e)) model.chain_judge(e, seen_valid[e], seen_data[e]);
+    end
+    while (seen_valid.size() > 0) begin
+      longint first;
+      void'(seen_valid.first(first));
+      if (first > model.chain.edge_done) break;
+      seen_valid.delete(first);
+      seen_data.delete(first);
+    end
+    while (ready_at.size() > 0) begin
+      longint first;
+      void'(ready_at.first(first));
+      if (first > model.chain.edge_done) break;
+      ready_at.delete(first);
+    end
   endfunction
 
   // edge 1 is the first after rst_n falls: desc_ready is low from edge 3, the valids from edge 4
@@ -340,6 +380,7 @@ module frt_tb;
       CPL_LOW: cpl_ready = 1'b0;
       default: cpl_ready = random.chance(cpl_percent);
     endcase
+    ready_at[n + 1] = cpl_ready;
     if (n >= 3 && cpl_valid === 1'b1) begin
       if (cpl_ready) begin
         transfer_pending = 1;
@@ -520,6 +561,15 @@ module frt_tb;
     return model.key_for(slice, random.below(SETS), random.bits128());
   endfunction
 
+  // a key of the slice outside the set that the run keeps for itself there
+  int reserved_sets[int];
+
+  function automatic logic [127:0] key_in_unreserved(int slice);
+    int set = random.below(SETS);
+    if (reserved_sets.exists(slice) && set == reserved_sets[slice]) set = (set + 1) % SETS;
+    return model.key_for(slice, set, random.bits128());
+  endfunction
+
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -595,6 +645,7 @@ module frt_tb;
              model.kind_seen[KIND_EXPIRED], model.kind_seen[KIND_DROPPED], model.kind_seen[KIND_ANSWER]);
     $display("entries swept ahead of a fragment %0d, fragments on due entries %0d, sets left open to either outcome %0d",
              model.sweeps_proven, model.hits_on_due, model.relaxed_sets);
+    $display("completion path judged cycle by cycle after %0d edges", model.chain_edges_judged);
     $display("FIGURE cycles %0d", cycle);
     stop(model.errors == 0);
   endtask
@@ -672,6 +723,7 @@ module frt_tb;
       "reset_ref": test_reset_ref();
       "reset_both": test_reset_both();
       "random": test_random();
+      "full_queue": test_full_queue();
       default: begin
         $display("unknown run %s", test_name);
         stop(0);
@@ -909,6 +961,14 @@ module frt_tb;
     key = random.bits128();
     push_fragment(key, 10, 16, 1, UDP, CODE_NEW_ENTRY);
     push_fragment(key, 0, 40, 0, UDP, CODE_MALFORMED);
+    // a last fragment that ends before the largest stored end, held in each slot in turn, in every slice
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int last = 0; last < 4; last++) begin
+        key = key_in_slice(slice);
+        for (int j = 0; j <= last; j++) push_fragment(key, 1 + 3 * j, 8, 1, UDP, j == 0 ? CODE_NEW_ENTRY : CODE_STORED);
+        push_fragment(key, 3 * last, 4, 0, UDP, CODE_MALFORMED);
+      end
+    end
     // the same end twice is an overlap, not malformed
     key = random.bits128();
     push_fragment(key, 10, 40, 0, UDP, CODE_NEW_ENTRY);
@@ -992,6 +1052,27 @@ module frt_tb;
           end
           if (slot == 3) push_fragment(key, 3, 8, 1, UDP, CODE_SLOT_OVERFLOW);
           else push_fragment(key, last + 2, 8, 1, UDP, CODE_SLOT_OVERFLOW);
+        end
+      end
+    end
+    settle();
+
+    // a hit on each way of one set whose second slot starts at 256, so that bit 8 of a second slot's
+    // start decides between complete and overlap; three keys interleaved, then one at a time with
+    // idle cycles between, so that the word comes from the write history and from the macros
+    for (int spacing = 0; spacing < 2; spacing++) begin
+      int slice = random.below(SLICES);
+      int set = random.below(SETS);
+      logic [127:0] keys[3];
+      foreach (keys[i]) keys[i] = key_in(slice, set);
+      for (int step = 0; step < 3; step++) begin
+        foreach (keys[i]) begin
+          case (step)
+            0: push_fragment(keys[i], 0, 64, 1, UDP, CODE_NEW_ENTRY);
+            1: push_fragment(keys[i], 256, 64, 0, UDP, CODE_STORED);
+            default: push_fragment(keys[i], 8, 8 * 248, 1, UDP, CODE_COMPLETE);
+          endcase
+          if (spacing == 1) push_idle(4);
         end
       end
     end
@@ -1220,6 +1301,17 @@ module frt_tb;
     write_register(ADDRESS_TIMEOUT, 64'd0);
     settle();
 
+    // the first notices after the power-up reset come from the two end slices alone, so that every
+    // merge of both halves first serves its upstream side as the reset left it
+    for (int i = 0; i < 4; i++) begin
+      for (int end_slice = 0; end_slice < SLICES; end_slice += SLICES - 1) begin
+        logic [127:0] key = key_in_slice(end_slice);
+        push_fragment(key, 0, 40, 1, UDP, CODE_NEW_ENTRY);
+        push_fragment(key, 5, 3, 0, UDP, CODE_COMPLETE);
+      end
+    end
+    settle();
+
     // back-to-back notices out of one slice, down to its last credits
     begin
       logic [127:0] keys[$];
@@ -1258,9 +1350,23 @@ module frt_tb;
     // deep enough that each queue holds its credited entries and its full reserve
     begin
       logic [127:0] due_keys[$];
+      // in two slices a set whose only entry, and so its only due way, is the last way;
+      // the other keys of this phase keep out of those sets
+      reserved_sets.delete();
+      for (int round = 0; round < 2; round++) begin
+        int slice = 2 * round + random.below(2);
+        int set = random.below(SETS);
+        logic [127:0] keys[3];
+        reserved_sets[slice] = set;
+        foreach (keys[i]) begin
+          keys[i] = key_in(slice, set);
+          push_fragment(keys[i], 3, 8, 0, UDP, CODE_NEW_ENTRY);
+        end
+        for (int i = 0; i < 2; i++) push_fragment(keys[i], 0, 24, 1, UDP, CODE_COMPLETE);
+      end
       for (int slice = 0; slice < SLICES; slice++) begin
         for (int i = 0; i < 8; i++) begin
-          logic [127:0] key = key_in_slice(slice);
+          logic [127:0] key = key_in_unreserved(slice);
           due_keys.push_back(key);
           push_fragment(key, 3, 8, 1, UDP, CODE_NEW_ENTRY);
         end
@@ -1272,7 +1378,7 @@ module frt_tb;
     cpl_mode = CPL_LOW;
     for (int i = 0; i < 14; i++) begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        logic [127:0] key = key_in_slice(slice);
+        logic [127:0] key = key_in_unreserved(slice);
         // the first fragment may expire before the last one is admitted, so the model alone judges them
         push_fragment(key, 0, 40, 1);
         push_fragment(key, 5, 3, 0);
@@ -1286,6 +1392,170 @@ module frt_tb;
     model.cohort_check();
     wait_cycles(24);
     read_expect(ADDRESS_CREDITS, 64'h0000_0000_CCCC_CCCC);
+    settle();
+
+    // the east end slice's queue at its full depth, as the run full_queue does for the west end
+    full_queue(SLICES - 1);
+    finish_run();
+  endtask
+
+  // notices that the completion chain holds between a slice and the output while cpl_ready is low:
+  // a two-entry skid buffer in each merge from the slice to the centre, then the centre's output
+  // register and skid buffer (doc/spec.rst, Verdict collection and completion chain)
+  function automatic int chain_depth(int slice);
+    int merges = slice < SLICES / 2 ? SLICES / 2 - slice : slice - SLICES / 2 + 1;
+    return 2 * merges + 2;
+  endfunction
+
+  // the offers, accepted within the given number of cycles while a slice's queue holds only the
+  // expired notices of its reserve, which take no credit
+  task automatic wait_reserve_offers(int slice, int limit);
+    longint start = cycle;
+    while (offers.size() > 0) begin
+      @(negedge clk);
+      if (cycle > start + limit) begin
+        model.fail($sformatf("descriptors waited %0d cycles while slice %0d held only its reserve's expired notices", limit, slice));
+        break;
+      end
+    end
+  endtask
+
+  // until no descriptor has been accepted for 40 cycles
+  task automatic wait_admission_stops();
+    longint quiet = 0;
+    while (quiet < 40) begin
+      longint seen = descriptors_accepted;
+      @(negedge clk);
+      quiet = descriptors_accepted == seen ? quiet + 1 : 0;
+    end
+  endtask
+
+  // until the epoch is settled and at least the given number of ticks cannot advance it
+  task automatic wait_fresh_epoch(int ticks);
+    while (model.timebase.window_open || model.timebase.epoch_min() != model.timebase.epoch_max() ||
+           model.timebase.ticks_before_advance() < ticks) @(posedge clk);
+  endtask
+
+  // cpl_ready held low until one slice's queue holds 14 entries, its full depth: 12 credited and the
+  // 2 expired of its reserve. Each closing fragment completes an entry, so it queues a notice and
+  // keeps its slice's credit until the notice leaves the queue.
+  // - The first closers fill the chain between the slice and the output; leaving the queue, they
+  //   return their credits.
+  // - Three entries of one set fall due together. The sweeper frees the two lowest ways into the
+  //   reserve and, finding no room, stays on the set without freeing the third, which still takes
+  //   a fragment (an overlap); the full reserve returns nothing and holds no descriptor back.
+  // - The next closers are admitted until the slice's credits run out, 11 beside the overlap's
+  //   notice; desc_ready then stays low.
+  // - When cpl_ready rises, the credits come back, desc_ready rises again, and the slice's notices
+  //   leave in queue order, each once: the chain's closers, the two expired notices, the dropped
+  //   one, the 11 closers, then those admitted after the rise.
+  task automatic full_queue(int slice);
+    int depth = chain_depth(slice);
+    int set = random.range(SETS / 2, SETS - 1);
+    int spare = 6;
+    logic [127:0] closing[$];
+    logic [127:0] due[3];
+    int epoch_before;
+    int queued;
+    longint accepted_before;
+    longint accepted_fill;
+    longint release_cycle;
+    int kinds[$];
+    int wanted[$];
+    write_expect(ADDRESS_EPOCH, 64'd15, 64'd15);
+    write_expect(ADDRESS_TIMEOUT, 64'd0, 64'd0);
+    settle();
+    wait_fresh_epoch(4);
+    epoch_before = model.timebase.epoch_max();
+
+    // three entries in one set (ways 0 to 2) that fall due at the next advance, and the entries that
+    // the chain's closers complete, each in a set of its own
+    foreach (due[i]) begin
+      due[i] = key_in(slice, set);
+      push_fragment(due[i], 1, 8, 1, UDP, CODE_NEW_ENTRY);
+    end
+    for (int i = 0; i < depth + CREDITS + spare; i++) closing.push_back(key_in(slice, i));
+    for (int i = 0; i < depth; i++) push_fragment(closing[i], 0, 40, 1, UDP, CODE_NEW_ENTRY);
+    settle();
+
+    // with cpl_ready low, the chain's share of closers, which leave the queue and return their credits
+    cpl_mode = CPL_LOW;
+    wait_cycles(4);
+    accepted_before = descriptors_accepted;
+    for (int i = 0; i < depth; i++) push_fragment(closing[i], 5, 3, 0, UDP, CODE_COMPLETE);
+    wait_admission_stops();
+    if (descriptors_accepted - accepted_before != depth)
+      model.fail($sformatf("slice %0d took %0d of the %0d closers that fill the chain", slice, descriptors_accepted - accepted_before,
+                           depth));
+    if (model.timebase.epoch_min() != epoch_before) model.fail("the epoch advanced before the chain was full");
+
+    // the advance, and a full sweep of at most 512 visits, one in each free cycle: two expired notices
+    // fill the reserve; then the entries of the other closers, opened after the advance so that none
+    // of them falls due in this run
+    while (model.timebase.epoch_min() <= epoch_before) @(posedge clk);
+    wait_cycles(600);
+    for (int i = depth; i < closing.size(); i++) push_fragment(closing[i], 0, 40, 1, UDP, CODE_NEW_ENTRY);
+    wait_reserve_offers(slice, closing.size() - depth + 16);
+
+    // the third due entry is still there and takes a fragment right behind the sweeper's visit to its set
+    push_idle(2);
+    push_fragment(due[2], 1, 8, 1, UDP, CODE_OVERLAP);
+    wait_reserve_offers(slice, 16);
+
+    // then the rest back to back: the slice's remaining 11 credits' worth is admitted
+    accepted_before = descriptors_accepted;
+    for (int i = depth; i < closing.size(); i++) push_fragment(closing[i], 5, 3, 0, UDP, CODE_COMPLETE);
+    wait_admission_stops();
+    accepted_fill = descriptors_accepted - accepted_before;
+    queued = 2 + 1 + int'(accepted_fill);
+    $display("full queue: slice %0d holds %0d notices behind a chain of %0d: 2 expired, 1 dropped, %0d closers", slice, queued,
+             depth, accepted_fill);
+    if (accepted_fill != CREDITS - 1)
+      model.fail($sformatf("slice %0d took %0d closers into its queue beside one credited notice, its credits allow %0d", slice,
+                           accepted_fill, CREDITS - 1));
+
+    // desc_ready stays low while the credits are out
+    repeat (200) begin
+      @(negedge clk);
+      if (desc_ready !== 1'b0) model.fail($sformatf("desc_ready high while slice %0d has no credit", slice));
+    end
+    if (descriptors_accepted != accepted_before + accepted_fill)
+      model.fail($sformatf("%0d descriptors accepted while slice %0d had no credit", descriptors_accepted - accepted_before -
+                           accepted_fill, slice));
+
+    // release: the credits come back, desc_ready rises, and the slice's notices leave in queue order
+    watch_slice = slice;
+    watch_kinds.delete();
+    cpl_mode = CPL_HIGH;
+    release_cycle = cycle;
+    while (desc_ready !== 1'b1) begin
+      @(negedge clk);
+      if (cycle > release_cycle + 64) begin
+        model.fail($sformatf("desc_ready still low 64 cycles after cpl_ready rose over the full queue of slice %0d", slice));
+        break;
+      end
+    end
+    $display("full queue: desc_ready high again %0d cycles after cpl_ready rose", cycle - release_cycle);
+    settle();
+    kinds = watch_kinds;
+    watch_slice = -1;
+    repeat (depth) wanted.push_back(KIND_COMPLETE);
+    wanted.push_back(KIND_EXPIRED);
+    wanted.push_back(KIND_EXPIRED);
+    wanted.push_back(KIND_DROPPED);
+    repeat (closing.size() - depth) wanted.push_back(KIND_COMPLETE);
+    if (kinds != wanted) model.fail($sformatf("slice %0d gave the notice kinds %p after cpl_ready rose, its full queue holds %p", slice,
+                                              kinds, wanted));
+    wait_cycles(24);
+    read_expect(ADDRESS_CREDITS, 64'h0000_0000_CCCC_CCCC);
+  endtask
+
+  // the west end slice, whose notices pass every merge of its half; right after the power-up reset,
+  // so its first notices meet the merges as the reset left them
+  task automatic test_full_queue();
+    watchdog_cycles = 20000;
+    wait_ready();
+    full_queue(0);
     finish_run();
   endtask
 
@@ -1562,6 +1832,16 @@ module frt_tb;
       end
       settle();
     end
+
+    // a reset while the centre's last grant is the answer buffer's; the first answer after it is
+    // granted as after power-up
+    read_register(ADDRESS_ID);
+    settle();
+    core_reset_pulse(0.3);
+    offers.delete();
+    wait_ready();
+    read_expect(ADDRESS_ID, 64'h0000_0000_0346_5254);
+    settle();
     push_stream(300, 8, 40, 0, 20);
     finish_run();
   endtask
