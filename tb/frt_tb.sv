@@ -1401,7 +1401,7 @@ module frt_tb;
 
   // notices that the completion chain holds between a slice and the output while cpl_ready is low:
   // a two-entry skid buffer in each merge from the slice to the centre, then the centre's output
-  // register and skid buffer (doc/spec.rst, Verdict collection and completion chain)
+  // register and skid buffer (Paju-FRT specification, Verdict collection and completion chain)
   function automatic int chain_depth(int slice);
     int merges = slice < SLICES / 2 ? SLICES / 2 - slice : slice - SLICES / 2 + 1;
     return 2 * merges + 2;
