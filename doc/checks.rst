@@ -153,6 +153,19 @@ on clock pins against a limit. The clock tree check prints the worst slew at
 the registers' clock pins, and the sign-off command's own slew limit applies
 to every pin.
 
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``make check-floorplan`` runs in CI on the slice's placed DEF and holds it
+and the flow's settings to the floorplan: utilization, height, the four
+macro columns (roles, way order, orientation, abutment, track offsets, pins
+facing the logic, keep-outs, the middle pair's gap with no row in it), the
+pins by edge and their spacing, taps, routing layers, supply pins and the
+scan chains. It also computes the top's outline from the slice's die and the
+top's settings, with the same procedure as the top's floorplan
+(``frt_top_outline``), and holds its aspect ratio between 4.75 and 5.25 and
+every channel and end margin at 12 um or less.
+
 Results
 -------
 
@@ -206,6 +219,12 @@ scan shift          ``python3 checks/scan_shift.py --slice``          ``FAIL sca
 reset simulation    ``checks/reset_sim.sh +core_reset_cycles=1``      ``FAIL reset simulation: checked edges 4 to 204, desc_ready
                                                                       rose after edge 140, 199 unknown control samples, 198 data
                                                                       samples without valid``
+floorplan check     ``FRT_BUILD=bad/frt_slice FRT_STAGE=floorplan``   ``FAIL  top_aspect_ratio: 676.512 x 174.420 um, 3.88:1,
+                    ``checks/floorplan_check.tcl``, on the floorplan  planned 4.75 to 5.25`` (22 of 45 checks failed, the column
+                    of the three-column slice (72.1 x 145.8 um)       checks among them)
+floorplan check     ``checks/floorplan_check.tcl`` on the placed      ``FAIL  top_channels: between slices 12.528 um, west end
+                    slice, with the top's channel set to 12.528 um in 10.368, east end 10.368, at most 12`` (1 of 45 failed)
+                    a copy of its settings
 slice utilization   ``FRT_DEF=build/frt_slice/floorplan.def``         ``FAIL slice utilization: 51.37% of the core (13805 cells,
                     ``openroad -exit checks/utilization.tcl``         taps and macros; 0 fill and decap left out), target 54%
                                                                       within 1.5 points``
