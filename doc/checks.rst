@@ -169,29 +169,31 @@ every channel and end margin at 12 um or less.
 Results
 -------
 
-On the final layouts in build/ when this page was written, with the top laid
-out against the slice's current views:
+In the release run of commit 0e6e540 (make signoff from a clean checkout),
+after the sign-off of both levels:
 
 ===================== ====== ==================================================================
 check                 result figure
 ===================== ====== ==================================================================
-flat timing           FAIL   setup 39.5 ps (func, SS), hold -7.1 ps at ``cpl_data[113]`` (FF,
-                             both modes); hold inside the slices 31.2 ps at SS
-scan shift            PASS   slice 2 chains of 1,567 flops, inverting; top chains 0 to 15 of
-                             1,907 or 1,908 flops, chain 16 of 9
+flat timing           PASS   setup 54.2 ps (func, SS), hold 10.1 ps (FF, both modes); hold
+                             inside the slices 11.4 ps at FF (10.7 ps in the slice's own
+                             sign-off), across their boundary 39.1 ps, at the outputs 30.5 ps
+scan shift            PASS   slice 2 chains of 1,567 flops; top 17 chains of 9 to 1,908 flops
 reset simulation      PASS   desc_ready rose after edge 155; no unknown control output and no
                              data without valid from edge 4 to 219
-slice utilization     PASS   54.24%
-SLVT share            PASS   slice 1.3%, top 4.7%
-clock trees           PASS   slice skew 13.0 ps (SS) and 12.1 ps (FF), insertion 238.0 and
-                             142.3 ps; top clk skew 48.2 and 39.0 ps, insertion 389.7 and
-                             215.8 ps; top ref_clk skew 0.2 and 0.3 ps, insertion 73.0 and
-                             37.9 ps
+floorplan             PASS   45 checks; top 4.98:1, channels 11.232 um, ends 10.368 um (in CI)
+slice utilization     PASS   53.58%
+SLVT share            PASS   slice 0.9% (134 of 14,677), top 0.9% (224 of 25,251)
+clock trees           PASS   slice skew 18.4 ps (SS) and 15.2 ps (FF), insertion 244.1 and
+                             142.8 ps; top clk skew 37.4 and 26.5 ps, insertion 449.5 and
+                             245.6 ps; top ref_clk skew 0.2 and 0.2 ps, insertion 73.5 and
+                             38.0 ps
 ===================== ====== ==================================================================
 
-The flat hold miss is on the top's completion port at FF, where the top's own
-timing gives +7.4 ps, and is the shift of reference explained under Flat
-timing.
+Hold inside the slices reads better flat (11.4 ps) than in the slice's own
+sign-off (10.7 ps) on this layout, and the slice's hold repair keeps a
+margin of 12 ps for the few ps by which it read worse flat on earlier
+layouts.
 
 Failures on bad inputs
 ----------------------

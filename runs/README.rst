@@ -262,7 +262,31 @@ run      level    verdict          setup (ps) hold (ps) IR drop    failures othe
 3        slice    PASS             +102.4     +9.8      0.61%      none
 1        top      FAIL             +114.3     +9.6      1.40%      IR drop, spare constant outputs, rewired slice
                                                                    scan inputs, level (slice run 2), record
+2        top      FAIL             +154.3     +8.4      0.75%      DRC: 40 V6 spacing markers in the grid's M6-M7
+                                                                   via arrays, record
+4        slice    FAIL             +71.0      +10.7     1.18%      record (first run on four columns, figures
+                                                                   not yet recorded)
+3        top      FAIL             +123.3     +9.4      n/a        M5 end-of-line keep-out (16), DRC V4 spacing
+         (trial)                                                   (2); power, IR and level ran before the slice's
+                                                                   report existed; record
+5        slice    PASS             +71.0      +10.7     1.18%      none (release run, commit 0e6e540)
+4        top      PASS             +133.5     +9.5      0.87%      none (release run, commit 0e6e540)
 ======== ======== ================ ========== ========= ========== ===============================================
+
+The release run, make signoff from a clean checkout of commit 0e6e540, gave
+SIGNOFF PASS for both levels (runs/signoff/frt_slice-run4.txt and
+frt_top-run3.txt) and PASS for every check of the project's own, in 71
+minutes on 15 cores with THREADS=8, 46 of them in the top's DRC. Its slice
+route is the same as that of the recorded layouts (equal route.def hashes).
+From the top's report:
+
+::
+
+   drop/VDD          0.86514 % (at most 1), 6.06 mV at u_slice_0 (52.272, 76.884)
+   setup/func/SS     0.13354 ns (at least 0), cpl_ready to u_centre.u_tail_gate.u_icg/ENA
+   hold/func/SS      0.028297 ns (at least 0), scan_in[16] to u_reset.u_timebase_sync.first_stage$_DFF_P_/SI
+   mutants all       96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+   deck              ran 258 rules; the deck ran on 247 of the die's 1232 windows
 
 The top's first run read its worst drop at the middle of u_slice_6 (VDD,
 9.5 mV) and u_slice_1 (VSS, 9.8 mV), where each slice's 96 mW enters through
