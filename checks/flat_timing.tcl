@@ -35,8 +35,9 @@ report_parasitic_annotation > $reports/${mode}_[string tolower $corner]_annotati
 # port budgets from the top's own registers
 # Linked flat, at_mean_arrival would also count the slices' registers, which
 # are clocked later than the top's own. Each time the constraints source the
-# helper, it is replaced by a lookup of the reference registers that the top's
-# own sign-off picked with the slices read as views.
+# sign-off's SDC procedures, at_mean_arrival is replaced by a lookup of the
+# reference registers that the top's own sign-off picked with the slices read
+# as views.
 set reference_pins $::env(FRT_REFERENCE_PINS)
 set referenced {}
 proc flat_reference_pins {args} {

@@ -69,7 +69,7 @@ run applied them (``timing/MODE/CORNER/effective.sdc`` under the top's
 sign-off folder, ``build/signoff/frt_top`` by default) and takes the register
 named as the reference of clk and of ref_clk. The flat session replaces
 ``at_mean_arrival`` with a lookup of these registers as soon as the
-constraints have sourced the helper, so the rest of the constraints is read
+constraints have sourced the sign-off's SDC procedures, so the rest of the constraints is read
 unchanged. The sign-off's own timer picks the register, because the router's
 timer computes the mean differently and picked another register (on an
 earlier layout, 30 ps apart at FF). The register differs between SS and FF.
