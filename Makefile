@@ -35,7 +35,7 @@ TOP := build/frt_top
 LAYOUT = FRT_BUILD=$(1) FRT_THREADS=$(FLOW_THREADS) FRT_ROUTER_SETTINGS=$(ROUTER_SETTINGS) $(ROUTER) $(2) > $(1)/$(basename $(notdir $(2))).log 2>&1 \
   || { tail -30 $(1)/$(basename $(notdir $(2))).log; exit 1; }
 
-.PHONY: views-top handoff gates-slice all sim synth-slice synth-top floorplan-slice place-slice cts-slice route-slice finish-slice views-slice \
+.PHONY: eco views-top handoff gates-slice all sim synth-slice synth-top floorplan-slice place-slice cts-slice route-slice finish-slice views-slice \
   floorplan-top place-top cts-top route-top finish-top equiv-slice bench-slice bench-top early-slice early-top check-floorplan cell-counts ci signoff clean
 
 all: place-slice synth-top
@@ -143,19 +143,58 @@ $(TOP)/finish.gds: $(TOP)/finish.odb $(SLICE)/finish.gds flow/gds.py
 finish-slice: $(SLICE)/finish.gds
 finish-top: $(TOP)/finish.gds
 
-# hand-off views of both levels: GDS, abstract, timing views by corner,
-# netlist, parasitics and constraints by mode
+# 900 MHz revision
+# Each round times the routed base at the revision's period and writes the
+# revision's database; the top's round follows the slice's. The slice is
+# unchanged by its round, so its views are the base's.
+ECO_PERIOD_PS := 1111.1
+SLICE_ECO := build/eco/frt_slice
+TOP_ECO := build/eco/frt_top
+ROUND = mkdir -p $(1)/reports && FRT_LEVEL=$(2) FRT_BASE=$(3) FRT_CLK_PERIOD=$(ECO_PERIOD_PS) $(call LAYOUT,$(1),eco/round.tcl)
+
+$(SLICE_ECO)/finish.odb: $(SLICE)/finish.odb $(SLICE)/finish.spef $(SLICE)/views/frt_slice.lef eco/round.tcl
+	$(call ROUND,$(SLICE_ECO),slice,$(SLICE))
+	rm -rf $(SLICE_ECO)/views
+	cp -r $(SLICE)/views $(SLICE_ECO)/views
+
+$(TOP_ECO)/finish.odb: $(TOP)/finish.odb $(TOP)/finish.spef $(SLICE_ECO)/finish.odb eco/round.tcl
+	$(call ROUND,$(TOP_ECO),top,$(TOP))
+
+$(SLICE_ECO)/finish.gds: $(SLICE_ECO)/finish.odb flow/gds.py
+	$(call STREAM,$(SLICE_ECO)/finish.def,$@)
+	ln -f $@ $(SLICE_ECO)/final.gds
+
+$(TOP_ECO)/finish.gds: $(TOP_ECO)/finish.odb $(SLICE_ECO)/finish.gds flow/gds.py
+	$(call STREAM,$(TOP_ECO)/finish.def,$@,$(SLICE)/views/frt_slice.lef,$(SLICE_ECO)/finish.gds)
+	ln -f $@ $(TOP_ECO)/final.gds
+
+eco: $(SLICE_ECO)/finish.gds $(TOP_ECO)/finish.gds
+
+# hand-off views of both levels and both revisions: GDS, abstract, timing
+# views by corner, netlist, parasitics by corner and constraints by mode
+# One set of extraction rules serves every corner, so each corner's SPEF is
+# the same extraction. A revision's constraints set its period first.
 HANDOFF := build/handoff
-handoff: $(SLICE)/finish.gds $(SLICE)/views/frt_slice.lef $(TOP)/finish.gds $(TOP)/views/frt_top.lef
+HANDOFF_LEVEL = mkdir -p $(1) && \
+  cp $(2)/finish.gds $(1)/$(3).gds && cp $(2)/finish.v $(1)/$(3).v && \
+  cp $(2)/views/$(3).lef $(2)/views/$(3)_*.lib $(1)/ && \
+  for corner in ss tt ff; do cp $(2)/finish.spef $(1)/$(3)_$$corner.spef; done && \
+  for mode in func shift; do \
+    { $(if $(4),echo 'set ::frt_clk_period $(4)';) cat constraints/$(3).$$mode.sdc; } > $(1)/$(3).$$mode.sdc; \
+  done
+
+$(TOP_ECO)/views/frt_top.lef: $(TOP_ECO)/finish.odb flow/top/views.tcl
+	FRT_CLK_PERIOD=$(ECO_PERIOD_PS) $(call LAYOUT,$(TOP_ECO),flow/top/views.tcl)
+
+handoff: $(SLICE)/finish.gds $(SLICE)/views/frt_slice.lef $(TOP)/finish.gds $(TOP)/views/frt_top.lef \
+  $(SLICE_ECO)/finish.gds $(TOP_ECO)/finish.gds $(TOP_ECO)/views/frt_top.lef
 	rm -rf $(HANDOFF)
-	for level in frt_slice frt_top; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/$$level/finish.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp build/$$level/finish.v $(HANDOFF)/$$level/$$level.v; \
-	  cp build/$$level/finish.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib constraints/$$level.*.sdc $(HANDOFF)/$$level/; \
-	done
-	ls $(HANDOFF)/*
+	$(call HANDOFF_LEVEL,$(HANDOFF)/870mhz/frt_slice,$(SLICE),frt_slice,)
+	$(call HANDOFF_LEVEL,$(HANDOFF)/870mhz/frt_top,$(TOP),frt_top,)
+	$(call HANDOFF_LEVEL,$(HANDOFF)/900mhz/frt_slice,$(SLICE_ECO),frt_slice,$(ECO_PERIOD_PS))
+	$(call HANDOFF_LEVEL,$(HANDOFF)/900mhz/frt_top,$(TOP_ECO),frt_top,$(ECO_PERIOD_PS))
+	ls $(HANDOFF)/*/*
+
 
 # equivalence of the slice's placed netlist with the RTL
 # The scan outputs are wired only in the layout, so they leave both sides.
@@ -207,10 +246,14 @@ ci: bench-slice bench-top place-slice gates-slice equiv-slice synth-top early-sl
 # own checks of the final layouts, beside sign-off
 # Each prints one PASS or FAIL line; signoff-checks runs them all and fails if any did.
 SIGNOFF_CHECKS := check-flat-timing check-scan-shift check-reset-sim check-utilization check-slvt check-clock-trees
-.PHONY: signoff-checks $(SIGNOFF_CHECKS)
+.PHONY: signoff-checks signoff-checks-eco $(SIGNOFF_CHECKS)
+
+# A revision's checks name its period and the top's sign-off folder.
+TOP_SIGNOFF ?= build/signoff/frt_top
+PERIOD_OVERRIDE = $(if $(FRT_CLK_PERIOD),FRT_CLK_PERIOD=$(FRT_CLK_PERIOD))
 
 check-flat-timing:
-	ROUTER="$(ROUTER)" SLICE=$(SLICE) TOP=$(TOP) checks/flat_timing.sh
+	ROUTER="$(ROUTER)" SLICE=$(SLICE) TOP=$(TOP) TOP_SIGNOFF=$(TOP_SIGNOFF) $(PERIOD_OVERRIDE) checks/flat_timing.sh
 
 check-scan-shift:
 	GATE_SIMULATOR="$(GATE_SIMULATOR)" python3 checks/scan_shift.py --slice $(SLICE)/finish.v --top $(TOP)/finish.v
@@ -225,7 +268,7 @@ check-slvt:
 	python3 checks/slvt_share.py frt_slice=$(SLICE)/finish.v frt_top=$(TOP)/finish.v
 
 check-clock-trees:
-	ROUTER="$(ROUTER)" SLICE=$(SLICE) TOP=$(TOP) checks/clock_tree.sh
+	ROUTER="$(ROUTER)" SLICE=$(SLICE) TOP=$(TOP) $(PERIOD_OVERRIDE) checks/clock_tree.sh
 
 signoff-checks:
 	@failed=0; \
@@ -234,12 +277,20 @@ signoff-checks:
 	done; \
 	exit $$failed
 
+# the own checks on the 900 MHz revision, after its sign-off
+signoff-checks-eco:
+	$(MAKE) --no-print-directory signoff-checks SLICE=$(SLICE_ECO) TOP=$(TOP_ECO) \
+	  TOP_SIGNOFF=build/signoff/frt_top_eco FRT_CLK_PERIOD=$(ECO_PERIOD_PS)
+
 signoff:
-	rm -rf $(SLICE) $(TOP)
-	$(MAKE) finish-slice finish-top
+	rm -rf $(SLICE) $(TOP) build/eco
+	$(MAKE) finish-slice finish-top eco
 	signoff run -j $(THREADS) signoff/frt_slice.toml
 	signoff run -j $(THREADS) signoff/frt_top.toml
+	signoff run -j $(THREADS) signoff/frt_slice_eco.toml
+	signoff run -j $(THREADS) signoff/frt_top_eco.toml
 	$(MAKE) signoff-checks
+	$(MAKE) signoff-checks-eco
 
 clean:
 	rm -rf $(SLICE) $(TOP)

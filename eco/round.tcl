@@ -1,0 +1,46 @@
+source [file dirname [info script]]/../flow/common.tcl
+set level $::env(FRT_LEVEL)
+source [file dirname [info script]]/../flow/$level/settings.tcl
+set base $::env(FRT_BASE)
+set ::frt_clk_period $::env(FRT_CLK_PERIOD)
+
+# the base's routed database, timed at the revision's period
+if {$level eq "top"} {
+  frt_read_lefs [list $slice_views/$slice_master.lef]
+  set views {}
+  foreach corner {SS FF TT} {
+    dict set views $corner [list $slice_views/${slice_master}_[string tolower $corner].lib]
+  }
+  frt_read_corners {SS FF TT} $views
+} else {
+  frt_read_lefs
+  frt_read_corners {SS FF TT}
+}
+read_db $base/finish.odb
+frt_tool_settings
+frt_read_built_constraints
+read_spef $base/finish.spef
+frt_report_timing eco_start
+frt_report_corners eco_start
+
+# The round changes cells only where the revision's period is missed. Both
+# levels of this base meet 900 MHz as routed, so no repair step is written
+# yet, and a base that misses stops the round here.
+set setup [frt_ps [sta::worst_slack -max]]
+set hold [frt_ps [sta::worst_slack -min]]
+if {$setup < 0 || $hold < 0} {
+  error [format "the base misses the revision's period: setup %.1f ps, hold %.1f ps" $setup $hold]
+}
+
+# revision database, unchanged from the base
+# The cells touched are counted by sign-off's frozen check against the base.
+set start [llength [[ord::get_db_block] getInsts]]
+frt_save_stage finish
+frt_link_final
+file copy -force $base/finish.spef $build/finish.spef
+set summary [open $reports/eco_round.rpt w]
+puts $summary [format "setup_wns_ps %.1f" $setup]
+puts $summary [format "tns_ps %.1f" [frt_ps [sta::total_negative_slack -max]]]
+puts $summary [format "hold_wns_ps %.1f" $hold]
+puts $summary "instances $start"
+close $summary
