@@ -20,7 +20,8 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-# $(call equiv_job,TOP): the job for a folder that holds in/ref.v, in/netlist.v and in/stages
+# $(call equiv_job,TOP[,CLOCKS]): the job for a folder that holds in/ref.v, in/netlist.v and
+# in/stages; with several clocks the control rule is off, so crossings stay unchecked here
 define equiv_job
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -31,7 +32,8 @@ liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SS_LIBERTY)))]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: [clk]
+clock: [$(if $(2),$(2),clk)]
+$(if $(2),control_rule: off)
 constants: {scan_en: 0}
 hints: ['in/stages']
 threads: $(THREADS)
