@@ -35,7 +35,7 @@ TOP := build/frt_top
 LAYOUT = FRT_BUILD=$(1) FRT_THREADS=$(FLOW_THREADS) FRT_ROUTER_SETTINGS=$(ROUTER_SETTINGS) $(ROUTER) $(2) > $(1)/$(basename $(notdir $(2))).log 2>&1 \
   || { tail -30 $(1)/$(basename $(notdir $(2))).log; exit 1; }
 
-.PHONY: eco views-top handoff gates-slice all sim synth-slice synth-top floorplan-slice place-slice cts-slice route-slice finish-slice views-slice \
+.PHONY: eco equiv-eco-slice equiv-eco-top views-top handoff gates-slice all sim synth-slice synth-top floorplan-slice place-slice cts-slice route-slice finish-slice views-slice \
   floorplan-top place-top cts-top route-top finish-top equiv-slice bench-slice bench-top early-slice early-top check-floorplan cell-counts ci signoff clean
 
 all: place-slice synth-top
@@ -210,6 +210,36 @@ equiv-slice: $(SLICE)/place.odb
 	printf '%s\n' "$$EQUIV_JOB" > $(SLICE)/equiv/job.yaml
 	$(call equivalence,$(SLICE)/equiv) || { tail -30 $(SLICE)/equiv/run.log; exit 1; }
 	tail -3 $(SLICE)/equiv/run.log
+
+# equivalence of each revision's final netlists with the RTL
+# The top is proved flat, with the slice's netlist beside its own, so that the
+# slices' scan inputs, which the chains rewire, are internal nets there.
+SCAN_OUT_OFF = sed -E -e '1,/\);/{s/,\s*scan_out\s*\)/)/;s/\bscan_out\s*,\s*//}' \
+  -e 's/^(\s*)output (\[[0-9]+:0\] )?scan_out;/\1wire \2scan_out;/'
+
+equiv-eco-slice: export EQUIV_JOB = $(call equiv_job,frt_slice)
+equiv-eco-slice: $(SLICE_ECO)/finish.odb
+	rm -rf $(SLICE_ECO)/equiv
+	mkdir -p $(SLICE_ECO)/equiv/in
+	cp -r $(SLICE)/stages $(SLICE_ECO)/equiv/in/stages
+	$(call equiv_reference,frt_slice,$(SLICE_ECO)/equiv/in/ref.v) > $(SLICE_ECO)/equiv/reference.log 2>&1 \
+	  || { tail -30 $(SLICE_ECO)/equiv/reference.log; exit 1; }
+	$(SCAN_OUT_OFF) $(SLICE_ECO)/finish.v > $(SLICE_ECO)/equiv/in/netlist.v
+	printf '%s\n' "$$EQUIV_JOB" > $(SLICE_ECO)/equiv/job.yaml
+	$(call equivalence,$(SLICE_ECO)/equiv) || { tail -30 $(SLICE_ECO)/equiv/run.log; exit 1; }
+	tail -3 $(SLICE_ECO)/equiv/run.log
+
+equiv-eco-top: export EQUIV_JOB = $(call equiv_job,frt_top,clk$(comma) ref_clk)
+equiv-eco-top: $(TOP_ECO)/finish.odb $(SLICE_ECO)/finish.odb
+	rm -rf $(TOP_ECO)/equiv
+	mkdir -p $(TOP_ECO)/equiv/in
+	cp -r $(TOP)/stages $(TOP_ECO)/equiv/in/stages
+	$(call equiv_reference,frt_top,$(TOP_ECO)/equiv/in/ref.v) > $(TOP_ECO)/equiv/reference.log 2>&1 \
+	  || { tail -30 $(TOP_ECO)/equiv/reference.log; exit 1; }
+	{ $(SCAN_OUT_OFF) $(TOP_ECO)/finish.v; cat $(SLICE_ECO)/finish.v; } > $(TOP_ECO)/equiv/in/netlist.v
+	printf '%s\n' "$$EQUIV_JOB" > $(TOP_ECO)/equiv/job.yaml
+	$(call equivalence,$(TOP_ECO)/equiv) || { tail -30 $(TOP_ECO)/equiv/run.log; exit 1; }
+	tail -3 $(TOP_ECO)/equiv/run.log
 
 # One testbench run in the simulator, such as make sim TEST=hazards SEED=2
 TEST ?= workload
