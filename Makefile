@@ -276,7 +276,7 @@ ci: bench-slice bench-top place-slice gates-slice equiv-slice synth-top early-sl
 # own checks of the final layouts, beside sign-off
 # Each prints one PASS or FAIL line; signoff-checks runs them all and fails if any did.
 SIGNOFF_CHECKS := check-flat-timing check-scan-shift check-reset-sim check-utilization check-slvt check-clock-trees
-.PHONY: signoff-checks signoff-checks-eco $(SIGNOFF_CHECKS)
+.PHONY: check-eco-touched signoff-checks signoff-checks-eco $(SIGNOFF_CHECKS)
 
 # A revision's checks name its period and the top's sign-off folder.
 TOP_SIGNOFF ?= build/signoff/frt_top
@@ -307,10 +307,18 @@ signoff-checks:
 	done; \
 	exit $$failed
 
-# the own checks on the 900 MHz revision, after its sign-off
+# the own checks on the 900 MHz revision, after its sign-off, and the cells
+# that its rounds touched, against the specification's 5% at each level
+check-eco-touched:
+	python3 checks/eco_touched.py frt_slice=$(SLICE)/finish.def,$(SLICE_ECO)/finish.def \
+	  frt_top=$(TOP)/finish.def,$(TOP_ECO)/finish.def
+
 signoff-checks-eco:
+	@failed=0; \
 	$(MAKE) --no-print-directory signoff-checks SLICE=$(SLICE_ECO) TOP=$(TOP_ECO) \
-	  TOP_SIGNOFF=build/signoff/frt_top_eco FRT_CLK_PERIOD=$(ECO_PERIOD_PS)
+	  TOP_SIGNOFF=build/signoff/frt_top_eco FRT_CLK_PERIOD=$(ECO_PERIOD_PS) || failed=1; \
+	$(MAKE) --no-print-directory check-eco-touched || failed=1; \
+	exit $$failed
 
 signoff:
 	rm -rf $(SLICE) $(TOP) build/eco

@@ -12,6 +12,10 @@ start = "build/frt_top/finish.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "a timing ECO on the routed base may resize, swap Vt, buffer and move cells, and changes nothing else"
 
+# the workload at the revision's period, for power and IR drop
+[power]
+workload = "test=workload +period_ns=1.1111"
+
 # the revision's own target: clk at 900 MHz
 [[goal]]
 figure = "period_ns"

@@ -1,0 +1,124 @@
+Paju-FRT integration notes
+==========================
+
+Paju-FRT is delivered as one hardened block, frt_top, which holds eight
+placements of the hardened slice frt_slice. It sits between the packet parser
+on its north edge and the policy engine on its south edge. Two revisions are
+delivered from the same layout: the base at 870 MHz and the revision at
+900 MHz, made from the base by a timing ECO that changed no cell (runs
+record, Revision at 900 MHz). The ports, fields and ordering rules are in
+the Paju-FRT interface.
+
+Outline and pins
+----------------
+
+========= ======================= =============================================================
+level     die                     pins
+========= ======================= =============================================================
+frt_top   769.824 x 154.44 um     north: desc_valid, desc_ready, desc_data, clk, rst_n, within
+                                  20 um of the centre line (clk at the centre); south:
+                                  verdict_valid, verdict_data, cpl_valid, cpl_ready, cpl_data,
+                                  within 20 um of the centre line; west: ref_clk, ref_rst_n,
+                                  scan_en, scan_in, scan_out. Signal pins on M4 (west) and M5
+                                  (north and south)
+frt_slice 83.808 x 125.82 um      north: clk, rst_n, op_*, epoch; south: verdict_*, cpl_*,
+                                  credit_*, clear_busy, queue_empty, idle_request; west: scan_*.
+                                  M5 pins four tracks (0.192 um) apart, M4 on the west edge
+========= ======================= =============================================================
+
+The top routes on M1 to M7 and the slice on M1 to M6. Nothing of the top
+lies above M7. The outline, pins, pin order, macros, clock trees and scan
+chains are the same in both revisions.
+
+Port budgets
+------------
+
+Budgets are shares of the clk period outside the block, counted from the
+mean clock arrival of the top's registers (the constraints' reference
+register), with no hold requirement beyond zero.
+
+================================= ======= ============== ==============
+ports                             share   870 MHz (ps)   900 MHz (ps)
+================================= ======= ============== ==============
+desc_valid, desc_data (in),       40.05%  460.3          445.0
+desc_ready (out)
+verdict_valid, verdict_data (out) 45.0%   517.2          500.0
+cpl_ready (in), cpl_valid,        49.95%  574.1          555.0
+cpl_data (out)
+scan_in, scan_out (shift)         40%     4,000          4,000
+================================= ======= ============== ==============
+
+rst_n and ref_rst_n are asynchronous and are timed only by a maximum delay of
+one clk period to their synchronizers.
+
+Inputs are timed with a BUFx4 driver and outputs with a 10 fF load.
+
+Clocks and resets
+-----------------
+
+========= ================== ===================================================================
+clock     period             notes
+========= ================== ===================================================================
+clk       1.1494 ns (base),  enters at the north centre; insertion delay at the registers 449.5 ps
+          1.1111 ns (900     at SS and 245.6 ps at FF, spread 37.4 and 26.5 ps
+          MHz)
+ref_clk   8 ns               west end; asynchronous to clk; insertion 73.5 ps at SS
+shift     10 ns              both clock pins in shift mode
+========= ================== ===================================================================
+
+========== =================== ======================================================================
+reset      minimum length      notes
+========== =================== ======================================================================
+rst_n      16 cycles of clk    asynchronous; desc_ready stays low until the table clear ends
+ref_rst_n  4 cycles of ref_clk asynchronous; stops the timebase only
+========== =================== ======================================================================
+
+Both clocks must run during a reset. The clock figures are from the release
+run's clock tree check.
+
+Scan
+----
+
+Scan is full. scan_en held at 1 selects shift mode, in which both clock pins
+take the 100 MHz shift clock. The top has 17 chains: chains 0 to 15 run
+through a share of the top's clk registers and then one chain of a slice (9
+to 1,908 flops each), and chain 16 holds the 9 ref_clk registers. The chains
+invert, because the kit's scan flops have only an inverted output. scan_en is
+0 in functional mode, which also opens every clock gate's test enable.
+
+Supply
+------
+
+The supplies are VDD and VSS. The top's supply pins are its M7 straps (285
+pin shapes a rail), which cross the slices' M6 pins. The static IR-drop limit
+of 3% a rail is shared as 2.0% in a slice and 1.0% at the top. The release
+run read 1.18% in the slice and 0.87% at the top, with the specification's
+3 mW a macro added to the macro's own Liberty power.
+
+Views
+-----
+
+make handoff writes, for each revision (build/handoff/870mhz and
+build/handoff/900mhz) and each level:
+
+============================= ==============================================================
+file                          contents
+============================= ==============================================================
+LEVEL.gds                     the layout, with the register file as an empty cell
+LEVEL.lef                     the abstract, with the cuts of vias within 2 um of the edges
+LEVEL_ss.lib, _tt.lib, _ff.lib the timing views, each written in a session of its own corner
+LEVEL.v                       the final netlist
+LEVEL_ss.spef, _tt, _ff       the parasitics; one set of extraction rules serves every
+                              corner, so the three files are the same extraction
+LEVEL.func.sdc, .shift.sdc    the constraints of each mode; a revision's first line sets its
+                              period. They source the sign-off command's SDC procedures for
+                              the reference register
+============================= ==============================================================
+
+Estimates
+---------
+
+The register file fakeregfile_128x64 has a typical Liberty view only and no
+layout. Paths through it carry twice the cells' derate (10%), and every
+figure that rests on it is an estimate: the macros' timing at SS and FF, the
+power (96.3 mW a slice, 779 mW in all, from the workload run) and the IR drop.
