@@ -12,9 +12,10 @@ synthesize = FRT_LIBERTY="$(SS_LIBERTY)" FRT_LEF="$(KIT_LEF)" FRT_THREADS=$(FLOW
   FRT_CLK_PERIOD=$(SYNTH_PERIOD_PS) \
   $(SYNTH) tools/synth.tcl $(1) build/$(1) $(RTL)
 
-# $(call equiv_reference,TOP,FILE): the RTL as the reference, without the scan outputs
+# $(call equiv_reference,TOP,FILE[,BOXES]): the RTL as the reference, without the scan
+# outputs, with the modules BOXES as black boxes
 equiv_reference = $(SYNTH) ref --top $(1) $(foreach lib,$(SS_LIBERTY),--lib $(lib)) \
-  --remove-port scan_out --threads $(THREADS) -o $(2) $(RTL)
+  $(foreach box,$(3),--blackbox $(box)) --remove-port scan_out --threads $(THREADS) -o $(2) $(RTL)
 
 comma := ,
 empty :=
