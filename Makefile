@@ -212,8 +212,8 @@ equiv-slice: $(SLICE)/place.odb
 	tail -3 $(SLICE)/equiv/run.log
 
 # equivalence of each revision's final netlists with the RTL
-# The top is proved flat, with the slice's netlist beside its own, so that the
-# slices' scan inputs, which the chains rewire, are internal nets there.
+# The top is proved with the slices as boxes, whose scan inputs, rewired by
+# the chain stitching, leave both sides.
 SCAN_OUT_OFF = sed -E -e '1,/\);/{s/,\s*scan_out\s*\)/)/;s/\bscan_out\s*,\s*//}' \
   -e 's/^(\s*)output (\[[0-9]+:0\] )?scan_out;/\1wire \2scan_out;/'
 
@@ -230,13 +230,15 @@ equiv-eco-slice: $(SLICE_ECO)/finish.odb
 	tail -3 $(SLICE_ECO)/equiv/run.log
 
 equiv-eco-top: export EQUIV_JOB = $(call equiv_job,frt_top,clk$(comma) ref_clk)
-equiv-eco-top: $(TOP_ECO)/finish.odb $(SLICE_ECO)/finish.odb
+equiv-eco-top: $(TOP_ECO)/finish.odb
 	rm -rf $(TOP_ECO)/equiv
 	mkdir -p $(TOP_ECO)/equiv/in
 	cp -r $(TOP)/stages $(TOP_ECO)/equiv/in/stages
-	$(call equiv_reference,frt_top,$(TOP_ECO)/equiv/in/ref.v) > $(TOP_ECO)/equiv/reference.log 2>&1 \
+	$(call equiv_reference,frt_top,$(TOP_ECO)/equiv/reference.v,frt_slice) > $(TOP_ECO)/equiv/reference.log 2>&1 \
 	  || { tail -30 $(TOP_ECO)/equiv/reference.log; exit 1; }
-	{ $(SCAN_OUT_OFF) $(TOP_ECO)/finish.v; cat $(SLICE_ECO)/finish.v; } > $(TOP_ECO)/equiv/in/netlist.v
+	mv $(TOP_ECO)/equiv/reference.v.boxes $(TOP_ECO)/equiv/in/ref.v.boxes
+	python3 flow/slice_scan_inputs_off.py < $(TOP_ECO)/equiv/reference.v > $(TOP_ECO)/equiv/in/ref.v
+	$(SCAN_OUT_OFF) $(TOP_ECO)/finish.v | python3 flow/slice_scan_inputs_off.py > $(TOP_ECO)/equiv/in/netlist.v
 	printf '%s\n' "$$EQUIV_JOB" > $(TOP_ECO)/equiv/job.yaml
 	$(call equivalence,$(TOP_ECO)/equiv) || { tail -30 $(TOP_ECO)/equiv/run.log; exit 1; }
 	tail -3 $(TOP_ECO)/equiv/run.log
