@@ -14,7 +14,7 @@ reason = "a timing ECO on the routed base may resize, swap Vt, buffer and move c
 
 # the workload at the revision's period, for power and IR drop
 [power]
-workload = "test=workload +period_ns=1.1111"
+workload = "test=workload,seed=1 +period_ns=1.1111"
 
 # the revision's own target: clk at 900 MHz
 [[goal]]
