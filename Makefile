@@ -280,27 +280,29 @@ ci: bench-slice bench-top place-slice gates-slice equiv-slice synth-top early-sl
 SIGNOFF_CHECKS := check-flat-timing check-scan-shift check-reset-sim check-utilization check-slvt check-clock-trees
 .PHONY: check-eco-touched signoff-checks signoff-checks-eco $(SIGNOFF_CHECKS)
 
-# A revision's checks name its period and the top's sign-off folder.
+# A revision's checks name its folders, its period and the top's sign-off.
+CHECK_SLICE ?= $(SLICE)
+CHECK_TOP ?= $(TOP)
 TOP_SIGNOFF ?= build/signoff/frt_top
 PERIOD_OVERRIDE = $(if $(FRT_CLK_PERIOD),FRT_CLK_PERIOD=$(FRT_CLK_PERIOD))
 
 check-flat-timing:
-	ROUTER="$(ROUTER)" SLICE=$(SLICE) TOP=$(TOP) TOP_SIGNOFF=$(TOP_SIGNOFF) $(PERIOD_OVERRIDE) checks/flat_timing.sh
+	ROUTER="$(ROUTER)" SLICE=$(CHECK_SLICE) TOP=$(CHECK_TOP) TOP_SIGNOFF=$(TOP_SIGNOFF) $(PERIOD_OVERRIDE) checks/flat_timing.sh
 
 check-scan-shift:
-	GATE_SIMULATOR="$(GATE_SIMULATOR)" python3 checks/scan_shift.py --slice $(SLICE)/finish.v --top $(TOP)/finish.v
+	GATE_SIMULATOR="$(GATE_SIMULATOR)" python3 checks/scan_shift.py --slice $(CHECK_SLICE)/finish.v --top $(CHECK_TOP)/finish.v
 
 check-reset-sim:
-	GATE_SIMULATOR="$(GATE_SIMULATOR)" SLICE=$(SLICE) TOP=$(TOP) checks/reset_sim.sh
+	GATE_SIMULATOR="$(GATE_SIMULATOR)" SLICE=$(CHECK_SLICE) TOP=$(CHECK_TOP) checks/reset_sim.sh
 
 check-utilization:
-	FRT_DEF=$(SLICE)/finish.def openroad -exit -no_init -no_splash -threads 1 checks/utilization.tcl 2>&1 | grep -E '^(PASS|FAIL)'
+	FRT_DEF=$(CHECK_SLICE)/finish.def openroad -exit -no_init -no_splash -threads 1 checks/utilization.tcl 2>&1 | grep -E '^(PASS|FAIL)'
 
 check-slvt:
-	python3 checks/slvt_share.py frt_slice=$(SLICE)/finish.v frt_top=$(TOP)/finish.v
+	python3 checks/slvt_share.py frt_slice=$(CHECK_SLICE)/finish.v frt_top=$(CHECK_TOP)/finish.v
 
 check-clock-trees:
-	ROUTER="$(ROUTER)" SLICE=$(SLICE) TOP=$(TOP) $(PERIOD_OVERRIDE) checks/clock_tree.sh
+	ROUTER="$(ROUTER)" SLICE=$(CHECK_SLICE) TOP=$(CHECK_TOP) $(PERIOD_OVERRIDE) checks/clock_tree.sh
 
 signoff-checks:
 	@failed=0; \
@@ -317,7 +319,7 @@ check-eco-touched:
 
 signoff-checks-eco:
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-checks SLICE=$(SLICE_ECO) TOP=$(TOP_ECO) \
+	$(MAKE) --no-print-directory signoff-checks CHECK_SLICE=$(SLICE_ECO) CHECK_TOP=$(TOP_ECO) \
 	  TOP_SIGNOFF=build/signoff/frt_top_eco FRT_CLK_PERIOD=$(ECO_PERIOD_PS) || failed=1; \
 	$(MAKE) --no-print-directory check-eco-touched || failed=1; \
 	exit $$failed
