@@ -9,6 +9,12 @@ specification sets for this design. ``make signoff`` runs them after the
 command through ``make signoff-checks``, which runs every check even after one
 fails and fails if any did. Each check is also a make target of its own.
 
+``make signoff-checks-eco`` runs the same checks on the 900 MHz revision
+(build/eco), with clk at 1,111.1 ps and the reference registers of the
+revision's top sign-off, and then ``check-eco-touched``. Sign-off's own frozen
+check would count the cells touched, but it refuses a start that equals the
+final layout, which a round without changes gives.
+
 Every check reads the final files of both levels as they stand in build/
 (``finish.v``, ``finish.def``, ``finish.spef``, ``finish.odb`` and the slice's
 views), and prints one line that starts with PASS or FAIL and gives its
@@ -32,6 +38,8 @@ target                measures                                   passes when    
 ``check-slvt``        SLVT share of each level's final netlist   at most 25% at each level            2 s
 ``check-clock-trees`` clock skew and insertion delay of each     the figures can be measured          30 s
                       level at SS and FF
+``check-eco-touched`` cells added, removed, resized and moved by  at most 5% at each level, outline,   5 s
+                      the 900 MHz rounds, against the base's DEF  pins, macros and slices unchanged
 ===================== ========================================== ==================================== ========
 
 The whole set takes about 80 seconds with four threads.
@@ -227,6 +235,11 @@ floorplan check     ``FRT_BUILD=bad/frt_slice FRT_STAGE=floorplan``   ``FAIL  to
 floorplan check     ``checks/floorplan_check.tcl`` on the placed      ``FAIL  top_channels: between slices 12.528 um, west end
                     slice, with the top's channel set to 12.528 um in 10.368, east end 10.368, at most 12`` (1 of 45 failed)
                     a copy of its settings
+ECO cells touched   ``checks/eco_touched.py --limit 0.005``, on a     ``FAIL ECO cells touched: frt_slice 2 of 14677 cells (0.01%:
+                    copy of the slice's DEF with one BUFx2 resized    0 added, 0 removed, 1 resized, 1 moved), limit 0.005%``
+                    to BUFx4 and one INVx1 moved by a site
+ECO cells touched   ``checks/eco_touched.py``, on a copy with the     ``FAIL ECO cells touched: frt_slice 0 of 14677 cells
+                    pin op_key[98] moved by 0.192 um                  (0.00%: ...), outline or pins changed, limit 5%``
 slice utilization   ``FRT_DEF=build/frt_slice/floorplan.def``         ``FAIL slice utilization: 51.37% of the core (13805 cells,
                     ``openroad -exit checks/utilization.tcl``         taps and macros; 0 fill and decap left out), target 54%
                                                                       within 1.5 points``
