@@ -298,6 +298,39 @@ stage). The constant spare bits cpl_data[135:133] were listed under
 are held at 0 with scan_en in the equivalence checks; both then passed in
 runs with --only. The whole run took 54 minutes, 49 of them in DRC.
 
+Revision at 900 MHz
+-------------------
+
+The revision is made by one ECO round on each routed base (eco/round.tcl,
+make eco), which times the base at 1,111.1 ps at SS, FF and TT with the
+base's extracted parasitics. The worst paths at that period are the base's:
+in the slice, from u_merge.s3_state through the queue's count
+(u_queue.count[3], +15.9 ps), at the top, the statistics counters of
+u_config (+112.8 ps). Both levels meet the revision's period as routed, so
+neither round changes a cell, and each revision's database is its base's.
+The top's round times against the slice's views, which the slice's round
+leaves as they are.
+
+===== ===== ========= ======== ========= ===== ======= ======= ======= ======== ====== ============ ============
+level round WNS (ps)  TNS (ps) hold (ps) added removed resized moved   share    SLVT   equivalence  sign-off
+===== ===== ========= ======== ========= ===== ======= ======= ======= ======== ====== ============ ============
+slice 1     +15.9     0        +11.4     0     0       0       0       0%       0.9%   EQUIVALENT   OPEN
+top   1     +112.8    0        +10.1     0     0       0       0       0%       0.9%   EQUIVALENT   OPEN
+===== ===== ========= ======== ========= ===== ======= ======= ======= ======== ====== ============ ============
+
+WNS, TNS and hold are the round's own timing at the revision's period
+(reports/eco_start_summary.rpt). Sign-off at 1.1111 ns reads the slice at
++32.7 ps setup and +10.7 ps hold (IR 1.22%, 98.3 mW) and the top at
++114.4 ps and +9.5 ps (IR 0.88%, 795 mW), and every check passes at both
+levels but two, which leave the verdict OPEN (runs/signoff/
+frt_slice_eco-run1.txt, frt_top_eco-run1.txt). The top's level check reads
+the slice's revision run as OPEN, and the equivalence of the top was proved
+with the slices as boxes after a flat proof with the slices' netlists ran out
+of its 900 s budget undecided. The cells are counted by
+checks/eco_touched.py against the base's DEF. Sign-off's frozen check would
+count them too, but it refuses a start that equals the final layout, which
+a round without changes gives (listed in signoff/pending).
+
 Open items
 ----------
 

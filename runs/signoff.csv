@@ -14,6 +14,21 @@ frt_slice,setup_slack_ns,0.071041
 frt_slice,synth_cells,11663
 frt_slice,timed_endpoints,14794
 frt_slice,wire_length_um,133173
+frt_slice_eco,bench_cycles,3340
+frt_slice_eco,bench_descriptors_per_cycle,1
+frt_slice_eco,bench_latency_max_cycles,8
+frt_slice_eco,cell_area_um2,2211.49
+frt_slice_eco,core_area_um2,10517.5
+frt_slice_eco,die_area_um2,10544.7
+frt_slice_eco,excepted_endpoints,0
+frt_slice_eco,exceptions,2
+frt_slice_eco,hold_slack_ns,0.010715
+frt_slice_eco,period_ns,1.1111
+frt_slice_eco,power_mw,98.3489
+frt_slice_eco,setup_slack_ns,0.032741
+frt_slice_eco,synth_cells,11663
+frt_slice_eco,timed_endpoints,14794
+frt_slice_eco,wire_length_um,133173
 frt_top,bench_cycles,3340
 frt_top,bench_descriptors_per_cycle,1
 frt_top,bench_latency_max_cycles,8
@@ -30,3 +45,19 @@ frt_top,setup_slack_ns,0.133541
 frt_top,synth_cells,15929
 frt_top,timed_endpoints,25344
 frt_top,wire_length_um,366989
+frt_top_eco,bench_cycles,3340
+frt_top_eco,bench_descriptors_per_cycle,1
+frt_top_eco,bench_latency_max_cycles,8
+frt_top_eco,cell_area_um2,3761.23
+frt_top_eco,core_area_um2,118858
+frt_top_eco,die_area_um2,118892
+frt_top_eco,excepted_endpoints,12
+frt_top_eco,exceptions,14
+frt_top_eco,hold_slack_ns,0.009539
+frt_top_eco,max_delays_ns,11.1111
+frt_top_eco,period_ns,1.1111
+frt_top_eco,power_mw,795.383
+frt_top_eco,setup_slack_ns,0.114372
+frt_top_eco,synth_cells,15929
+frt_top_eco,timed_endpoints,25344
+frt_top_eco,wire_length_um,366989
