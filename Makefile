@@ -196,52 +196,43 @@ handoff: $(SLICE)/finish.gds $(SLICE)/views/frt_slice.lef $(TOP)/finish.gds $(TO
 	ls $(HANDOFF)/*/*
 
 
-# equivalence of the slice's placed netlist with the RTL
+# equivalence with the RTL
 # The scan outputs are wired only in the layout, so they leave both sides.
-equiv-slice: export EQUIV_JOB = $(call equiv_job,frt_slice)
-equiv-slice: $(SLICE)/place.odb
-	rm -rf $(SLICE)/equiv
-	mkdir -p $(SLICE)/equiv/in
-	cp -r $(SLICE)/stages $(SLICE)/equiv/in/stages
-	$(call equiv_reference,frt_slice,$(SLICE)/equiv/in/ref.v) > $(SLICE)/equiv/reference.log 2>&1 \
-	  || { tail -30 $(SLICE)/equiv/reference.log; exit 1; }
-	sed -E -e '1,/\);/{s/,\s*scan_out\s*\)/)/;s/\bscan_out\s*,\s*//}' \
-	  -e 's/^(\s*)output (\[[0-9]+:0\] )?scan_out;/\1wire \2scan_out;/' $(SLICE)/place.v > $(SLICE)/equiv/in/netlist.v
-	printf '%s\n' "$$EQUIV_JOB" > $(SLICE)/equiv/job.yaml
-	$(call equivalence,$(SLICE)/equiv) || { tail -30 $(SLICE)/equiv/run.log; exit 1; }
-	tail -3 $(SLICE)/equiv/run.log
-
-# equivalence of each revision's final netlists with the RTL
-# The top is proved with the slices as boxes, whose scan inputs, rewired by
-# the chain stitching, leave both sides.
 SCAN_OUT_OFF = sed -E -e '1,/\);/{s/,\s*scan_out\s*\)/)/;s/\bscan_out\s*,\s*//}' \
   -e 's/^(\s*)output (\[[0-9]+:0\] )?scan_out;/\1wire \2scan_out;/'
 
+# $(call EQUIV_START,FOLDER,STAGES,TOP[,BOXES]): a fresh job folder with the
+# synthesis stages and the RTL reference in FOLDER/in/ref.v
+EQUIV_START = rm -rf $(1) && mkdir -p $(1)/in && cp -r $(2) $(1)/in/stages && \
+  { $(call equiv_reference,$(3),$(1)/in/ref.v,$(4)) > $(1)/reference.log 2>&1 || { tail -30 $(1)/reference.log; exit 1; }; }
+
+# $(call EQUIV_FINISH,FOLDER): the job written and proved, once in/netlist.v stands
+EQUIV_FINISH = printf '%s\n' "$$EQUIV_JOB" > $(1)/job.yaml && \
+  { $(call equivalence,$(1)) || { tail -30 $(1)/run.log; exit 1; }; } && tail -3 $(1)/run.log
+
+# the slice's placed netlist
+equiv-slice: export EQUIV_JOB = $(call equiv_job,frt_slice)
+equiv-slice: $(SLICE)/place.odb
+	$(call EQUIV_START,$(SLICE)/equiv,$(SLICE)/stages,frt_slice)
+	$(SCAN_OUT_OFF) $(SLICE)/place.v > $(SLICE)/equiv/in/netlist.v
+	$(call EQUIV_FINISH,$(SLICE)/equiv)
+
+# each revision's final netlists
+# The top is proved with the slices as boxes, whose scan inputs, rewired by
+# the chain stitching, leave both sides.
 equiv-eco-slice: export EQUIV_JOB = $(call equiv_job,frt_slice)
 equiv-eco-slice: $(SLICE_ECO)/finish.odb
-	rm -rf $(SLICE_ECO)/equiv
-	mkdir -p $(SLICE_ECO)/equiv/in
-	cp -r $(SLICE)/stages $(SLICE_ECO)/equiv/in/stages
-	$(call equiv_reference,frt_slice,$(SLICE_ECO)/equiv/in/ref.v) > $(SLICE_ECO)/equiv/reference.log 2>&1 \
-	  || { tail -30 $(SLICE_ECO)/equiv/reference.log; exit 1; }
+	$(call EQUIV_START,$(SLICE_ECO)/equiv,$(SLICE)/stages,frt_slice)
 	$(SCAN_OUT_OFF) $(SLICE_ECO)/finish.v > $(SLICE_ECO)/equiv/in/netlist.v
-	printf '%s\n' "$$EQUIV_JOB" > $(SLICE_ECO)/equiv/job.yaml
-	$(call equivalence,$(SLICE_ECO)/equiv) || { tail -30 $(SLICE_ECO)/equiv/run.log; exit 1; }
-	tail -3 $(SLICE_ECO)/equiv/run.log
+	$(call EQUIV_FINISH,$(SLICE_ECO)/equiv)
 
 equiv-eco-top: export EQUIV_JOB = $(call equiv_job,frt_top,clk$(comma) ref_clk)
 equiv-eco-top: $(TOP_ECO)/finish.odb
-	rm -rf $(TOP_ECO)/equiv
-	mkdir -p $(TOP_ECO)/equiv/in
-	cp -r $(TOP)/stages $(TOP_ECO)/equiv/in/stages
-	$(call equiv_reference,frt_top,$(TOP_ECO)/equiv/reference.v,frt_slice) > $(TOP_ECO)/equiv/reference.log 2>&1 \
-	  || { tail -30 $(TOP_ECO)/equiv/reference.log; exit 1; }
-	mv $(TOP_ECO)/equiv/reference.v.boxes $(TOP_ECO)/equiv/in/ref.v.boxes
-	python3 flow/slice_scan_inputs_off.py < $(TOP_ECO)/equiv/reference.v > $(TOP_ECO)/equiv/in/ref.v
+	$(call EQUIV_START,$(TOP_ECO)/equiv,$(TOP)/stages,frt_top,frt_slice)
+	python3 flow/slice_scan_inputs_off.py < $(TOP_ECO)/equiv/in/ref.v > $(TOP_ECO)/equiv/ref_unscanned.v
+	mv $(TOP_ECO)/equiv/ref_unscanned.v $(TOP_ECO)/equiv/in/ref.v
 	$(SCAN_OUT_OFF) $(TOP_ECO)/finish.v | python3 flow/slice_scan_inputs_off.py > $(TOP_ECO)/equiv/in/netlist.v
-	printf '%s\n' "$$EQUIV_JOB" > $(TOP_ECO)/equiv/job.yaml
-	$(call equivalence,$(TOP_ECO)/equiv) || { tail -30 $(TOP_ECO)/equiv/run.log; exit 1; }
-	tail -3 $(TOP_ECO)/equiv/run.log
+	$(call EQUIV_FINISH,$(TOP_ECO)/equiv)
 
 # One testbench run in the simulator, such as make sim TEST=hazards SEED=2
 TEST ?= workload
