@@ -5,11 +5,6 @@ set corner $::env(FRT_CORNER)
 set level_build $::env(FRT_LEVEL_BUILD)
 set spef $::env(FRT_SPEF)
 
-# FRT_CLK_PERIOD times a revision at its own period
-if {[info exists ::env(FRT_CLK_PERIOD)]} {
-  set ::frt_clk_period $::env(FRT_CLK_PERIOD)
-}
-
 set lefs {}
 set libs {}
 if {$level eq "frt_top"} {

@@ -7,11 +7,6 @@ set slice_build $::env(FRT_SLICE_BUILD)
 set top_spef $::env(FRT_TOP_SPEF)
 set slice_spef $::env(FRT_SLICE_SPEF)
 
-# FRT_CLK_PERIOD times a revision at its own period
-if {[info exists ::env(FRT_CLK_PERIOD)]} {
-  set ::frt_clk_period $::env(FRT_CLK_PERIOD)
-}
-
 foreach file [list $top_build/finish.v $slice_build/finish.v $slice_spef $top_spef \
     constraints/frt_top.$mode.sdc] {
   if {![file exists $file]} {

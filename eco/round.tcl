@@ -2,7 +2,9 @@ source [file dirname [info script]]/../flow/common.tcl
 set level $::env(FRT_LEVEL)
 source [file dirname [info script]]/../flow/$level/settings.tcl
 set base $::env(FRT_BASE)
-set ::frt_clk_period $::env(FRT_CLK_PERIOD)
+if {![info exists ::frt_clk_period]} {
+  error "FRT_CLK_PERIOD is not set"
+}
 
 # the base's routed database, timed at the revision's period
 if {$level eq "top"} {

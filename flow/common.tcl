@@ -4,6 +4,11 @@ set reports $build/reports
 file mkdir $reports
 set_thread_count [expr {[info exists ::env(FRT_THREADS)] ? $::env(FRT_THREADS) : 4}]
 
+# A stage or check run for a revision names its clk period in FRT_CLK_PERIOD.
+if {[info exists ::env(FRT_CLK_PERIOD)]} {
+  set ::frt_clk_period $::env(FRT_CLK_PERIOD)
+}
+
 set vt_flavours {R L SL}
 set macro_master fakeregfile_128x64
 set tap_master TAPCELL_ASAP7_75t_R

@@ -18,10 +18,6 @@ if {![info exists ::env(FRT_CORNER)]} {
 }
 
 set corner $::env(FRT_CORNER)
-# FRT_CLK_PERIOD writes a revision's views at its own period
-if {[info exists ::env(FRT_CLK_PERIOD)]} {
-  set ::frt_clk_period $::env(FRT_CLK_PERIOD)
-}
 set suffix [string tolower $corner]
 frt_read_liberty $corner [list $slice_views/${slice_master}_$suffix.lib]
 frt_load_stage finish
