@@ -315,15 +315,30 @@ signoff-checks-eco:
 	$(MAKE) --no-print-directory check-eco-touched || failed=1; \
 	exit $$failed
 
+# the four sign-off runs; a top's run reads its slice's report, and the own
+# checks read the top's sign-off constraints. The two sets of own checks
+# share their work folders, so they run one after the other.
+SIGNOFF_CONFIGS := frt_slice frt_top frt_slice_eco frt_top_eco
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) own-checks-base own-checks-eco signoff-all
+$(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
+	signoff run -j $(THREADS) signoff/$*.toml
+signoff-run-frt_top: signoff-run-frt_slice
+signoff-run-frt_top_eco: signoff-run-frt_slice_eco
+
+own-checks-base: signoff-run-frt_top
+	$(MAKE) --no-print-directory signoff-checks
+own-checks-eco: signoff-run-frt_top_eco own-checks-base
+	$(MAKE) --no-print-directory signoff-checks-eco
+
+signoff-all: own-checks-base own-checks-eco equiv-eco-slice equiv-eco-top handoff
+
+# Both revisions from scratch: the layouts and rounds one after the other,
+# then the sign-off runs, own checks, proofs and hand-off views two at a
+# time, each sign-off run with THREADS threads.
 signoff:
-	rm -rf $(SLICE) $(TOP) build/eco
+	rm -rf $(SLICE) $(TOP) build/eco $(HANDOFF)
 	$(MAKE) finish-slice finish-top eco
-	signoff run -j $(THREADS) signoff/frt_slice.toml
-	signoff run -j $(THREADS) signoff/frt_top.toml
-	signoff run -j $(THREADS) signoff/frt_slice_eco.toml
-	signoff run -j $(THREADS) signoff/frt_top_eco.toml
-	$(MAKE) signoff-checks
-	$(MAKE) signoff-checks-eco
+	$(MAKE) -k -j2 --output-sync=target signoff-all
 
 clean:
 	rm -rf $(SLICE) $(TOP)
