@@ -89,6 +89,7 @@ module frt_tb;
   int cpl_mode;
   int cpl_percent;
   longint descriptors_accepted;
+  longint refused_edges[$];
   longint last_accept_edge;
   longint first_accept_edge;
   longint last_config_edge;
@@ -410,6 +411,8 @@ module frt_tb;
         if (first_accept_edge < 0) first_accept_edge = n + 1;
       end
       void'(offers.pop_front());
+    end else if (n >= 3 && !offers[0].data[175]) begin
+      refused_edges.push_back(n + 1);
     end
   endfunction
 
@@ -628,7 +631,7 @@ module frt_tb;
     read_register(ADDRESS_DROPPED);
   endtask
 
-  task automatic finish_run();
+  task automatic closing_checks();
     cpl_mode = CPL_HIGH;
     settle();
     wait_cycles(24);
@@ -647,6 +650,10 @@ module frt_tb;
              model.sweeps_proven, model.hits_on_due, model.relaxed_sets);
     $display("completion path judged cycle by cycle after %0d edges", model.chain_edges_judged);
     $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  task automatic finish_run();
+    closing_checks();
     stop(model.errors == 0);
   endtask
 
@@ -724,6 +731,7 @@ module frt_tb;
       "reset_both": test_reset_both();
       "random": test_random();
       "full_queue": test_full_queue();
+      "one_slice": test_one_slice();
       default: begin
         $display("unknown run %s", test_name);
         stop(0);
@@ -753,6 +761,93 @@ module frt_tb;
     if (model.code_seen[CODE_SLOW_PATH] == 0 && model.open_entries() != 0) model.fail($sformatf("%0d entries left open after every datagram was sent",
                                                         model.open_entries()));
     finish_run();
+  endtask
+
+  // a few long datagrams in one slice, interleaved and sent in order, so that every fragment but a
+  // datagram's last queues nothing and returns its credit from S3
+  task automatic test_one_slice();
+    int slice = random.below(SLICES);
+    int sets[2];
+    int open_in_set[2] = '{0, 0};
+    logic [127:0] keys[$];
+    int key_side[$];
+    int next_unit[$];
+    int pieces_left[$];
+    int started = 0;
+    int last = -1;
+    real rate;
+    longint window;
+    longint forced = 0;
+    longint previous = -1;
+    longint spacing_min = 0;
+    longint spacing_max = 0;
+    watchdog_cycles = 20000;
+    sets[0] = random.below(SETS);
+    sets[1] = (sets[0] + random.range(1, SETS - 1)) % SETS;
+
+    // eight datagrams of 400 to 800 fragments, four open at a time, at most two in each set;
+    // queued ahead of the table clear, so desc_valid is high from the first cycle
+    while (started < 8 || keys.size() > 0) begin
+      int pick;
+      int length;
+      if (started < 8 && keys.size() < 4) begin
+        int side = open_in_set[0] <= open_in_set[1] ? 0 : 1;
+        keys.push_back(key_in(slice, sets[side]));
+        key_side.push_back(side);
+        next_unit.push_back(0);
+        pieces_left.push_back(random.range(400, 800));
+        open_in_set[side]++;
+        started++;
+        continue;
+      end
+      pick = last >= 0 && random.chance(50) ? last : random.below(keys.size());
+      length = 8 * random.range(1, 4);
+      if (pieces_left[pick] > 1) begin
+        push_fragment(keys[pick], next_unit[pick], length, 1, UDP, next_unit[pick] == 0 ? CODE_NEW_ENTRY : CODE_STORED);
+        next_unit[pick] += length / 8;
+        pieces_left[pick]--;
+        last = pick;
+      end else begin
+        push_fragment(keys[pick], next_unit[pick], length - random.range(0, 7), 0, UDP, CODE_COMPLETE);
+        open_in_set[key_side[pick]]--;
+        keys.delete(pick);
+        key_side.delete(pick);
+        next_unit.delete(pick);
+        pieces_left.delete(pick);
+        last = -1;
+      end
+    end
+    wait_ready();
+    wait_offers();
+    window = last_accept_edge - clear_end_edge;
+    rate = real'(descriptors_accepted) / real'(window);
+
+    // refusals within the stream and their spacing
+    foreach (refused_edges[i]) begin
+      longint refused = refused_edges[i];
+      if (refused <= clear_end_edge || refused > last_accept_edge) continue;
+      forced++;
+      if (previous >= 0) begin
+        if (spacing_min == 0 || refused - previous < spacing_min) spacing_min = refused - previous;
+        if (refused - previous > spacing_max) spacing_max = refused - previous;
+      end
+      previous = refused;
+    end
+    if (descriptors_accepted + forced != window)
+      model.fail($sformatf("%0d accepted and %0d refused over %0d cycles, a descriptor was not offered in every cycle",
+                           descriptors_accepted, forced, window));
+
+    settle();
+    $display("FIGURE one_slice_descriptors_per_cycle %0.4f", rate);
+    $display("FIGURE one_slice_forced_idle_cycles %0d", forced);
+    $display("slice %0d sets %0d and %0d: accepted %0d descriptors over %0d cycles, refused in %0d, %0d to %0d cycles apart",
+             slice, sets[0], sets[1], descriptors_accepted, window, forced, spacing_min, spacing_max);
+    if (model.open_entries() != 0) model.fail($sformatf("%0d entries left open after every datagram was sent", model.open_entries()));
+
+    // The rate is judged last, so that a miss still leaves every verdict, notice and statistic judged.
+    closing_checks();
+    if (rate < 0.99) model.fail($sformatf("one_slice_descriptors_per_cycle %0.4f is below 0.99", rate));
+    stop(model.errors == 0);
   endtask
 
   task automatic test_hazards();
