@@ -216,6 +216,10 @@ full_queue   13   right after power-up, in the west end slice (0):         the c
                   high again                                               within 64 after cpl_ready rises; the
                                                                            slice's notice kinds in queue order;
                                                                            CREDITS idle
+one_slice    14   eight datagrams of 400 to 800 fragments in two sets of   FIGURE one_slice_descriptors_per_cycle F4
+                  one slice, four open at a time, each in order, queued    at least 0.99 (a listed miss, below),
+                  ahead of the table clear, desc_valid and cpl_ready       FIGURE one_slice_forced_idle_cycles,
+                  always high                                              a descriptor offered in every cycle
 ============ ==== ======================================================== ====================================== ===========
 
 The findings R7 to R10 concern the floorplan and the supply grid, and no run
@@ -224,9 +228,10 @@ covers them.
 The thirteen runs take about fifteen seconds of processor time in Verilator
 at the base clock, of which aging takes four and the two reset runs of the
 timebase three each; full_queue takes about 0.4 s (8,000 cycles) and credits
-about 0.6 s (15,200 cycles). The divider's floor of 15 makes an epoch about
-7,100 cycles long, and the aging run needs seventeen of them to see an expiry
-after the wrap.
+about 0.6 s (15,200 cycles). The run one_slice takes about 0.3 s (4,800
+cycles), and about a second in the project's simulator. The divider's floor of
+15 makes an epoch about 7,100 cycles long, and the aging run needs seventeen
+of them to see an expiry after the wrap.
 
 Full queue
 ~~~~~~~~~~
@@ -264,6 +269,53 @@ The bench list in design.json holds twelve runs, the most that sign-off
 takes, and full_queue is not among them: sign-off sees the full queue
 through the end of the credits run, and full_queue runs through the
 simulator (``make sim TEST=full_queue SEED=13``) or the Verilator binary.
+
+One slice
+~~~~~~~~~
+
+The interface sets the rate at one descriptor per cycle, and a stream into
+one slice alone meets the forced idle cycle (Paju-FRT interface, Flow
+control). The run one_slice offers such a stream for about 4,500 cycles from
+the table clear. Every fragment but a datagram's last hits its entry and
+queues nothing, so its credit comes back from S3, and the slice queues only
+the eight complete notices. The rate is the number of descriptors
+accepted over the cycles from the clear to the last acceptance, as in
+workload. The run also counts the cycles in which a descriptor was offered
+and refused, and fails if a descriptor was not offered in every cycle of that
+window. The rate is judged after the closing checks, so that a miss still
+leaves every verdict, notice and statistic judged by the model.
+
+The run one_slice is a listed miss. It is not in the bench list and runs only
+by hand, with ``make sim TEST=one_slice SEED=14``. The testbench of commit
+9262391 gives:
+
+::
+
+   FIGURE one_slice_descriptors_per_cycle 0.9859
+   FIGURE one_slice_forced_idle_cycles 63
+   slice 6 sets 81 and 53: accepted 4414 descriptors over 4477 cycles, refused in 63, 70 to 70 cycles apart
+   ERROR edge 4772: one_slice_descriptors_per_cycle 0.9859 is below 0.99
+   BENCH FAIL
+
+Every refused cycle is a forced idle cycle. A copy of the testbench that
+watched the admission saw desc_ready held low for idle_request alone, 63
+times, and the slice's credits never below 4, where admission needs 3. The
+same copy with datagrams of two fragments, every second descriptor
+completing, gave the same figures. With cpl_ready high the credits suffice
+even for one completing descriptor a cycle (Paju-FRT specification,
+Completion queue and credits), and a slice queues at most one notice for
+every two descriptors, since each notice closes an entry that a descriptor
+queueing nothing has opened.
+
+The forced idle cycle comes every 70 cycles, not every 65 as the interface
+states. The slice raises idle_request at the edge that loads its 64th busy
+operation into S0, the band's register passes it on at the next edge, and
+desc_ready falls at the edge after that. The five descriptors accepted after
+that operation reach the slice ahead of the free cycle, so the slice takes 69
+descriptors in 70 cycles (0.9857, where 64 in 65 is 0.9846). The run ends
+part of the way into a period, which puts its figure a little above 69/70.
+With the bound lowered to 0.98 in a copy of the testbench the run passes,
+and seeds 1 to 3 give 0.9857 to 0.9859 with the same spacing.
 
 Model assumptions
 -----------------
