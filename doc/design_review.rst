@@ -130,9 +130,9 @@ F2   The end bands grew from 5.7 um to 12.5 um, so the  minor    None in the lay
 F3   The grid is sized for 7.7 mW a macro (the          minor    None. A grid that meets its share of the drop at   sign-off IR drop at both
      Liberty's 4.7 mW plus the specification's 3 mW),            7.7 mW a macro meets it at 3 mW, since the drop    levels
      not for the specification's 3 mW alone                      grows with the current
-F4   A datagram of 8,192 fragments, all into one        serious  Open. The forced idle cycle after 64 busy cycles   no run yet (listed as open
-     slice: every 65th cycle is a forced idle cycle,             (D3) is RTL, which stays frozen in this layout     in the README)
-     so one slice accepts 64 descriptors in 65 cycles            change. The interface now states the bound. A
+F4   A datagram of 8,192 fragments, all into one        serious  Open. The forced idle cycle after 64 busy cycles   one_slice, a listed miss
+     slice: every 65th cycle is a forced idle cycle,             (D3) is RTL, which stays frozen in this layout     at 0.9859 (open in the
+     so one slice accepts 64 descriptors in 65 cycles            change. The interface now states the bound. A      README)
      (98.5%), against the specification's one a cycle            forced idle cycle only when the sweep falls behind
      for back-to-back fragments                                  its deadline would lose at most one cycle in 115
 ==== ================================================= ======== ================================================== ==========================
