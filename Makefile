@@ -237,8 +237,11 @@ equiv-eco-top: $(TOP_ECO)/finish.odb
 # One testbench run in the simulator, such as make sim TEST=hazards SEED=2
 TEST ?= workload
 SEED ?= 1
+# The testbench ends every run with $finish, so the verdict is its last line.
 sim:
-	$(call simulate,tb/frt_tb.f,frt_tb,+test=$(TEST) +seed=$(SEED))
+	mkdir -p build/sim
+	$(call simulate,tb/frt_tb.f,frt_tb,+test=$(TEST) +seed=$(SEED)) 2>&1 | tee build/sim/$(TEST)_$(SEED).log
+	grep -q '^BENCH PASS' build/sim/$(TEST)_$(SEED).log
 
 # sign-off
 
