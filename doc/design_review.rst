@@ -10,61 +10,61 @@ named by their +test value.
 First review
 ------------
 
-==== ================================================= ======== ================================================== ==========================
-id   failing case                                      severity fix                                                covered by
-==== ================================================= ======== ================================================== ==========================
-R1   Expired notices and idle sweeps returned credits   serious  Queue entries carry a credited mark; only credited  credits, aging (queue
-     they never took; after four expiries drain, four            entries and operations that queued nothing return   overflow assertion in the
-     more completing descriptors are admitted than               a credit                                           RTL, CREDITS reads 12
+==== ================================================= ======== =================================================== ============================
+id   failing case                                      severity fix                                                 covered by
+==== ================================================= ======== =================================================== ============================
+R1   Expired notices and idle sweeps returned credits  serious  Queue entries carry a credited mark; only credited  credits, aging (queue
+     they never took; after four expiries drain, four           entries and operations that queued nothing return   overflow assertion in the
+     more completing descriptors are admitted than              a credit                                            RTL, CREDITS reads 12
      the queue holds                                                                                                when idle)
-R2   A fragment one slot behind the sweep that expires  serious  Verdict code new entry; verdicts refer to the key's aging (fragment at distances
-     its key opens a new entry, and its verdict comes            newest entry, each notice closes the key's oldest  1 to 4 behind the sweep)
-     before the expired notice                                   open entry, in order within the slice
-R3   A descriptor in the input register and one on the  serious  desc_ready needs three credits in every slice       credits (one slice driven
+R2   A fragment one slot behind the sweep that expires serious  Verdict code new entry; verdicts refer to the key's aging (fragment at distances
+     its key opens a new entry, and its verdict comes           newest entry, each notice closes the key's oldest   1 to 4 behind the sweep)
+     before the expired notice                                  open entry, in order within the slice
+R3   A descriptor in the input register and one on the serious  desc_ready needs three credits in every slice       credits (one slice driven
      bus are unseen by the credit test, so three                                                                    to its last credits)
      fragments can be admitted against one credit
-R4   The descriptor right behind a flush is admitted    serious  desc_ready falls for a cycle after every            flush (descriptor offered
-     and allocates before the clear reaches its set              configuration packet, then stays low while the      in every cycle)
-                                                                 flush is pending
-R5   Configuration answers under cpl_ready low have     serious  The answer buffer has credits in the admission     config (back-to-back reads
-     nowhere to go                                               rule                                               under cpl_ready low)
-R6   Two last fragments with different ends, offset     serious  Outcome malformed, with its cases in the           classify
-     8191 with length 65,535, and a 13-byte non-last             interface's Classification section
+R4   The descriptor right behind a flush is admitted   serious  desc_ready falls for a cycle after every            flush (descriptor offered
+     and allocates before the clear reaches its set             configuration packet, then stays low while the      in every cycle)
+                                                                flush is pending
+R5   Configuration answers under cpl_ready low have    serious  The answer buffer has credits in the admission      config (back-to-back reads
+     nowhere to go                                              rule                                                under cpl_ready low)
+R6   Two last fragments with different ends, offset    serious  Outcome malformed, with its cases in the            classify
+     8191 with length 65,535, and a 13-byte non-last            interface's Classification section
      fragment complete with wrong data
-R7   The bands could not carry a bus per slice          serious  One dispatch bus and one verdict and completion    first top global route
-     (444 wires at the busiest south cut)                        chain a half, bands of about 14 um                 (runs table)
-R8   Four macros and the default halos do not fit a     minor    Abutted macros, keep-outs only on the pin side and  floorplan check in CI
-     140 um slice                                                at column ends, slice about 146 um tall
-R9   The top had no room at the west end for the        minor    Margins of about 10 um at both ends                 floorplan check in CI
+R7   The bands could not carry a bus per slice         serious  One dispatch bus and one verdict and completion     first top global route
+     (444 wires at the busiest south cut)                       chain a half, bands of about 14 um                  (runs table)
+R8   Four macros and the default halos do not fit a    minor    Abutted macros, keep-outs only on the pin side and  floorplan check in CI
+     140 um slice                                               at column ends, slice about 146 um tall
+R9   The top had no room at the west end for the       minor    Margins of about 10 um at both ends                 floorplan check in CI
      timebase and test pins
-R10  The macros draw about 4.7 mW by their Liberty on   minor    The slice grid is sized for the sum, 7.7 mW         slice sign-off, ir check
-     top of the 3 mW that sign-off adds                          a macro
-R11  Resetting the level or the synchronizer made one   minor    The edge detector loads the synchronized level      reset_ref, reset_both
-     false epoch tick                                            while the core is in reset
-R12  An entry due while the expired reserve is full     minor    The sweeper waits on its set, the timeout is at     aging (cpl_ready low
-     could age past 15 and back                                  most 8 epochs                                      across epochs)
-==== ================================================= ======== ================================================== ==========================
+R10  The macros draw about 4.7 mW by their Liberty on  minor    The slice grid is sized for the sum, 7.7 mW         slice sign-off, ir check
+     top of the 3 mW that sign-off adds                         a macro
+R11  Resetting the level or the synchronizer made one  minor    The edge detector loads the synchronized level      reset_ref, reset_both
+     false epoch tick                                           while the core is in reset
+R12  An entry due while the expired reserve is full    minor    The sweeper waits on its set, the timeout is at     aging (cpl_ready low
+     could age past 15 and back                                 most 8 epochs                                       across epochs)
+==== ================================================= ======== =================================================== ============================
 
 Second review
 -------------
 
-==== ================================================= ======== ================================================== ==========================
-id   failing case                                      severity fix                                                covered by
-==== ================================================= ======== ================================================== ==========================
-C1   A flush leaves old notices queued behind           serious  The flush answer waits until every slice queue and  flush (notices queued at
-     cpl_ready. The key rehashes to another slice,               the chain are empty, desc_ready stays low until     the flush, answer last)
-     whose complete notice passes the old expired                the answer is transferred, and the answer closes
-     notice, so the wrong entry is closed                        every open entry
-C2   A tiny fragment that misses gets the same code as  serious  Codes 9 (whole), 10 (tiny miss) and 11 (malformed   classify, aging
-     a hit, so the user cannot tell whether a dropped            miss); a verdict with no entry never queues a
-     notice will follow, and closes the wrong entry              notice
-C3   The first fragment of a datagram meets a full set  minor    After a slow-path verdict the policy engine handles hazards (full set, then a
-     and goes to the slow path; a later fragment opens           the whole datagram in the slow path; the entry a   free way); the held way
-     an entry that never completes                               later fragment opens ends by expiry (open)         stays listed as open
-C4   ref_rst_n clears a level of 1 to 0, the edge       serious  The level is set at the prescaler's wrap and        reset_ref (reset at each
-     detector counts the fall, and the epoch ticks               cleared 32 cycles later; only its rising edge       of the 64 prescaler
-     early                                                       ticks                                              phases)
-==== ================================================= ======== ================================================== ==========================
+==== ================================================= ======== =================================================== ============================
+id   failing case                                      severity fix                                                 covered by
+==== ================================================= ======== =================================================== ============================
+C1   A flush leaves old notices queued behind          serious  The flush answer waits until every slice queue and  flush (notices queued at
+     cpl_ready. The key rehashes to another slice,              the chain are empty, desc_ready stays low until     the flush, answer last)
+     whose complete notice passes the old expired               the answer is transferred, and the answer closes
+     notice, so the wrong entry is closed                       every open entry
+C2   A tiny fragment that misses gets the same code as serious  Codes 9 (whole), 10 (tiny miss) and 11 (malformed   classify, aging
+     a hit, so the user cannot tell whether a dropped           miss); a verdict with no entry never queues a
+     notice will follow, and closes the wrong entry             notice
+C3   The first fragment of a datagram meets a full set minor    After a slow-path verdict the policy engine handles hazards (full set, then a
+     and goes to the slow path; a later fragment opens          the whole datagram in the slow path; the entry a    free way); the held way
+     an entry that never completes                              later fragment opens ends by expiry (open)          stays listed as open
+C4   ref_rst_n clears a level of 1 to 0, the edge      serious  The level is set at the prescaler's wrap and        reset_ref (reset at each
+     detector counts the fall, and the epoch ticks              cleared 32 cycles later; only its rising edge       of the 64 prescaler
+     early                                                      ticks                                               phases)
+==== ================================================= ======== =================================================== ============================
 
 Review of the changed plan
 --------------------------
@@ -72,37 +72,37 @@ Review of the changed plan
 The plan with the fixes above was reviewed again, by a reader who had only
 the requirements and the plan.
 
-==== ================================================= ======== ================================================== ==========================
-id   failing case                                      severity fix                                                covered by
-==== ================================================= ======== ================================================== ==========================
-D1   A completing descriptor accepted one cycle before  serious  The configuration unit samples the status no       flush (completing
-     a flush: the unit sees no clear running and empty           earlier than 16 cycles after dispatching the       descriptor right before
-     queues at edges 1 to 5, answers at edge 4, and              flush                                              the packet)
+==== ================================================= ======== =================================================== ============================
+id   failing case                                      severity fix                                                 covered by
+==== ================================================= ======== =================================================== ============================
+D1   A completing descriptor accepted one cycle before serious  The configuration unit samples the status no        flush (completing
+     a flush: the unit sees no clear running and empty          earlier than 16 cycles after dispatching the        descriptor right before
+     queues at edges 1 to 5, answers at edge 4, and             flush                                               the packet)
      the descriptor's notice follows the answer
-D2   With cpl_ready low and 12 credited entries, three  serious  The free is decided in S2 against the reserve      aging (cpl_ready low,
-     sweeper visits in flight to one set each free a             left after the queue and S3; a visit with no room  three due ways in a set)
-     way, and the queue needs 15 entries                         frees nothing
-D3   With EPOCH.divider 0, TIMEOUT 8 and all traffic    serious  Forced idle cycle after 64 busy cycles,            aging
-     into one slice, a sweep takes about 134,000                 EPOCH.divider at least 15, bound restated as a
-     cycles, longer than 16 epochs, so an age wraps              full sweep of at most 512 visits
+D2   With cpl_ready low and 12 credited entries, three serious  The free is decided in S2 against the reserve       aging (cpl_ready low,
+     sweeper visits in flight to one set each free a            left after the queue and S3; a visit with no room   three due ways in a set)
+     way, and the queue needs 15 entries                        frees nothing
+D3   With EPOCH.divider 0, TIMEOUT 8 and all traffic   serious  Forced idle cycle after 64 busy cycles,             aging
+     into one slice, a sweep takes about 134,000                EPOCH.divider at least 15, bound restated as a
+     cycles, longer than 16 epochs, so an age wraps             full sweep of at most 512 visits
      and an entry expires a whole sweep late
-D4   rst_n falls, desc_ready was loaded before the      serious  desc_ready is cleared from the synchronizer's      reset_core, reset_both
-     synchronizer output fell, and a descriptor is               output, the core logic one edge later; the
-     accepted at the core's first reset edge and lost            interface gives the edges and states what a reset
-                                                                 drops
-D5   The slow-path rule cannot stop the parser from     minor    The interface states the real behaviour: a later   hazards (full set, then a
-     offering later fragments, so an entry can still             fragment can open an entry, which ends by expiry   free way)
-     open and hold its way until it expires                      or drop
-D6   credit_op read as any operation in S3 would turn   minor    credit_op is for dispatched operations only, and   credits (CREDITS reads 12
-     every idle sweep into a credit, and settings or             slices give no verdict for settings or flush       when idle)
+D4   rst_n falls, desc_ready was loaded before the     serious  desc_ready is cleared from the synchronizer's       reset_core, reset_both
+     synchronizer output fell, and a descriptor is              output, the core logic one edge later; the
+     accepted at the core's first reset edge and lost           interface gives the edges and states what a reset
+                                                                drops
+D5   The slow-path rule cannot stop the parser from    minor    The interface states the real behaviour: a later    hazards (full set, then a
+     offering later fragments, so an entry can still            fragment can open an entry, which ends by expiry    free way)
+     open and hold its way until it expires                     or drop
+D6   credit_op read as any operation in S3 would turn  minor    credit_op is for dispatched operations only, and    credits (CREDITS reads 12
+     every idle sweep into a credit, and settings or            slices give no verdict for settings or flush        when idle)
      flush operations would give eight verdicts
-D7   The kit's Verilog model of the register file is    minor    The project has its own model with the Liberty's   every run (the model is
-     single-port and ORs writes, so a cleared word               pins and masked writes                             in every build)
+D7   The kit's Verilog model of the register file is   minor    The project has its own model with the Liberty's    every run (the model is
+     single-port and ORs writes, so a cleared word              pins and masked writes                              in every build)
      would keep its valid bit
-D8   A write of a smaller EPOCH.divider while the tick  minor    The divider counter compares with greater or       aging
-     count is above it would wait for the counter to             equal, so the new value takes effect at the next
-     wrap                                                        tick
-==== ================================================= ======== ================================================== ==========================
+D8   A write of a smaller EPOCH.divider while the tick minor    The divider counter compares with greater or        aging
+     count is above it would wait for the counter to            equal, so the new value takes effect at the next
+     wrap                                                       tick
+==== ================================================= ======== =================================================== ============================
 
 Review of the changed floorplan
 -------------------------------
@@ -116,23 +116,23 @@ the dispatch and verdict wires over half the outline, the compare-to-select
 path across the middle pair, the credits and queue, aging and the SLVT room
 for the ECO, and found no fault in these.
 
-==== ================================================= ======== ================================================== ==========================
-id   failing case                                      severity fix                                                covered by
-==== ================================================= ======== ================================================== ==========================
-F1   The bands of 14.0 and 14.4 um and the slice's      minor    The specification states that the die is rounded   floorplan check (outline
-     125.82 um add to 154.22 um, but the die is 572              up to whole rows, so the north band is 14.22 um    from the slice and the
+==== ================================================= ======== =================================================== ============================
+id   failing case                                      severity fix                                                 covered by
+==== ================================================= ======== =================================================== ============================
+F1   The bands of 14.0 and 14.4 um and the slice's     minor    The specification states that the die is rounded    floorplan check (outline
+     125.82 um add to 154.22 um, but the die is 572             up to whole rows, so the north band is 14.22 um     from the slice and the
      rows (154.44 um)                                                                                               top's settings)
-F2   The end bands grew from 5.7 um to 12.5 um, so the  minor    None in the layout. The slice's area is set by     floorplan check (54%
-     5.0:1 rests on a height that no cell count                  54% utilization over the whole core and its        utilization, height of
-     derives                                                     height by the outline; the end bands hold rows of  466 rows)
-                                                                 logic like the rest of the core. The specification
-                                                                 now says so
-F3   The grid is sized for 7.7 mW a macro (the          minor    None. A grid that meets its share of the drop at   sign-off IR drop at both
-     Liberty's 4.7 mW plus the specification's 3 mW),            7.7 mW a macro meets it at 3 mW, since the drop    levels
-     not for the specification's 3 mW alone                      grows with the current
-F4   A datagram of 8,192 fragments, all into one        serious  Open. The forced idle cycle after 64 busy cycles   one_slice, a listed miss
-     slice: every 65th cycle is a forced idle cycle,             (D3) is RTL, which stays frozen in this layout     at 0.9859 (open in the
-     so one slice accepts 64 descriptors in 65 cycles            change. The interface now states the bound. A      README)
-     (98.5%), against the specification's one a cycle            forced idle cycle only when the sweep falls behind
-     for back-to-back fragments                                  its deadline would lose at most one cycle in 115
-==== ================================================= ======== ================================================== ==========================
+F2   The end bands grew from 5.7 um to 12.5 um, so the minor    None in the layout. The slice's area is set by      floorplan check (54%
+     5.0:1 rests on a height that no cell count                 54% utilization over the whole core and its         utilization, height of
+     derives                                                    height by the outline; the end bands hold rows of   466 rows)
+                                                                logic like the rest of the core. The specification
+                                                                now says so
+F3   The grid is sized for 7.7 mW a macro (the         minor    None. A grid that meets its share of the drop at    sign-off IR drop at both
+     Liberty's 4.7 mW plus the specification's 3 mW),           7.7 mW a macro meets it at 3 mW, since the drop     levels
+     not for the specification's 3 mW alone                     grows with the current
+F4   A datagram of 8,192 fragments, all into one       serious  Open. The forced idle cycle after 64 busy cycles    one_slice, a listed miss
+     slice: every 65th cycle is a forced idle cycle,            (D3) is RTL, which stays frozen in this layout      at 0.9859 (open in the
+     so one slice accepts 64 descriptors in 65 cycles           change. The interface now states the bound. A       README)
+     (98.5%), against the specification's one a cycle           forced idle cycle only when the sweep falls behind
+     for back-to-back fragments                                 its deadline would lose at most one cycle in 115
+==== ================================================= ======== =================================================== ============================
