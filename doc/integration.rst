@@ -101,19 +101,19 @@ Views
 make handoff writes, for each revision (build/handoff/870mhz and
 build/handoff/900mhz) and each level:
 
-============================= ==============================================================
-file                          contents
-============================= ==============================================================
-LEVEL.gds                     the layout, with the register file as an empty cell
-LEVEL.lef                     the abstract, with the cuts of vias within 2 um of the edges
+============================== ==============================================================
+file                           contents
+============================== ==============================================================
+LEVEL.gds                      the layout, with the register file as an empty cell
+LEVEL.lef                      the abstract, with the cuts of vias within 2 um of the edges
 LEVEL_ss.lib, _tt.lib, _ff.lib the timing views, each written in a session of its own corner
-LEVEL.v                       the final netlist
-LEVEL_ss.spef, _tt, _ff       the parasitics; one set of extraction rules serves every
-                              corner, so the three files are the same extraction
-LEVEL.func.sdc, .shift.sdc    the constraints of each mode; a revision's first line sets its
-                              period. They source the sign-off command's SDC procedures for
-                              the reference register
-============================= ==============================================================
+LEVEL.v                        the final netlist
+LEVEL_ss.spef, _tt, _ff        the parasitics; one set of extraction rules serves every
+                               corner, so the three files are the same extraction
+LEVEL.func.sdc, .shift.sdc     the constraints of each mode; a revision's first line sets its
+                               period. They source the sign-off command's SDC procedures for
+                               the reference register
+============================== ==============================================================
 
 Estimates
 ---------
