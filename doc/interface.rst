@@ -206,9 +206,9 @@ Configuration registers
 Registers are 64 bits wide. Reads of unused bits and unused addresses return
 zero, and writes to them are ignored.
 
-======= =============== ====== ============================== ========================================
-address name            access fields                         reset value
-======= =============== ====== ============================== ========================================
+======= =============== ====== =============================== ========================================
+address name            access fields                          reset value
+======= =============== ====== =============================== ========================================
 0x00    ID              RO     [23:0] 0x465254, [31:24] WAYS   0x03465254
 0x01    TIMEOUT         RW     [2:0] epochs minus one          3 (4 epochs)
 0x02    EPOCH           RW     [23:0] divider, at least 15     0x0FFFFF (about 0.54 s an epoch)
@@ -222,7 +222,7 @@ address name            access fields                         reset value
 0x1C    COMPLETE        RO     [31:0] complete notices         0
 0x1D    EXPIRED         RO     [31:0] expired notices          0
 0x1E    DROPPED         RO     [31:0] dropped notices          0
-======= =============== ====== ============================== ========================================
+======= =============== ====== =============================== ========================================
 
 Statistics counters wrap at 2^32 and are cleared only by rst_n. They count at
 the ports: a verdict when it is presented, a notice when it is transferred. A
