@@ -65,19 +65,19 @@ Pipeline
 
 Edges are counted from the edge at which a descriptor is accepted.
 
-===== ========================================== ===============================
-edge  register                                   where
-===== ========================================== ===============================
-0     input register                             north centre
+===== =========================================== ===============================
+edge  register                                    where
+===== =========================================== ===============================
+0     input register                              north centre
 1     hash result in the centre dispatch register north centre
-2     quarter-point repeater or inner-slice tap  north band
-3     slice S0                                   slice, north edge
-4     macro read (inside the macros)             slice
-5     S2: hit, free ways, state word             slice
-6     S3: result, verdict, queue write           slice, south edge
-7     quarter-point or inner-slice tap           south band
-8     verdict output register                    south centre
-===== ========================================== ===============================
+2     quarter-point repeater or inner-slice tap   north band
+3     slice S0                                    slice, north edge
+4     macro read (inside the macros)              slice
+5     S2: hit, free ways, state word              slice
+6     S3: result, verdict, queue write            slice, south edge
+7     quarter-point or inner-slice tap            south band
+8     verdict output register                     south centre
+===== =========================================== ===============================
 
 The verdict is presented eight cycles after acceptance, against the
 specification's limit of 14. No spare cycle has been spent.
