@@ -304,8 +304,11 @@ A descriptor that is accepted never waits inside the tracker, and its verdict
 is presented exactly eight cycles after the edge of its acceptance. The
 tracker sustains one descriptor per cycle while cpl_ready stays high and no
 slice receives more than its share of completing datagrams. A stream of
-descriptors into one slice alone (one large datagram, say) meets a forced
-idle cycle after every 64, so it is accepted at 64 descriptors in 65 cycles.
+descriptors into one slice alone (one large datagram, say) is accepted at 69
+descriptors in 70 cycles (0.9857). The slice raises idle_request at the edge
+that loads its 64th busy operation into S0, the band's register passes it on
+at the next edge, and desc_ready falls at the edge after that. The five
+descriptors accepted in the meantime reach the slice ahead of its free cycle.
 
 The completion stream keeps cpl_valid and cpl_data stable until the transfer.
 cpl_ready may change at any edge.
