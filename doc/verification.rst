@@ -307,15 +307,15 @@ Completion queue and credits), and a slice queues at most one notice for
 every two descriptors, since each notice closes an entry that a descriptor
 queueing nothing has opened.
 
-The forced idle cycle comes every 70 cycles, not every 65 as the interface
-states. The slice raises idle_request at the edge that loads its 64th busy
-operation into S0, the band's register passes it on at the next edge, and
-desc_ready falls at the edge after that. The five descriptors accepted after
-that operation reach the slice ahead of the free cycle, so the slice takes 69
-descriptors in 70 cycles (0.9857, where 64 in 65 is 0.9846). The run ends
-part of the way into a period, which puts its figure a little above 69/70.
-With the bound lowered to 0.98 in a copy of the testbench the run passes,
-and seeds 1 to 3 give 0.9857 to 0.9859 with the same spacing.
+The forced idle cycle comes every 70 cycles, not every 65. The slice raises
+idle_request at the edge that loads its 64th busy operation into S0, the
+band's register passes it on at the next edge, and desc_ready falls at the
+edge after that. The five descriptors accepted after that operation reach the
+slice ahead of the free cycle, so the slice takes 69 descriptors in 70 cycles
+(0.9857, where 64 in 65 is 0.9846). The run ends part of the way into a
+period, which puts its figure a little above 69/70. With the bound lowered to
+0.98 in a copy of the testbench the run passes, and seeds 1 to 3 give 0.9857
+to 0.9859 with the same spacing.
 
 Model assumptions
 -----------------
