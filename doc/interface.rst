@@ -206,9 +206,9 @@ Configuration registers
 Registers are 64 bits wide. Reads of unused bits and unused addresses return
 zero, and writes to them are ignored.
 
-======= =============== ====== ============================== ========================================
-address name            access fields                         reset value
-======= =============== ====== ============================== ========================================
+======= =============== ====== =============================== ========================================
+address name            access fields                          reset value
+======= =============== ====== =============================== ========================================
 0x00    ID              RO     [23:0] 0x465254, [31:24] WAYS   0x03465254
 0x01    TIMEOUT         RW     [2:0] epochs minus one          3 (4 epochs)
 0x02    EPOCH           RW     [23:0] divider, at least 15     0x0FFFFF (about 0.54 s an epoch)
@@ -222,7 +222,7 @@ address name            access fields                         reset value
 0x1C    COMPLETE        RO     [31:0] complete notices         0
 0x1D    EXPIRED         RO     [31:0] expired notices          0
 0x1E    DROPPED         RO     [31:0] dropped notices          0
-======= =============== ====== ============================== ========================================
+======= =============== ====== =============================== ========================================
 
 Statistics counters wrap at 2^32 and are cleared only by rst_n. They count at
 the ports: a verdict when it is presented, a notice when it is transferred. A
@@ -304,8 +304,11 @@ A descriptor that is accepted never waits inside the tracker, and its verdict
 is presented exactly eight cycles after the edge of its acceptance. The
 tracker sustains one descriptor per cycle while cpl_ready stays high and no
 slice receives more than its share of completing datagrams. A stream of
-descriptors into one slice alone (one large datagram, say) meets a forced
-idle cycle after every 64, so it is accepted at 64 descriptors in 65 cycles.
+descriptors into one slice alone (one large datagram, say) is accepted at 69
+descriptors in 70 cycles (0.9857). The slice raises idle_request at the edge
+that loads its 64th busy operation into S0, the band's register passes it on
+at the next edge, and desc_ready falls at the edge after that. The five
+descriptors accepted in the meantime reach the slice ahead of its free cycle.
 
 The completion stream keeps cpl_valid and cpl_data stable until the transfer.
 cpl_ready may change at any edge.
