@@ -35,7 +35,7 @@ TOP := build/frt_top
 LAYOUT = FRT_BUILD=$(1) FRT_THREADS=$(FLOW_THREADS) FRT_ROUTER_SETTINGS=$(ROUTER_SETTINGS) $(ROUTER) $(2) > $(1)/$(basename $(notdir $(2))).log 2>&1 \
   || { tail -30 $(1)/$(basename $(notdir $(2))).log; exit 1; }
 
-.PHONY: eco equiv-eco-slice equiv-eco-top views-top handoff gates-slice all sim synth-slice synth-top floorplan-slice place-slice cts-slice route-slice finish-slice views-slice \
+.PHONY: check-docs eco equiv-eco-slice equiv-eco-top views-top handoff gates-slice all sim synth-slice synth-top floorplan-slice place-slice cts-slice route-slice finish-slice views-slice \
   floorplan-top place-top cts-top route-top finish-top equiv-slice bench-slice bench-top early-slice early-top check-floorplan cell-counts ci signoff clean
 
 all: place-slice synth-top
@@ -267,7 +267,17 @@ gates-slice: $(SLICE)/place.odb
 check-floorplan: $(SLICE)/place.odb
 	FRT_BUILD=$(SLICE) FRT_STAGE=place openroad -exit -no_init checks/floorplan_check.tcl
 
-ci: bench-slice bench-top place-slice gates-slice equiv-slice synth-top early-slice early-top check-floorplan cell-counts
+# every document parses as reStructuredText without a warning
+DOCS_PYTHON := /usr/bin/python3
+DOCS := README.rst $(wildcard doc/*.rst) runs/README.rst tools/README.rst
+check-docs:
+	@failed=0; \
+	for doc in $(DOCS); do \
+	  $(DOCS_PYTHON) -m docutils --halt=warning $$doc /dev/null || { echo "FAIL $$doc"; failed=1; }; \
+	done; \
+	[ $$failed = 0 ] && echo "PASS $(words $(DOCS)) documents"
+
+ci: check-docs bench-slice bench-top place-slice gates-slice equiv-slice synth-top early-slice early-top check-floorplan cell-counts
 
 # own checks of the final layouts, beside sign-off
 # Each prints one PASS or FAIL line; signoff-checks runs them all and fails if any did.

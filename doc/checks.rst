@@ -44,6 +44,11 @@ target                measures                                   passes when    
 
 The whole set takes about 80 seconds with four threads.
 
+``make check-docs``, which is part of ``make ci``, parses every document
+(README, doc/, runs/ and tools/) as reStructuredText with the system's
+docutils and fails on the first warning in any of them, such as a table whose
+text runs into a column margin.
+
 Flat timing
 ~~~~~~~~~~~
 
@@ -248,6 +253,8 @@ SLVT share          ``python3 checks/slvt_share.py``                  ``FAIL SLV
                     every RVT cell renamed SLVT
 clock trees         ``SLICE=bad/frt_slice checks/clock_tree.sh``,     ``FAIL clock trees: unreadable clock report
                     with every clock pin of the slice left open       build/checks/clocks/frt_slice_ss/reports/finish_clocks.rpt``
+document check      ``make check-docs`` on the documents of commit    ``FAIL doc/design_review.rst``, also integration, interface
+                    4127a82, four of which held a malformed table     and spec (``Malformed table. Text in column margin``)
 =================== ================================================= ===========================================================
 
 ``bad/`` stands for build/checks/bad.
