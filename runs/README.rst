@@ -271,6 +271,8 @@ run      level    verdict          setup (ps) hold (ps) IR drop    failures othe
                                                                    report existed; record
 5        slice    PASS             +71.0      +10.7     1.18%      none (release run, commit 0e6e540)
 4        top      PASS             +133.5     +9.5      0.87%      none (release run, commit 0e6e540)
+6        slice    PASS             +71.0      +10.7     1.18%      none (release 1.0, commit 310eaba)
+5        top      PASS             +133.5     +9.5      0.87%      none (release 1.0, commit 310eaba)
 ======== ======== ================ ========== ========= ========== ===============================================
 
 The release run, make signoff from a clean checkout of commit 0e6e540, gave
@@ -330,6 +332,40 @@ of its 900 s budget undecided. The cells are counted by
 checks/eco_touched.py against the base's DEF. Sign-off's frozen check would
 count them too, but it refuses a start that equals the final layout, which
 a round without changes gives (listed in signoff/pending).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 310eaba. ``make signoff THREADS=7`` from a clean
+checkout of it built both levels and both revisions, then ran the four
+sign-off runs two at a time, the own checks of each revision, the proofs of
+both rounds and the hand-off views, in 82 minutes on 15 cores. The status
+lines are in runs/signoff/ (frt_slice-run5.txt, frt_top-run4.txt,
+frt_slice_eco-run2.txt, frt_top_eco-run2.txt).
+
+========= ======== ============= ========== ========= ======= ========= ===================================
+level     revision verdict       setup (ps) hold (ps) IR drop power     open
+========= ======== ============= ========== ========= ======= ========= ===================================
+frt_slice 870 MHz  SIGNOFF PASS  +71.0      +10.7     1.18%   96.3 mW   none
+frt_top   870 MHz  SIGNOFF PASS  +133.5     +9.5      0.87%   779 mW    none
+frt_slice 900 MHz  SIGNOFF OPEN  +32.7      +10.7     1.22%   98.3 mW   frozen (tool, signoff/pending)
+frt_top   900 MHz  SIGNOFF OPEN  +114.4     +9.5      0.88%   795 mW    frozen (tool), levels (the slice's
+                                                                        OPEN)
+========= ======== ============= ========== ========= ======= ========= ===================================
+
+Every own check passed on both revisions (flat timing +54.2/+10.1 ps at
+870 MHz and +15.9/+10.1 ps at 900 MHz, 0 cells touched by the rounds), and
+both rounds were proved EQUIVALENT. The figures equal those of the earlier
+layouts (record check, 17 and 18 items passed).
+
+A first run of the same kind on commit b4df776 gave the same sign-off
+verdicts and failed one own check on the revision: the clock tree check read
+the revision's SPEF as older than its database, since the round copied it
+with the base's date. Commit e8edc70 touches the copy, and the check then
+passed.
+
+The --release runs of the two slices were started after it, and the tops' were
+not run, since a whole top run takes 45 minutes.
 
 Open items
 ----------
