@@ -364,8 +364,11 @@ the revision's SPEF as older than its database, since the round copied it
 with the base's date. Commit e8edc70 touches the copy, and the check then
 passed.
 
-The --release runs of the two slices were started after it, and the tops' were
-not run, since a whole top run takes 45 minutes.
+``signoff run --release`` on the same checkout gave SIGNOFF PASS for
+frt_slice and SIGNOFF FAIL for frt_slice_eco, whose frozen check fails there
+because a release counts no pending row (runs/signoff/frt_slice-release.txt,
+frt_slice_eco-release.txt). The tops' release runs were not run, since a
+whole top run takes 45 minutes.
 
 Open items
 ----------
