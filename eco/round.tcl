@@ -8,12 +8,7 @@ if {![info exists ::frt_clk_period]} {
 
 # the base's routed database, timed at the revision's period
 if {$level eq "top"} {
-  frt_read_lefs [list $slice_views/$slice_master.lef]
-  set views {}
-  foreach corner {SS FF TT} {
-    dict set views $corner [list $slice_views/${slice_master}_[string tolower $corner].lib]
-  }
-  frt_read_corners {SS FF TT} $views
+  frt_read_top_corners {SS FF TT}
 } else {
   frt_read_lefs
   frt_read_corners {SS FF TT}
@@ -35,7 +30,7 @@ if {$setup < 0 || $hold < 0} {
 }
 
 # revision database, unchanged from the base
-# The cells touched are counted by sign-off's frozen check against the base.
+# checks/eco_touched.py counts the cells touched against the base.
 set start [llength [[ord::get_db_block] getInsts]]
 frt_save_stage finish
 frt_link_final

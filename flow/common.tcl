@@ -527,6 +527,12 @@ proc frt_report_timing {stage} {
 
 # pictures, drawn by openroad -gui from a stage's DEF
 
+proc frt_draw_stage {stage script} {
+  global build reports
+  exec env QT_QPA_PLATFORM=offscreen FRT_STAGE=$stage FRT_BUILD=$build FRT_THREADS=4 \
+    openroad -gui -exit $script >& $reports/${stage}_images.log
+}
+
 proc frt_save_images {stage {extra_lefs {}}} {
   global build reports signal_layers
   frt_read_lefs $extra_lefs
@@ -608,6 +614,17 @@ proc frt_read_corners {corners {extra {}}} {
     rename ::read_liberty {}
     rename ::frt_read_liberty_file ::read_liberty
   }
+}
+
+# The top's corners, each with the slice's own timing view.
+proc frt_read_top_corners {corners} {
+  global slice_views slice_master
+  frt_read_lefs [list $slice_views/$slice_master.lef]
+  set views {}
+  foreach corner $corners {
+    dict set views $corner [list $slice_views/${slice_master}_[string tolower $corner].lib]
+  }
+  frt_read_corners $corners $views
 }
 
 # The constraints again once the tree stands, so that port budgets count from
@@ -736,4 +753,44 @@ proc frt_link_final {} {
     file delete $build/final.$suffix
     file link -hard $build/final.$suffix $build/finish.$suffix
   }
+}
+
+# fill and detailed route
+
+# Decaps and fillers go in ahead of the detailed route, largest first, so
+# that the router keeps its wires clear of the decaps' metal.
+proc frt_fill_and_route {} {
+  global fill_cells signal_layers reports
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $reports/route_drc.rpt -verbose 1
+  set antennas [check_antennas -report_file $reports/route_antennas.rpt]
+  puts "antenna violations: $antennas"
+  set faults [check_wiring]
+  puts "wiring faults: $faults"
+}
+
+# The route stage has filled the rows. Plain fillers close any gap that is
+# left, because decaps placed after routing can break spacing to wires. The
+# database and DEF are written before extraction, which drops the router's
+# patches.
+proc frt_finish {} {
+  global build reports platform
+  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  global_connect
+  check_placement -verbose
+  detailed_route -check_only -output_drc $reports/finish_drc.rpt
+  frt_save_stage finish
+  frt_link_final
+
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/finish.spef
+  read_spef $build/finish.spef
+  frt_report_timing finish
+  frt_report_corners finish
+  frt_report_clocks finish
 }

@@ -42,5 +42,4 @@ frt_report_timing place_groute
 frt_save_stage place
 
 # pictures
-exec env QT_QPA_PLATFORM=offscreen FRT_STAGE=place FRT_BUILD=$build FRT_THREADS=4 \
-  openroad -gui -exit [file dirname [info script]]/image.tcl >& $reports/place_images.log
+frt_draw_stage place [file dirname [info script]]/image.tcl

@@ -6,7 +6,6 @@ frt_read_corners {SS FF}
 frt_load_stage cts
 frt_read_built_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
-lassign [split $signal_layers -] bottom_layer top_layer
 
 # global route
 global_route -verbose -congestion_report_file $reports/route_congestion.rpt
@@ -24,19 +23,7 @@ global_route -verbose -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 frt_report_timing route_repaired
 
-# fill
-# Decaps and fillers go in ahead of the detailed route, largest first, so
-# that the router keeps its wires clear of the decaps' metal.
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# detailed route
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $reports/route_drc.rpt -verbose 1
-set antennas [check_antennas -report_file $reports/route_antennas.rpt]
-puts "antenna violations: $antennas"
-set faults [check_wiring]
-puts "wiring faults: $faults"
+# fill and detailed route
+frt_fill_and_route
 
 frt_save_stage route

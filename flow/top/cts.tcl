@@ -3,12 +3,7 @@ source [file dirname [info script]]/settings.tcl
 
 # Each corner reads the slice's own view, whose clock pin carries the slice's
 # insertion delay, so the tree reaches the slices that much ahead of the bands.
-frt_read_lefs [list $slice_views/$slice_master.lef]
-set views {}
-foreach corner {SS FF TT} {
-  dict set views $corner [list $slice_views/${slice_master}_[string tolower $corner].lib]
-}
-frt_read_corners {SS FF TT} $views
+frt_read_top_corners {SS FF TT}
 frt_load_stage place
 frt_read_constraints
 set_wire_rc -clock -layer M5

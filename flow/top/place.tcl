@@ -143,5 +143,4 @@ dict for {band span} $bands {
 close $cuts
 
 # pictures
-exec env QT_QPA_PLATFORM=offscreen FRT_STAGE=place FRT_BUILD=$build FRT_THREADS=4 \
-  openroad -gui -exit [file dirname [info script]]/image.tcl >& $reports/place_images.log
+frt_draw_stage place [file dirname [info script]]/image.tcl

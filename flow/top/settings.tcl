@@ -5,6 +5,9 @@ if {[info exists ::env(FRT_SDC)]} {
 }
 set slice_master frt_slice
 set slice_views build/frt_slice/views
+if {[info exists ::env(FRT_SLICE_VIEWS)]} {
+  set slice_views $::env(FRT_SLICE_VIEWS)
+}
 set slice_count 8
 
 # floorplan
