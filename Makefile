@@ -145,27 +145,30 @@ finish-top: $(TOP)/finish.gds
 
 # 900 MHz revision
 # Each round times the routed base at the revision's period and writes the
-# revision's database; the top's round follows the slice's. The slice is
-# unchanged by its round, so its views are the base's.
+# revision's database. The top's round, views and GDS take the revision's
+# slice views, written from the slice's revised database.
 ECO_PERIOD_PS := 1111.1
 SLICE_ECO := build/eco/frt_slice
 TOP_ECO := build/eco/frt_top
-ROUND = mkdir -p $(1)/reports && FRT_LEVEL=$(2) FRT_BASE=$(3) FRT_CLK_PERIOD=$(ECO_PERIOD_PS) $(call LAYOUT,$(1),eco/round.tcl)
+ECO_SLICE_VIEWS := FRT_SLICE_VIEWS=$(SLICE_ECO)/views
+ROUND = mkdir -p $(1)/reports && FRT_LEVEL=$(2) FRT_BASE=$(3) $(4) FRT_CLK_PERIOD=$(ECO_PERIOD_PS) \
+  $(call LAYOUT,$(1),eco/round.tcl)
 
-$(SLICE_ECO)/finish.odb: $(SLICE)/finish.odb $(SLICE)/finish.spef $(SLICE)/views/frt_slice.lef eco/round.tcl
+$(SLICE_ECO)/finish.odb: $(SLICE)/finish.odb $(SLICE)/finish.spef eco/round.tcl
 	$(call ROUND,$(SLICE_ECO),slice,$(SLICE))
-	rm -rf $(SLICE_ECO)/views
-	cp -r $(SLICE)/views $(SLICE_ECO)/views
 
-$(TOP_ECO)/finish.odb: $(TOP)/finish.odb $(TOP)/finish.spef $(SLICE_ECO)/finish.odb eco/round.tcl
-	$(call ROUND,$(TOP_ECO),top,$(TOP))
+$(SLICE_ECO)/views/frt_slice.lef: $(SLICE_ECO)/finish.odb flow/slice/views.tcl
+	FRT_CLK_PERIOD=$(ECO_PERIOD_PS) $(call LAYOUT,$(SLICE_ECO),flow/slice/views.tcl)
+
+$(TOP_ECO)/finish.odb: $(TOP)/finish.odb $(TOP)/finish.spef $(SLICE_ECO)/views/frt_slice.lef eco/round.tcl
+	$(call ROUND,$(TOP_ECO),top,$(TOP),$(ECO_SLICE_VIEWS))
 
 $(SLICE_ECO)/finish.gds: $(SLICE_ECO)/finish.odb flow/gds.py
 	$(call STREAM,$(SLICE_ECO)/finish.def,$@)
 	ln -f $@ $(SLICE_ECO)/final.gds
 
 $(TOP_ECO)/finish.gds: $(TOP_ECO)/finish.odb $(SLICE_ECO)/finish.gds flow/gds.py
-	$(call STREAM,$(TOP_ECO)/finish.def,$@,$(SLICE)/views/frt_slice.lef,$(SLICE_ECO)/finish.gds)
+	$(call STREAM,$(TOP_ECO)/finish.def,$@,$(SLICE_ECO)/views/frt_slice.lef,$(SLICE_ECO)/finish.gds)
 	ln -f $@ $(TOP_ECO)/final.gds
 
 eco: $(SLICE_ECO)/finish.gds $(TOP_ECO)/finish.gds
@@ -184,10 +187,10 @@ HANDOFF_LEVEL = mkdir -p $(1) && \
   done
 
 $(TOP_ECO)/views/frt_top.lef: $(TOP_ECO)/finish.odb flow/top/views.tcl
-	FRT_CLK_PERIOD=$(ECO_PERIOD_PS) $(call LAYOUT,$(TOP_ECO),flow/top/views.tcl)
+	$(ECO_SLICE_VIEWS) FRT_CLK_PERIOD=$(ECO_PERIOD_PS) $(call LAYOUT,$(TOP_ECO),flow/top/views.tcl)
 
 handoff: $(SLICE)/finish.gds $(SLICE)/views/frt_slice.lef $(TOP)/finish.gds $(TOP)/views/frt_top.lef \
-  $(SLICE_ECO)/finish.gds $(TOP_ECO)/finish.gds $(TOP_ECO)/views/frt_top.lef
+  $(SLICE_ECO)/finish.gds $(SLICE_ECO)/views/frt_slice.lef $(TOP_ECO)/finish.gds $(TOP_ECO)/views/frt_top.lef
 	rm -rf $(HANDOFF)
 	$(call HANDOFF_LEVEL,$(HANDOFF)/870mhz/frt_slice,$(SLICE),frt_slice,)
 	$(call HANDOFF_LEVEL,$(HANDOFF)/870mhz/frt_top,$(TOP),frt_top,)

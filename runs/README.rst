@@ -310,8 +310,11 @@ in the slice, from u_merge.s3_state through the queue's count
 (u_queue.count[3], +15.9 ps), at the top, the statistics counters of
 u_config (+112.8 ps). Both levels meet the revision's period as routed, so
 neither round changes a cell, and each revision's database is its base's.
-The top's round times against the slice's views, which the slice's round
-leaves as they are.
+The top's round, its views and its GDS take the slice revision's own views,
+which are written from the slice's revised database at the revision's
+period. Written so from this base, they match the base's views but for the
+last digits of the slice's minimum-period arc at SS (1,095.20032 against
+1,095.20020 ps).
 
 ===== ===== ========= ======== ========= ===== ======= ======= ======= ======== ====== ============ ============
 level round WNS (ps)  TNS (ps) hold (ps) added removed resized moved   share    SLVT   equivalence  sign-off

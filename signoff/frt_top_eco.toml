@@ -27,9 +27,9 @@ model = ["model/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "frt_slice"
-lef = "build/frt_slice/views/frt_slice.lef"
+lef = "build/eco/frt_slice/views/frt_slice.lef"
 gds = "build/eco/frt_slice/finish.gds"
-lib = { slow = "build/frt_slice/views/frt_slice_ss.lib", typical = "build/frt_slice/views/frt_slice_tt.lib", fast = "build/frt_slice/views/frt_slice_ff.lib" }
+lib = { slow = "build/eco/frt_slice/views/frt_slice_ss.lib", typical = "build/eco/frt_slice/views/frt_slice_tt.lib", fast = "build/eco/frt_slice/views/frt_slice_ff.lib" }
 report = "build/signoff/frt_slice_eco/report.json"
 
 [[mode]]
