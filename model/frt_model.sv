@@ -11,7 +11,7 @@ package frt_model_pkg;
   localparam logic [63:0] CREDITS_IDLE = 64'h0000_0000_CCCC_CCCC;
   localparam logic [63:0] ID_VALUE = {32'd0, 8'(WAYS), 24'h465254};
 
-  // a slice makes a sweeper visit at least once in every 72 cycles
+  // longest gap between sweeper visits
   localparam int VISIT_INTERVAL = 72;
   localparam int DIVIDER_MIN = 15;
 
@@ -27,7 +27,7 @@ package frt_model_pkg;
     return $sformatf("%032h", value);
   endfunction
 
-  // one datagram entry of a slice table, from its opening verdict to its notice
+  // slice table entry
   class frt_entry;
     int unsigned id;
     logic [127:0] key;
@@ -80,7 +80,7 @@ package frt_model_pkg;
     endfunction
   endclass
 
-  // notice that a descriptor queued, expected in the slice's queue order
+  // expected notice in queue order
   class frt_notice;
     int kind;
     logic [127:0] key;
@@ -88,7 +88,7 @@ package frt_model_pkg;
     frt_entry entry;
   endclass
 
-  // accepted descriptor or configuration packet waiting for its verdict
+  // awaiting a verdict
   class frt_pending;
     longint accepted;
     logic [175:0] data;
@@ -100,7 +100,7 @@ package frt_model_pkg;
     int expect_code;
   endclass
 
-  // configuration answer still to come
+  // outstanding configuration answer
   class frt_answer;
     longint accepted;
     int tag;
@@ -114,8 +114,7 @@ package frt_model_pkg;
     bit credits_idle;
   endclass
 
-  // the timebase as a set of possible (epoch, divider count) states, with the
-  // windows in which the next tick may land supplied by the testbench
+  // set of possible timebase states
   class frt_timebase;
     int divider;
     int state_epoch[$];
@@ -235,7 +234,7 @@ package frt_model_pkg;
       record(now);
     endfunction
 
-    // ticks that can come before the one that advances the epoch, in every possible state
+    // ticks before the next advance
     function int ticks_before_advance();
       int ticks = divider;
       foreach (state_count[i]) if (divider - state_count[i] < ticks) ticks = divider - state_count[i];
@@ -247,7 +246,7 @@ package frt_model_pkg;
       return 0;
     endfunction
 
-    // lowest and highest epoch held at any edge from first to last
+    // epoch range over edges
     function void range(longint first, longint last, output int low, output int high);
       int index = 0;
       low = history_min[0];
@@ -268,7 +267,7 @@ package frt_model_pkg;
       return window_open || history_edge[history_edge.size() - 1] >= first;
     endfunction
 
-    // keep only the states that a read of EPOCH_NOW allows
+    // narrow by an EPOCH_NOW read
     function void narrow(longint now, int value);
       int epochs[$];
       int counts[$];
@@ -283,20 +282,15 @@ package frt_model_pkg;
   endclass
 
 
-  // one word on the completion chain: a notice (kind 0 to 2) or an answer (kind 3), whose value the
-  // register model judges apart, so only its tag, opcode and address are carried here
+  // an answer carries only its tag, opcode and address here, because the register model judges its
+  // value apart
   typedef struct {
     logic [132:0] data;
     bit answer;
   } frt_word;
 
-  // The completion path cycle by cycle: the slice queues, one merge beside each slice with its head
-  // and skid entries and its round robin between the slice and the chain behind it, the centre's
-  // round robin over west, east and the answer buffer, its output register and skid entry, and the
-  // answer buffer. The readies are registers, granted a cycle ahead. Its inputs are the edges at
-  // which each notice enters its slice queue (six edges after the descriptor's acceptance, at the
-  // edge that loads S3), the edges at which each answer enters the buffer (two after the packet's
-  // acceptance), and cpl_ready at every edge. It gives cpl_valid and cpl_data after every edge.
+  // completion path, cycle by cycle
+  // the readies are registers, so they are granted a cycle ahead
   class frt_chain;
     // slice queues
     frt_word queue[SLICES][$];
@@ -319,7 +313,7 @@ package frt_model_pkg;
     bit [2:0] c_source_ready;
     // answer buffer
     frt_word answers[$];
-    // pending inputs, by the edge at which they arrive
+    // pending inputs by arrival edge
     frt_word pushes[longint][$];
     int push_slice[longint][$];
     frt_word answer_pushes[longint][$];
@@ -370,13 +364,12 @@ package frt_model_pkg;
       answer_pushes[at_edge].push_back(word);
     endfunction
 
-    // nothing held anywhere
     function bit empty();
       foreach (queue[s]) if (queue[s].size() > 0 || m_head_valid[s] || m_tail_valid[s]) return 0;
       return !c_head_valid && !c_tail_valid && answers.size() == 0 && pushes.size() == 0 && answer_pushes.size() == 0;
     endfunction
 
-    // the registers as the edge leaves them, from those before it
+    // registers after one edge
     function void edge_step(longint edge_now, bit cpl_ready);
       bit local_valid[SLICES];
       bit up_valid[SLICES];
@@ -396,7 +389,7 @@ package frt_model_pkg;
       int last_next;
       bit [2:0] owner_next;
 
-      // inputs of every merge, from the registers before the edge
+      // merge inputs before the edge
       for (int s = 0; s < SLICES; s++) begin
         local_valid[s] = queue[s].size() > 0;
         if (s == 0 || s == SLICES - 1) begin
@@ -446,7 +439,7 @@ package frt_model_pkg;
       c_source_ready = tail_valid_next ? 3'b000 : owner_next;
       if (take[2]) void'(answers.pop_front());
 
-      // merges, all from the values before the edge
+      // merges from pre-edge values
       begin
         bit new_head_valid[SLICES];
         bit new_tail_valid[SLICES];
@@ -484,7 +477,7 @@ package frt_model_pkg;
         end
       end
 
-      // words that enter the slice queues and the answer buffer at this edge
+      // arrivals at this edge
       if (pushes.exists(edge_now)) begin
         foreach (pushes[edge_now][i]) queue[push_slice[edge_now][i]].push_back(pushes[edge_now][i]);
         pushes.delete(edge_now);
@@ -497,7 +490,7 @@ package frt_model_pkg;
       edge_done = edge_now;
     endfunction
 
-    // cpl_valid and cpl_data after the last edge stepped; an answer's value is not compared
+    // cpl outputs, answer value masked
     function bit head_agrees(bit valid, logic [135:0] data, output string wanted);
       logic [135:0] mask = c_head.answer ? {{72{1'b1}}, 64'd0} : '1;
       wanted = c_head_valid ? $sformatf("%034h", {3'd0, c_head.data}) : "nothing";
@@ -520,7 +513,7 @@ package frt_model_pkg;
     logic [136:0] secret_staged;
     logic [136:0] secret_active;
 
-    // statistics as seen at the ports
+    // port-side statistics
     int unsigned verdict_count[16];
     int unsigned complete_count;
     int unsigned expired_count;
@@ -537,7 +530,7 @@ package frt_model_pkg;
     frt_answer answers[$];
     frt_answer snapshots[$];
 
-    // slice activity for the forced idle rule
+    // forced idle tracking
     int busy_run[SLICES];
     bit [SLICES-1:0] operation_mask;
     bit in_reset;
@@ -546,10 +539,10 @@ package frt_model_pkg;
     longint flush_accepted;
     bit flush_outstanding;
 
-    // coverage of the cases that the runs aim at
+    // case coverage
     int unsigned code_seen[16];
 
-    // entries that fall due together, whose expired notices must follow the sweep's set order
+    // due-together cohort in sweep order
     bit cohort[int unsigned];
     int cohort_sets[SLICES][$];
     int unsigned kind_seen[4];
@@ -558,15 +551,15 @@ package frt_model_pkg;
     int unsigned relaxed_sets;
     int latency_max;
 
-    // the completion path cycle by cycle, exact from a core reset until an expired notice may be
-    // queued, because the sweeper's position cannot be seen at the ports; a flush or rekey answer
-    // waits for the table clear, so the path is taken up again when that answer leaves the centre
+    // the path is exact from a core reset until an expired notice may be queued, because the
+    // sweeper's position is not visible at the ports, and it is taken up again when a flush or
+    // rekey answer leaves the centre, as that answer waits for the table clear
     frt_chain chain;
     bit chain_exact;
     int chain_flush_tag;
     longint chain_edges_judged;
 
-    // pivots that give a key of any hash under the active secret
+    // hash pivots for key search
     logic [9:0] pivot_hash[10];
     logic [127:0] pivot_key[10];
     bit pivot_valid[10];
@@ -621,13 +614,13 @@ package frt_model_pkg;
       build_pivots();
     endfunction
 
-    // an expired notice may now be queued, at an edge that the ports do not show
+    // end of exact judging
     function void chain_lost(string why);
       if (chain_exact) $display("edge %0d: the completion path is judged by order alone from here, %s", now, why);
       chain_exact = 0;
     endfunction
 
-    // cpl_valid and cpl_data after the edge, against the path stepped to that edge
+    // judge outputs after an edge
     function void chain_judge(longint edge_at, bit valid, logic [135:0] data);
       string wanted;
       if (!chain_exact) return;
@@ -636,7 +629,7 @@ package frt_model_pkg;
           fail($sformatf("flush or rekey answer tag %0d left at edge %0d while the completion path still held words", chain_flush_tag,
                          edge_at));
         end
-        // the centre took the answer at this edge, alone, and keeps its grant
+        // the centre took the answer alone at this edge and keeps its grant
         chain.c_head.data = data[132:0];
         chain.c_head.answer = 1;
         chain.c_head_valid = 1;
@@ -686,7 +679,7 @@ package frt_model_pkg;
       end
     endfunction
 
-    // a key that hashes to the slice and set, made from the random bits given
+    // key for slice and set
     function logic [127:0] key_for(int slice, int set, logic [127:0] random_bits);
       logic [9:0] target = {3'(slice), 7'(set)};
       logic [9:0] value = toeplitz(random_bits, secret_active) ^ target;
@@ -750,7 +743,7 @@ package frt_model_pkg;
       scan_mustdue(edge_now);
     endfunction
 
-    // oldest must-due entry still open, or null
+    // oldest overdue open entry
     function frt_entry overdue(longint older_than);
       frt_entry found = null;
       foreach (live[id]) begin
@@ -827,7 +820,8 @@ package frt_model_pkg;
       if (id >= 0) cohort[id] = 1;
     endfunction
 
-    // each slice's sets in turn from wherever its sweeper stood: at most one step down, and none past the first
+    // expired sets must come in sweep order from wherever the sweeper stood, wrapping at most once
+    // and not past the first set
     function void cohort_check();
       for (int slice = 0; slice < SLICES; slice++) begin
         int steps_down = 0;
@@ -840,7 +834,6 @@ package frt_model_pkg;
       cohort.delete();
     endfunction
 
-    // the key's open entry, or -1
     function int live_id(logic [127:0] key);
       int slice, set;
       hash_of(key, slice, set);
@@ -869,7 +862,7 @@ package frt_model_pkg;
       pending.push_back(item);
     endfunction
 
-    // forced idle rule: no slice runs busy for more than about 256 cycles
+    // forced idle rule
     function void count_operation(int slice);
       operation_mask[slice] = 1;
       busy_run[slice]++;
@@ -897,7 +890,8 @@ package frt_model_pkg;
       foreach (answers[i]) begin
         if (answers[i].tag == answer.tag) fail($sformatf("testbench reused tag %0d while its answer is outstanding", answer.tag));
       end
-      // an answer enters the buffer two edges after its packet; a flush or rekey answer waits for the clear
+      // an answer enters the buffer two edges after its packet, but a flush or rekey answer waits for
+      // the table clear
       if (opcode == OPCODE_FLUSH || opcode == OPCODE_REKEY) chain_flush_tag = answer.tag;
       else chain.add_answer(item.accepted + 2, answer.tag, opcode, address);
       case (opcode)
@@ -934,7 +928,7 @@ package frt_model_pkg;
       answers.push_back(answer);
     endfunction
 
-    // values that are only known at the edge after acceptance, or only loosely
+    // late or loose read values
     function void classify_read(frt_answer answer, int address);
       if (is_statistic(address)) begin
         answer.value_ready = 0;
@@ -953,7 +947,7 @@ package frt_model_pkg;
       return last_slice_operation <= accepted - 16 && last_definite_transfer <= accepted - 6;
     endfunction
 
-    // end of each cycle, after its verdict and transfer
+    // cycle end bookkeeping
     function void step(longint edge_now);
       now = edge_now;
       if (pending.size() > 0 && pending[0].accepted + 8 < edge_now) begin
@@ -1011,7 +1005,7 @@ package frt_model_pkg;
         if (sets[item.slice][item.set][i].key == key) entry = sets[item.slice][item.set][i];
       end
       if (entry != null && entry.maydue && entry.maydue_time < item.accepted) begin
-        // the sweeper may have freed the entry first, and the code tells which
+        // the sweeper may have freed the entry first, and the verdict code tells which
         if (hit_code(code)) begin
           entry.last_open_time = item.accepted;
           hits_on_due++;
@@ -1071,7 +1065,7 @@ package frt_model_pkg;
       return more ? end_bytes / 8 : (end_bytes + 7) / 8;
     endfunction
 
-    // classification of a hit; with commit set, the table and queues follow it
+    // hit classification
     function int classify_hit(frt_pending item, frt_entry entry, bit commit);
       int offset = item.data[140:128];
       int length = item.data[156:141];
@@ -1133,7 +1127,7 @@ package frt_model_pkg;
         remove_from_set(entry);
         entry.state = ENTRY_CLOSING;
         expected[entry.slice].push_back(notice);
-        // queued at the edge that loads S3, six after acceptance
+        // queued at the edge that loads S3, six edges after acceptance
         chain.add_notice(item.accepted + 6, entry.slice, notice.kind, entry.key);
       end
       return code;
@@ -1399,7 +1393,6 @@ package frt_model_pkg;
       flush_outstanding = 0;
     endfunction
 
-    // checks at the end of a run
     function void final_checks();
       if (pending.size() > 0) fail($sformatf("%0d verdicts never came", pending.size()));
       foreach (answers[i]) fail($sformatf("answer tag %0d (opcode %0d address %02h) never came", answers[i].tag,

@@ -73,7 +73,7 @@ module frt_tb;
   frt_model model;
   frt_random random;
 
-  // stimulus offered to the descriptor port, one item a cycle
+  // descriptor offers
   typedef struct {
     bit idle;
     logic [175:0] data;
@@ -83,7 +83,7 @@ module frt_tb;
   offer_t offers[$];
   int next_tag;
 
-  // kinds of the notices transferred from one slice, for runs that follow its queue
+  // notice kinds of a watched slice
   int watch_slice = -1;
   int watch_kinds[$];
   int cpl_mode;
@@ -94,13 +94,13 @@ module frt_tb;
   longint first_accept_edge;
   longint last_config_edge;
 
-  // completion transfer decided at one negedge, judged at the next
+  // pending transfer and hold
   bit transfer_pending;
   logic [135:0] transfer_data;
   bit hold_pending;
   logic [135:0] hold_data;
 
-  // answers that the runs check against values written from the interface
+  // directed answers and epoch reads
   logic [63:0] directed_answer[int];
   longint tag_accepted[int];
   longint epoch_read_edge[$];
@@ -116,7 +116,7 @@ module frt_tb;
   longint release_edge;
   longint clear_end_edge;
 
-  // windows in which a timebase tick may reach the epoch
+  // timebase tick windows
   typedef struct {
     real start_ns;
     longint start_edge;
@@ -136,8 +136,8 @@ module frt_tb;
   longint ref_edges;
   longint ref_release_count;
 
-  // The design's own assertions are held off until the reset has reached every
-  // register, because gate-level runs start from random register states.
+  // the design's assertions stay off until the reset reaches every register, because
+  // gate-level runs start from random register states
   initial begin
     $assertoff;
     clk = 1'b0;
@@ -181,7 +181,7 @@ module frt_tb;
     ref_release_count = 0;
     watchdog_cycles = 100000;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.1494;
-    // the clock runs on whole picoseconds, and every edge count below follows the rounded period
+    // the half period is rounded to whole picoseconds, and every edge count follows the rounded period
     half_ns = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
     period_ns = 2.0 * half_ns;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -222,14 +222,14 @@ module frt_tb;
     $finish;
   endfunction
 
-  // monitor, checker and driver, once a cycle at the falling edge
+  // falling-edge monitor and driver
 
   function automatic void monitor_cycle();
     longint n = cycle;
     bit in_reset;
     model.now = n;
-    // the macros' enables at this edge; after a core reset every slice clears its table, one set a
-    // cycle, for 128 cycles from about the first working edge, and reads no macro meanwhile
+    // after a core reset each slice clears its table one set a cycle for 128 cycles from about the
+    // first working edge, and no macro is read meanwhile
     if (frt_macro_pkg::judge(core_released && n >= release_edge + 8 && n <= release_edge + 120) != 0)
       model.fail("a register file enable was asserted where no access is needed (above)");
     if (n < 3) begin
@@ -272,8 +272,8 @@ module frt_tb;
     drive(n);
   endfunction
 
-  // the completion path, judged cycle by cycle two edges behind the ports, once the verdicts have
-  // told every notice queued up to the edge judged
+  // the completion path is judged two edges behind the ports, once the verdicts have told every
+  // notice queued up to the judged edge
   bit seen_valid[longint];
   logic [135:0] seen_data[longint];
   bit ready_at[longint];
@@ -301,7 +301,7 @@ module frt_tb;
     end
   endfunction
 
-  // edge 1 is the first after rst_n falls: desc_ready is low from edge 3, the valids from edge 4
+  // edge 1 is the first after rst_n falls, and desc_ready is low from edge 3 and the valids from edge 4
   function automatic void reset_checks(longint n);
     if (n < ready_low_edge) return;
     if (n >= reset_edge && !model_reset_done) begin
@@ -416,7 +416,7 @@ module frt_tb;
     end
   endfunction
 
-  // resets; every change lands between clock edges
+  // resets between clock edges
 
   task automatic power_up();
     #(8.0 * REF_HALF_NS + 8.0);
@@ -451,7 +451,7 @@ module frt_tb;
     core_reset_release_now();
   endtask
 
-  // the shortest reset the interface allows, sixteen clk cycles
+  // shortest core reset, 16 clk cycles
   task automatic core_reset_pulse(real fraction);
     core_reset_assert(fraction);
     repeat (15) @(negedge clk);
@@ -478,7 +478,7 @@ module frt_tb;
     ref_release_count = ref_edges;
   endfunction
 
-  // four ref_clk cycles, the shortest the interface allows
+  // shortest ref reset, 4 ref_clk cycles
   task automatic ref_reset_pulse(real offset_ns);
     @(negedge ref_clk);
     #(offset_ns);
@@ -564,7 +564,7 @@ module frt_tb;
     return model.key_for(slice, random.below(SETS), random.bits128());
   endfunction
 
-  // a key of the slice outside the set that the run keeps for itself there
+  // keys outside reserved sets
   int reserved_sets[int];
 
   function automatic logic [127:0] key_in_unreserved(int slice);
@@ -585,7 +585,7 @@ module frt_tb;
     while (cycle < target) @(posedge clk);
   endtask
 
-  // until everything accepted has its verdict, notice and answer
+  // wait for a full drain
   task automatic settle(int limit = 20000);
     int quiet_cycles = 0;
     int waited = 0;
@@ -602,7 +602,7 @@ module frt_tb;
     end
   endtask
 
-  // until every entry has expired, within the interface's bound
+  // wait for every expiry
   task automatic wait_expired(int limit);
     int waited = 0;
     while (model.open_entries() > 0 || !model.quiet()) begin
@@ -617,7 +617,7 @@ module frt_tb;
     end
   endtask
 
-  // the timeout, an epoch of slack and the sweep bound of the interface
+  // timeout, epoch of slack, sweep bound
   function automatic int expiry_bound();
     longint epoch_cycles = longint'(TICK_NS / period_ns) * (longint'(model.divider_reg) + 1);
     longint bound = epoch_cycles * (model.timeout_epochs() + 2) + 128 * 256;
@@ -657,7 +657,7 @@ module frt_tb;
     stop(model.errors == 0);
   endtask
 
-  // interleaved datagrams of two to six fragments, in and out of order
+  // interleaved datagram stream
   function automatic void push_stream(int count, int active, int follow_percent, int idle_percent, int tcp_percent,
                                       int slice = -1);
     frt_datagram pool[$];
@@ -688,7 +688,7 @@ module frt_tb;
     end
   endfunction
 
-  // fragments that hit open datagrams with overlaps, bad lengths and tiny pieces
+  // overlapping, malformed and tiny fragments
   function automatic void push_disorder(int count, int slice = -1);
     logic [127:0] keys[$];
     repeat (6) keys.push_back(slice < 0 ? random.bits128() : key_in_slice(slice));
@@ -708,7 +708,7 @@ module frt_tb;
     end
   endfunction
 
-  // EPOCH_NOW every interval cycles while traffic goes on
+  // periodic EPOCH_NOW reads
   task automatic poll_epoch(int interval, int count);
     repeat (count) begin
       read_register(ADDRESS_EPOCH_NOW);
@@ -745,7 +745,7 @@ module frt_tb;
     real rate;
     longint window;
     watchdog_cycles = 20000;
-    // queued ahead of the table clear, so desc_valid is high from the first cycle
+    // queued before the table clear ends, to keep desc_valid high from the first cycle
     push_stream(3000, 16, 40, 0, 30);
     wait_ready();
     wait_offers();
@@ -763,8 +763,8 @@ module frt_tb;
     finish_run();
   endtask
 
-  // a few long datagrams in one slice, interleaved and sent in order, so that every fragment but a
-  // datagram's last queues nothing and returns its credit from S3
+  // long datagrams in one slice are sent in order, because then every fragment but the last
+  // queues no notice and returns its credit from S3
   task automatic test_one_slice();
     int slice = random.below(SLICES);
     int sets[2];
@@ -785,8 +785,7 @@ module frt_tb;
     sets[0] = random.below(SETS);
     sets[1] = (sets[0] + random.range(1, SETS - 1)) % SETS;
 
-    // eight datagrams of 400 to 800 fragments, four open at a time, at most two in each set;
-    // queued ahead of the table clear, so desc_valid is high from the first cycle
+    // queued before the table clear ends, to keep desc_valid high from the first cycle
     while (started < 8 || keys.size() > 0) begin
       int pick;
       int length;
@@ -822,7 +821,7 @@ module frt_tb;
     window = last_accept_edge - clear_end_edge;
     rate = real'(descriptors_accepted) / real'(window);
 
-    // refusals within the stream and their spacing
+    // refusals and their spacing
     foreach (refused_edges[i]) begin
       longint refused = refused_edges[i];
       if (refused <= clear_end_edge || refused > last_accept_edge) continue;
@@ -844,7 +843,7 @@ module frt_tb;
              slice, sets[0], sets[1], descriptors_accepted, window, forced, spacing_min, spacing_max);
     if (model.open_entries() != 0) model.fail($sformatf("%0d entries left open after every datagram was sent", model.open_entries()));
 
-    // The rate is judged last, so that a miss still leaves every verdict, notice and statistic judged.
+    // the rate is judged last so that a miss still leaves every verdict, notice and statistic checked
     closing_checks();
     if (rate < 0.99) model.fail($sformatf("one_slice_descriptors_per_cycle %0.4f is below 0.99", rate));
     stop(model.errors == 0);
@@ -854,7 +853,7 @@ module frt_tb;
     watchdog_cycles = 20000;
     wait_ready();
 
-    // one key at distances 1 to 6, with idle cycles, same-slice and same-set fillers between
+    // same key at distances 1 to 6
     for (int filler = 0; filler < 3; filler++) begin
       for (int distance = 1; distance <= 6; distance++) begin
         logic [127:0] key = random.bits128();
@@ -878,7 +877,7 @@ module frt_tb;
     end
     settle();
 
-    // a full set, the slow path beyond it, and allocation right after a free
+    // full set, slow path, reallocation
     for (int gap = 1; gap <= 4; gap++) begin
       int slice = random.below(SLICES);
       int set = random.below(SETS);
@@ -900,7 +899,7 @@ module frt_tb;
     end
     settle();
 
-    // misses that write nothing, then the same key and another of its set 1 to 3 cycles behind, in every slice
+    // misses that write nothing
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int distance = 1; distance <= 3; distance++) begin
         int set = random.below(SETS);
@@ -939,7 +938,7 @@ module frt_tb;
     end
     settle();
 
-    // two and three keys of one set interleaved back to back
+    // interleaved keys of one set
     for (int round = 0; round < 4; round++) begin
       int slice = random.below(SLICES);
       int set = random.below(SETS);
@@ -963,7 +962,7 @@ module frt_tb;
     end
     settle();
 
-    // one key in every cycle, growing one interval, then gaps of 1 to 4 in a shared set
+    // intervals grown back to back
     for (int round = 0; round < 3; round++) begin
       logic [127:0] key = random.bits128();
       for (int i = 1; i <= 24; i++) push_fragment(key, i, 8, 1, UDP, i == 1 ? CODE_NEW_ENTRY : CODE_STORED);
@@ -1021,7 +1020,7 @@ module frt_tb;
     push_fragment(random.bits128(), 8190, 15, 0, UDP, CODE_NEW_ENTRY);
     settle();
 
-    // malformed hits, each on an entry that holds [4,6)
+    // malformed hits on [4,6)
     for (int variant = 0; variant < 9; variant++) begin
       key = random.bits128();
       push_fragment(key, 4, 16, 1, UDP, CODE_NEW_ENTRY);
@@ -1037,14 +1036,14 @@ module frt_tb;
         default: push_fragment(key, 0, 39, 0, UDP, CODE_MALFORMED);
       endcase
     end
-    // two last fragments with different ends
+    // conflicting last fragments
     key = random.bits128();
     push_fragment(key, 10, 40, 0, UDP, CODE_NEW_ENTRY);
     push_fragment(key, 0, 40, 0, UDP, CODE_MALFORMED);
     key = random.bits128();
     push_fragment(key, 10, 40, 0, UDP, CODE_NEW_ENTRY);
     push_fragment(key, 12, 30, 0, UDP, CODE_MALFORMED);
-    // a non-last fragment past the known final end, and one that ends on it
+    // non-last fragment against final end
     key = random.bits128();
     push_fragment(key, 10, 40, 0, UDP, CODE_NEW_ENTRY);
     push_fragment(key, 16, 8, 1, UDP, CODE_MALFORMED);
@@ -1052,11 +1051,11 @@ module frt_tb;
     push_fragment(key, 10, 40, 0, UDP, CODE_NEW_ENTRY);
     push_fragment(key, 5, 40, 1, UDP, CODE_STORED);
     push_fragment(key, 0, 40, 1, UDP, CODE_COMPLETE);
-    // a last fragment that ends before stored data
+    // last fragment before stored data
     key = random.bits128();
     push_fragment(key, 10, 16, 1, UDP, CODE_NEW_ENTRY);
     push_fragment(key, 0, 40, 0, UDP, CODE_MALFORMED);
-    // a last fragment that ends before the largest stored end, held in each slot in turn, in every slice
+    // short last fragment per slot
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int last = 0; last < 4; last++) begin
         key = key_in_slice(slice);
@@ -1064,13 +1063,13 @@ module frt_tb;
         push_fragment(key, 3 * last, 4, 0, UDP, CODE_MALFORMED);
       end
     end
-    // the same end twice is an overlap, not malformed
+    // repeated final end overlaps
     key = random.bits128();
     push_fragment(key, 10, 40, 0, UDP, CODE_NEW_ENTRY);
     push_fragment(key, 14, 5, 0, UDP, CODE_OVERLAP);
     settle();
 
-    // tiny hits for TCP, TCP offset 1 and another protocol
+    // tiny hits
     key = random.bits128();
     push_fragment(key, 3, 16, 1, TCP, CODE_NEW_ENTRY);
     push_fragment(key, 0, 16, 1, TCP, CODE_TINY);
@@ -1086,7 +1085,7 @@ module frt_tb;
     key = random.bits128();
     push_fragment(key, 3, 16, 1, ICMP, CODE_NEW_ENTRY);
     push_fragment(key, 0, 8, 1, ICMP, CODE_TINY);
-    // malformed wins over tiny, tiny over overlap
+    // malformed over tiny over overlap
     key = random.bits128();
     push_fragment(key, 3, 16, 1, TCP, CODE_NEW_ENTRY);
     push_fragment(key, 1, 12, 1, TCP, CODE_MALFORMED);
@@ -1116,7 +1115,7 @@ module frt_tb;
     push_fragment(key, 2, 16, 1, UDP, CODE_STORED);
     push_fragment(key, 1, 56, 0, UDP, CODE_OVERLAP);
 
-    // slot overflow, and a join that keeps four slots
+    // slot overflow and four-slot join
     key = random.bits128();
     for (int i = 0; i < 4; i++) push_fragment(key, 1 + 2 * i, 8, 1, UDP, i == 0 ? CODE_NEW_ENTRY : CODE_STORED);
     push_fragment(key, 9, 8, 1, UDP, CODE_SLOT_OVERFLOW);
@@ -1129,7 +1128,7 @@ module frt_tb;
     for (int i = 0; i < 4; i++) push_fragment(key, 1 + 2 * i, 8, 1, UDP, i == 0 ? CODE_NEW_ENTRY : CODE_STORED);
     push_fragment(key, 10, 3, 0, UDP, CODE_SLOT_OVERFLOW);
 
-    // four slots, one of them ending at a power of two, then a fifth interval, in every slice
+    // fifth interval past power-of-two ends
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int slot = 0; slot < 4; slot++) begin
         for (int b = 2; b <= 13; b++) begin
@@ -1152,9 +1151,8 @@ module frt_tb;
     end
     settle();
 
-    // a hit on each way of one set whose second slot starts at 256, so that bit 8 of a second slot's
-    // start decides between complete and overlap; three keys interleaved, then one at a time with
-    // idle cycles between, so that the word comes from the write history and from the macros
+    // second slots start at 256 so that bit 8 of the start decides complete or overlap, and the
+    // keys go back to back (word from the write history) and then spaced (word from the macros)
     for (int spacing = 0; spacing < 2; spacing++) begin
       int slice = random.below(SLICES);
       int set = random.below(SETS);
@@ -1173,7 +1171,7 @@ module frt_tb;
     end
     settle();
 
-    // complete in order, out of order, from four slots, and at the largest end
+    // completion orders and extremes
     key = random.bits128();
     push_fragment(key, 0, 24, 1, UDP, CODE_NEW_ENTRY);
     push_fragment(key, 3, 24, 1, UDP, CODE_STORED);
@@ -1199,7 +1197,7 @@ module frt_tb;
     push_fragment(key, 3, 1, 0, UDP, CODE_COMPLETE);
     settle();
 
-    // the slow path, on a full set
+    // full-set slow path
     begin
       int slice = random.below(SLICES);
       int set = random.below(SETS);
@@ -1213,7 +1211,7 @@ module frt_tb;
       for (int i = 0; i < 3; i++) push_fragment(keys[i], 2, 16, 1, UDP, CODE_OVERLAP);
     end
 
-    // TINY takes effect in order with the descriptors around the write
+    // TINY write ordered with descriptors
     key = random.bits128();
     push_fragment(random.bits128(), 0, 24, 1, TCP, CODE_NEW_ENTRY);
     write_expect(ADDRESS_TINY, 64'hFFFF_0000_0000_2020, 64'h2020);
@@ -1228,7 +1226,8 @@ module frt_tb;
     finish_run();
   endtask
 
-  // a fragment of the key every distance cycles, with its slice's only free cycle in front of it
+  // the key gets a fragment every distance cycles, and the idle cycle ahead of it is the only free
+  // cycle of its slice
   task automatic sweep_distance(logic [127:0] key, int distance);
     int slice, set;
     int original = model.live_id(key);
@@ -1252,7 +1251,7 @@ module frt_tb;
     end
     wait_offers();
     settle();
-    // the entry opened behind the sweep is dropped, so that it takes no part in later rounds
+    // drop the reopened entry
     push_fragment(key, 0, 0, 1);
   endtask
 
@@ -1261,7 +1260,7 @@ module frt_tb;
     return cycle >= windows[0].start_edge - 16 && cycle <= windows[0].end_edge + 8;
   endfunction
 
-  // EPOCH_NOW every few cycles across a window in which the epoch may advance, and seldom otherwise
+  // EPOCH_NOW polling near advances
   task automatic epoch_poller();
     longint last_read = 0;
     while (polling) begin
@@ -1284,7 +1283,7 @@ module frt_tb;
     join_none
   endtask
 
-  // a light stream of short datagrams, quiet while the epoch may advance
+  // light background traffic
   task automatic background_traffic(int percent);
     while (background) begin
       if (!core_resetting && offers.size() < 2 && !advance_near() && random.chance(percent)) push_stream(3, 2, 30, 30, 20);
@@ -1308,7 +1307,6 @@ module frt_tb;
     wait_offers();
   endtask
 
-  // until the epoch has surely reached target
   task automatic wait_epoch(int target);
     while (model.timebase.epoch_min() < target) @(posedge clk);
   endtask
@@ -1323,8 +1321,8 @@ module frt_tb;
     write_expect(ADDRESS_TIMEOUT, 64'd7, 64'd7);
     start_polling();
 
-    // fragments one to four cycles behind the sweep that frees their entry: the four keys are
-    // one epoch apart in age, so each step down of TIMEOUT makes exactly one of them due
+    // the four keys are one epoch apart in age, so each step down of TIMEOUT makes exactly one of
+    // them due, and its next fragment lands one to four cycles behind the sweep that frees it
     for (int round = 0; round < 3; round++) begin
       int base = 4 * round;
       int first = random.below(SLICES);
@@ -1347,7 +1345,7 @@ module frt_tb;
       settle();
     end
 
-    // the expired reserve fills while cpl_ready stays low across epochs, and the epoch wraps past 15
+    // full expired reserve, epoch wrap
     write_expect(ADDRESS_TIMEOUT, 64'd1, 64'd1);
     begin
       logic [127:0] due_keys[$];
@@ -1396,8 +1394,8 @@ module frt_tb;
     write_register(ADDRESS_TIMEOUT, 64'd0);
     settle();
 
-    // the first notices after the power-up reset come from the two end slices alone, so that every
-    // merge of both halves first serves its upstream side as the reset left it
+    // the first notices after power-up come from the two end slices alone, so that every merge first
+    // serves its upstream side as the reset left it
     for (int i = 0; i < 4; i++) begin
       for (int end_slice = 0; end_slice < SLICES; end_slice += SLICES - 1) begin
         logic [127:0] key = key_in_slice(end_slice);
@@ -1407,7 +1405,7 @@ module frt_tb;
     end
     settle();
 
-    // back-to-back notices out of one slice, down to its last credits
+    // draining one slice's credits
     begin
       logic [127:0] keys[$];
       for (int i = 0; i < 60; i++) begin
@@ -1425,7 +1423,7 @@ module frt_tb;
     read_expect(ADDRESS_CREDITS, 64'h0000_0000_CCCC_CCCC);
     settle();
 
-    // the same under random cpl_ready
+    // random cpl_ready
     cpl_mode = CPL_RANDOM;
     cpl_percent = 30;
     push_stream(400, 8, 50, 0, 20, 5);
@@ -1434,19 +1432,18 @@ module frt_tb;
     cpl_mode = CPL_HIGH;
     settle();
 
-    // a slice that is busy in every cycle gets a forced idle cycle
+    // forced idle cycle
     for (int i = 0; i < 700; i++) push_fragment(key_in_slice(3), 0, 64, 0, UDP, CODE_WHOLE);
     settle();
     wait_cycles(24);
     read_expect(ADDRESS_CREDITS, 64'h0000_0000_CCCC_CCCC);
     settle();
 
-    // expiries and completions into every slice while cpl_ready is low across the epoch's advance,
-    // deep enough that each queue holds its credited entries and its full reserve
+    // full queues across an advance
     begin
       logic [127:0] due_keys[$];
-      // in two slices a set whose only entry, and so its only due way, is the last way;
-      // the other keys of this phase keep out of those sets
+      // the other keys of this phase stay out of two reserved sets, whose only entry and only due way
+      // is the last way
       reserved_sets.delete();
       for (int round = 0; round < 2; round++) begin
         int slice = 2 * round + random.below(2);
@@ -1474,7 +1471,7 @@ module frt_tb;
     for (int i = 0; i < 14; i++) begin
       for (int slice = 0; slice < SLICES; slice++) begin
         logic [127:0] key = key_in_unreserved(slice);
-        // the first fragment may expire before the last one is admitted, so the model alone judges them
+        // the model alone judges these, because the first fragment may expire before the last is admitted
         push_fragment(key, 0, 40, 1);
         push_fragment(key, 5, 3, 0);
       end
@@ -1489,21 +1486,20 @@ module frt_tb;
     read_expect(ADDRESS_CREDITS, 64'h0000_0000_CCCC_CCCC);
     settle();
 
-    // the east end slice's queue at its full depth, as the run full_queue does for the west end
+    // full queue, east end slice
     full_queue(SLICES - 1);
     finish_run();
   endtask
 
-  // notices that the completion chain holds between a slice and the output while cpl_ready is low:
-  // a two-entry skid buffer in each merge from the slice to the centre, then the centre's output
-  // register and skid buffer (Paju-FRT specification, Verdict collection and completion chain)
+  // notices the chain holds while cpl_ready is low, two in each merge between the slice and the
+  // centre and two in the centre's output register and skid entry
   function automatic int chain_depth(int slice);
     int merges = slice < SLICES / 2 ? SLICES / 2 - slice : slice - SLICES / 2 + 1;
     return 2 * merges + 2;
   endfunction
 
-  // the offers, accepted within the given number of cycles while a slice's queue holds only the
-  // expired notices of its reserve, which take no credit
+  // the offers must be accepted within limit cycles while the slice queue holds only expired
+  // notices of its reserve, because those take no credit
   task automatic wait_reserve_offers(int slice, int limit);
     longint start = cycle;
     while (offers.size() > 0) begin
@@ -1515,7 +1511,6 @@ module frt_tb;
     end
   endtask
 
-  // until no descriptor has been accepted for 40 cycles
   task automatic wait_admission_stops();
     longint quiet = 0;
     while (quiet < 40) begin
@@ -1525,25 +1520,14 @@ module frt_tb;
     end
   endtask
 
-  // until the epoch is settled and at least the given number of ticks cannot advance it
+  // wait for a settled epoch
   task automatic wait_fresh_epoch(int ticks);
     while (model.timebase.window_open || model.timebase.epoch_min() != model.timebase.epoch_max() ||
            model.timebase.ticks_before_advance() < ticks) @(posedge clk);
   endtask
 
-  // cpl_ready held low until one slice's queue holds 14 entries, its full depth: 12 credited and the
-  // 2 expired of its reserve. Each closing fragment completes an entry, so it queues a notice and
-  // keeps its slice's credit until the notice leaves the queue.
-  // - The first closers fill the chain between the slice and the output; leaving the queue, they
-  //   return their credits.
-  // - Three entries of one set fall due together. The sweeper frees the two lowest ways into the
-  //   reserve and, finding no room, stays on the set without freeing the third, which still takes
-  //   a fragment (an overlap); the full reserve returns nothing and holds no descriptor back.
-  // - The next closers are admitted until the slice's credits run out, 11 beside the overlap's
-  //   notice; desc_ready then stays low.
-  // - When cpl_ready rises, the credits come back, desc_ready rises again, and the slice's notices
-  //   leave in queue order, each once: the chain's closers, the two expired notices, the dropped
-  //   one, the 11 closers, then those admitted after the rise.
+  // the slice queue is filled to its full depth of 14, the 12 credited notices and the 2 expired
+  // notices of its reserve, and each closer holds its credit until its notice leaves the queue
   task automatic full_queue(int slice);
     int depth = chain_depth(slice);
     int set = random.range(SETS / 2, SETS - 1);
@@ -1563,8 +1547,7 @@ module frt_tb;
     wait_fresh_epoch(4);
     epoch_before = model.timebase.epoch_max();
 
-    // three entries in one set (ways 0 to 2) that fall due at the next advance, and the entries that
-    // the chain's closers complete, each in a set of its own
+    // due entries and chain closers
     foreach (due[i]) begin
       due[i] = key_in(slice, set);
       push_fragment(due[i], 1, 8, 1, UDP, CODE_NEW_ENTRY);
@@ -1573,7 +1556,7 @@ module frt_tb;
     for (int i = 0; i < depth; i++) push_fragment(closing[i], 0, 40, 1, UDP, CODE_NEW_ENTRY);
     settle();
 
-    // with cpl_ready low, the chain's share of closers, which leave the queue and return their credits
+    // closers that fill the chain
     cpl_mode = CPL_LOW;
     wait_cycles(4);
     accepted_before = descriptors_accepted;
@@ -1584,20 +1567,20 @@ module frt_tb;
                            depth));
     if (model.timebase.epoch_min() != epoch_before) model.fail("the epoch advanced before the chain was full");
 
-    // the advance, and a full sweep of at most 512 visits, one in each free cycle: two expired notices
-    // fill the reserve; then the entries of the other closers, opened after the advance so that none
-    // of them falls due in this run
+    // after the advance a full sweep of at most 512 visits (one in each free cycle) fills the reserve
+    // with two expired notices, and the other closers open entries only now so that none falls due
     while (model.timebase.epoch_min() <= epoch_before) @(posedge clk);
     wait_cycles(600);
     for (int i = depth; i < closing.size(); i++) push_fragment(closing[i], 0, 40, 1, UDP, CODE_NEW_ENTRY);
     wait_reserve_offers(slice, closing.size() - depth + 16);
 
-    // the third due entry is still there and takes a fragment right behind the sweeper's visit to its set
+    // with no room left in the reserve the sweeper stays on the set without freeing the third due
+    // entry, which takes this fragment as an overlap
     push_idle(2);
     push_fragment(due[2], 1, 8, 1, UDP, CODE_OVERLAP);
     wait_reserve_offers(slice, 16);
 
-    // then the rest back to back: the slice's remaining 11 credits' worth is admitted
+    // remaining closers, 11 admitted
     accepted_before = descriptors_accepted;
     for (int i = depth; i < closing.size(); i++) push_fragment(closing[i], 5, 3, 0, UDP, CODE_COMPLETE);
     wait_admission_stops();
@@ -1609,7 +1592,7 @@ module frt_tb;
       model.fail($sformatf("slice %0d took %0d closers into its queue beside one credited notice, its credits allow %0d", slice,
                            accepted_fill, CREDITS - 1));
 
-    // desc_ready stays low while the credits are out
+    // desc_ready low without credits
     repeat (200) begin
       @(negedge clk);
       if (desc_ready !== 1'b0) model.fail($sformatf("desc_ready high while slice %0d has no credit", slice));
@@ -1618,7 +1601,7 @@ module frt_tb;
       model.fail($sformatf("%0d descriptors accepted while slice %0d had no credit", descriptors_accepted - accepted_before -
                            accepted_fill, slice));
 
-    // release: the credits come back, desc_ready rises, and the slice's notices leave in queue order
+    // release and queue order
     watch_slice = slice;
     watch_kinds.delete();
     cpl_mode = CPL_HIGH;
@@ -1645,8 +1628,8 @@ module frt_tb;
     read_expect(ADDRESS_CREDITS, 64'h0000_0000_CCCC_CCCC);
   endtask
 
-  // the west end slice, whose notices pass every merge of its half; right after the power-up reset,
-  // so its first notices meet the merges as the reset left them
+  // slice 0 runs right after the power-up reset, so that its first notices pass every merge of its
+  // half as the reset left them
   task automatic test_full_queue();
     watchdog_cycles = 20000;
     wait_ready();
@@ -1689,7 +1672,7 @@ module frt_tb;
     read_expect(8'hFF, 64'd0);
     settle();
 
-    // writes and their read-back, with unused bits dropped
+    // writes with unused bits dropped
     write_expect(ADDRESS_TIMEOUT, 64'hFFFF_FFFF_FFFF_FFFD, 64'd5);
     read_expect(ADDRESS_TIMEOUT, 64'd5);
     write_expect(ADDRESS_EPOCH, 64'hFFFF_FFFF_FF12_3456, 64'h12_3456);
@@ -1712,18 +1695,18 @@ module frt_tb;
     read_expect(8'h07, 64'd0);
     settle();
 
-    // opcodes 4 to 15 read the address
+    // opcodes 4 to 15 read
     for (int opcode = 4; opcode < 16; opcode++) begin
       int address = opcode % 2 == 0 ? ADDRESS_ID : ADDRESS_TINY;
       read_expect(address, address == ADDRESS_ID ? 64'h0346_5254 : 64'h3A2B, opcode);
     end
     settle();
 
-    // the staged secret leaves the hash alone
+    // staged secret, hash unchanged
     push_stream(200, 6, 30, 10, 20);
     settle();
 
-    // back-to-back reads under cpl_ready held low
+    // reads under cpl_ready low
     cpl_mode = CPL_LOW;
     for (int i = 0; i < 12; i++) read_expect(ADDRESS_TINY, 64'h3A2B);
     wait_cycles(80);
@@ -1744,7 +1727,7 @@ module frt_tb;
     cpl_mode = CPL_HIGH;
     settle();
 
-    // statistics read in the middle of traffic
+    // statistics reads under traffic
     cpl_mode = CPL_RANDOM;
     cpl_percent = 60;
     for (int round = 0; round < 6; round++) begin
@@ -1763,7 +1746,7 @@ module frt_tb;
     watchdog_cycles = 30000;
     wait_ready();
 
-    // entries open across the slices, then a flush with descriptors offered in every cycle
+    // flush amid open entries
     for (int round = 0; round < 3; round++) begin
       open_keys.delete();
       for (int i = 0; i < 24; i++) begin
@@ -1780,7 +1763,7 @@ module frt_tb;
       settle();
     end
 
-    // notices still queued behind cpl_ready low when the flush arrives
+    // flush behind queued notices
     cpl_mode = CPL_LOW;
     for (int i = 0; i < 10; i++) begin
       logic [127:0] key = random.bits128();
@@ -1796,7 +1779,7 @@ module frt_tb;
     cpl_mode = CPL_HIGH;
     settle();
 
-    // the same with random cpl_ready
+    // flush under random cpl_ready
     cpl_mode = CPL_RANDOM;
     cpl_percent = 20;
     push_stream(120, 6, 40, 0, 20);
@@ -1806,7 +1789,7 @@ module frt_tb;
     cpl_mode = CPL_HIGH;
     settle();
 
-    // a new secret is used only after the rekey
+    // new secret only after rekey
     begin
       logic [63:0] secret_low = random.next();
       logic [63:0] secret_high = random.next();
@@ -1848,7 +1831,7 @@ module frt_tb;
       read_register(ADDRESS_COMPLETE);
       wait_offers();
     end
-    // completions crowd one slice while the stream stalls
+    // one crowded slice
     cpl_percent = 10;
     push_stream(300, 6, 50, 0, 10, 6);
     wait_offers();
@@ -1873,7 +1856,7 @@ module frt_tb;
         push_fragment(key, 2, 16, 1);
       end
       if (trial == 0) begin
-        // the epoch moves first, so that the reset is seen to clear it
+        // epoch advanced before reset
         cpl_mode = CPL_RANDOM;
         cpl_percent = 60;
         start_polling();
@@ -1888,7 +1871,7 @@ module frt_tb;
       push_stream(900, 10, 40, 5, 20);
       wait_cycles(600 + random.below(200));
 
-      // the shortest reset in mid-traffic, then a descriptor in the first cycle allowed
+      // shortest reset mid-traffic
       core_reset_pulse(trial == 2 ? 0.05 : 0.3);
       offers.delete();
       push_fragment(keys[0], 2, 16, 1, UDP, CODE_NEW_ENTRY);
@@ -1901,7 +1884,7 @@ module frt_tb;
                              first_accept_edge, ready_edge + 1));
       cpl_mode = CPL_HIGH;
 
-      // as after power-up
+      // power-up values again
       read_expect(ADDRESS_TIMEOUT, 64'd3);
       read_expect(ADDRESS_TINY, 64'h0814);
       read_expect(ADDRESS_EPOCH, 64'h0F_FFFF);
@@ -1917,7 +1900,7 @@ module frt_tb;
       foreach (keys[i]) push_fragment(keys[i], 4, 1, 0, UDP, CODE_COMPLETE);
       settle();
       if (trial == 0) begin
-        // the divider's count starts again at the reset
+        // divider count restarts at reset
         write_expect(ADDRESS_EPOCH, 64'd15, 64'd15);
         start_polling();
         start_background(40);
@@ -1928,7 +1911,7 @@ module frt_tb;
       settle();
     end
 
-    // a reset while the centre's last grant is the answer buffer's; the first answer after it is
+    // reset while the centre last granted the answer buffer, after which the first answer must be
     // granted as after power-up
     read_register(ADDRESS_ID);
     settle();
@@ -1952,13 +1935,13 @@ module frt_tb;
     start_polling();
     start_background(50);
 
-    // one trial at each prescaler phase, counted from the lap after a release
+    // one trial per prescaler phase
     for (int phase = 0; phase < 64; phase++) begin
       longint target = ref_release_count + 64 + phase;
       while (ref_edges < target) @(posedge ref_clk);
       ref_reset_pulse(1.0 + 0.1 * (phase % 20));
     end
-    // free-running laps afterwards keep their ticks
+    // free-running laps afterwards
     repeat (4 * 64) @(posedge ref_clk);
     stop_stimulus();
     cpl_mode = CPL_HIGH;
@@ -1966,7 +1949,7 @@ module frt_tb;
     finish_run();
   endtask
 
-  // both resets at one instant, each at its shortest
+  // simultaneous shortest resets
   task automatic both_resets(real fraction);
     @(negedge clk);
     #(fraction * period_ns);
@@ -2006,7 +1989,7 @@ module frt_tb;
     wait_ready();
     write_expect(ADDRESS_EPOCH, 64'd15, 64'd15);
 
-    // the first advance shows where a tick reaches EPOCH_NOW within each prescaler lap
+    // tick phase from first advance
     cpl_mode = CPL_RANDOM;
     cpl_percent = 50;
     start_polling();
@@ -2024,7 +2007,7 @@ module frt_tb;
     tick_offset_ns -= TICK_NS * $floor(tick_offset_ns / TICK_NS);
     $display("a tick reaches EPOCH_NOW %0.1f ns into each prescaler lap", tick_offset_ns);
 
-    // together and overlapping, from a state left by random traffic, in each cycle of the tick's crossing
+    // resets around the tick crossing
     for (int trial = 0; trial < 6; trial++) begin
       real next_tick_ns;
       longint target;
@@ -2077,7 +2060,7 @@ module frt_tb;
       write_expect(ADDRESS_EPOCH, 64'd15, 64'd15);
       settle();
 
-      // the first advance after the resets comes sixteen ticks after the core's
+      // the first advance after the resets comes sixteen ticks after the core reset
       cpl_mode = CPL_RANDOM;
       start_polling();
       start_background(60);
@@ -2097,10 +2080,10 @@ module frt_tb;
     write_register(ADDRESS_EPOCH, 64'(random.below(16)));
     write_register(ADDRESS_TIMEOUT, 64'd0);
     start_polling();
-    // past the first epoch advance, so that entries expire among everything else
+    // run past the first advance
     while (cycle < 10000 || round < 16) begin
       int action = random.below(10);
-      // no flush around the first advance, so that open entries live on to expire
+      // no flush near the first advance, to let open entries expire
       if (action < 2 && cycle > 6000 && cycle < 9000) action = 9;
       cpl_mode = random.chance(30) ? CPL_HIGH : CPL_RANDOM;
       cpl_percent = random.range(10, 90);

@@ -4,7 +4,7 @@ package frt_tb_pkg;
   localparam int TCP = 6;
   localparam int ICMP = 1;
 
-  // xorshift64*, so that every simulator draws the same stimulus for a seed
+  // xorshift64*, to draw the same stimulus for a seed in every simulator
   class frt_random;
     longint unsigned state;
 
@@ -58,7 +58,7 @@ package frt_tb_pkg;
     return data;
   endfunction
 
-  // the fragments of one datagram in the order they are sent
+  // datagram fragments in send order
   class frt_datagram;
     logic [127:0] key;
     int protocol;
@@ -75,7 +75,7 @@ package frt_tb_pkg;
       this.key = key;
       this.protocol = protocol;
       sent = 0;
-      // a TCP first fragment of three units or more is never tiny, and no cut lands on offset 1
+      // TCP cuts start at unit 3, so the first fragment is never tiny and no cut lands on offset 1
       low_cut = protocol == TCP ? 3 : 1;
       units = random.range(pieces + low_cut + 1, 48);
       while (cuts.size() < pieces - 1) begin
