@@ -368,10 +368,12 @@ with the base's date. Commit e8edc70 touches the copy, and the check then
 passed.
 
 ``signoff run --release`` on the same checkout gave SIGNOFF PASS for
-frt_slice and SIGNOFF FAIL for frt_slice_eco, whose frozen check fails there
-because a release counts no pending row (runs/signoff/frt_slice-release.txt,
-frt_slice_eco-release.txt). The tops' release runs were not run, since a
-whole top run takes 45 minutes.
+frt_slice and frt_top, and SIGNOFF FAIL for frt_slice_eco and frt_top_eco,
+whose frozen checks fail there because a release counts no pending row
+(``runs/signoff/*-release.txt``). The top's revision also fails its level check,
+which read the slice revision's OPEN report from the make signoff run,
+copied into that report's folder for this run. Its other 29 checks passed,
+with the same figures as its make signoff run.
 
 Open items
 ----------
