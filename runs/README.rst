@@ -271,8 +271,10 @@ run      level    verdict          setup (ps) hold (ps) IR drop    failures othe
                                                                    report existed; record
 5        slice    PASS             +71.0      +10.7     1.18%      none (release run, commit 0e6e540)
 4        top      PASS             +133.5     +9.5      0.87%      none (release run, commit 0e6e540)
-6        slice    PASS             +71.0      +10.7     1.18%      none (release 1.0, commit 310eaba)
-5        top      PASS             +133.5     +9.5      0.87%      none (release 1.0, commit 310eaba)
+6        slice    PASS             +71.0      +10.7     1.18%      none (release run, commit 310eaba)
+5        top      PASS             +133.5     +9.5      0.87%      none (release run, commit 310eaba)
+7        slice    PASS             +71.0      +10.7     1.18%      none (release 1.0, commit 51838c0)
+6        top      PASS             +133.5     +9.5      0.87%      none (release 1.0, commit 51838c0)
 ======== ======== ================ ========== ========= ========== ===============================================
 
 The release run, make signoff from a clean checkout of commit 0e6e540, gave
@@ -339,12 +341,12 @@ a round without changes gives (listed in signoff/pending).
 Release 1.0
 -----------
 
-Release 1.0 is commit 310eaba. ``make signoff THREADS=7`` from a clean
+Release 1.0 is commit 51838c0. ``make signoff THREADS=7`` from a clean
 checkout of it built both levels and both revisions, then ran the four
 sign-off runs two at a time, the own checks of each revision, the proofs of
-both rounds and the hand-off views, in 82 minutes on 15 cores. The status
-lines are in runs/signoff/ (frt_slice-run5.txt, frt_top-run4.txt,
-frt_slice_eco-run2.txt, frt_top_eco-run2.txt).
+both rounds and the hand-off views, in 78 minutes on 15 cores. The status
+lines are in runs/signoff/ (frt_slice-run6.txt, frt_top-run5.txt,
+frt_slice_eco-run3.txt, frt_top_eco-run3.txt).
 
 ========= ======== ============= ========== ========= ======= ========= ===================================
 level     revision verdict       setup (ps) hold (ps) IR drop power     open
@@ -361,19 +363,29 @@ Every own check passed on both revisions (flat timing +54.2/+10.1 ps at
 both rounds were proved EQUIVALENT. The figures equal those of the earlier
 layouts (record check, 17 and 18 items passed).
 
+The first statement of release 1.0 was commit 310eaba, whose release run
+gave the same verdicts and figures (frt_slice-run5.txt, frt_top-run4.txt,
+frt_slice_eco-run2.txt, frt_top_eco-run2.txt, and
+``runs/signoff/*-release-310eaba.txt`` for its --release runs). The commits
+after it share the flow's repeated steps as procs and write the slice
+revision's views from its own database. The layouts of 51838c0 are those of
+310eaba byte for byte (finish DEF, SPEF, netlist and GDS of both levels and
+of the top's revision), and its slice revision's views differ from the
+copied ones only in the last digits of the minimum-period arc at SS.
+
 A first run of the same kind on commit b4df776 gave the same sign-off
 verdicts and failed one own check on the revision: the clock tree check read
 the revision's SPEF as older than its database, since the round copied it
 with the base's date. Commit e8edc70 touches the copy, and the check then
 passed.
 
-``signoff run --release`` on the same checkout gave SIGNOFF PASS for
-frt_slice and frt_top, and SIGNOFF FAIL for frt_slice_eco and frt_top_eco,
-whose frozen checks fail there because a release counts no pending row
-(``runs/signoff/*-release.txt``). The top's revision also fails its level check,
-which read the slice revision's OPEN report from the make signoff run,
-copied into that report's folder for this run. Its other 29 checks passed,
-with the same figures as its make signoff run.
+``signoff run --release`` on the checkout of 51838c0, the slices first and
+then the tops, gave SIGNOFF PASS for frt_slice and frt_top, and SIGNOFF FAIL
+for frt_slice_eco and frt_top_eco (``runs/signoff/*-release-51838c0.txt``).
+Each revision fails its frozen check, because a release counts no pending
+row, and the top's revision also fails its level check, which reads the
+slice revision's FAIL. Every other check of the revisions passed, with the
+figures of the make signoff run.
 
 Open items
 ----------
