@@ -35,7 +35,7 @@ TOP := build/frt_top
 LAYOUT = FRT_BUILD=$(1) FRT_THREADS=$(FLOW_THREADS) FRT_ROUTER_SETTINGS=$(ROUTER_SETTINGS) $(ROUTER) $(2) > $(1)/$(basename $(notdir $(2))).log 2>&1 \
   || { tail -30 $(1)/$(basename $(notdir $(2))).log; exit 1; }
 
-.PHONY: check-docs eco equiv-eco-slice equiv-eco-top views-top handoff gates-slice all sim synth-slice synth-top floorplan-slice place-slice cts-slice route-slice finish-slice views-slice \
+.PHONY: check-docs eco eco-950 equiv-950-slice equiv-950-top equiv-eco-slice equiv-eco-top views-top handoff gates-slice all sim synth-slice synth-top floorplan-slice place-slice cts-slice route-slice finish-slice views-slice \
   floorplan-top place-top cts-top route-top finish-top equiv-slice bench-slice bench-top early-slice early-top check-floorplan cell-counts ci signoff clean
 
 all: place-slice synth-top
@@ -173,7 +173,40 @@ $(TOP_ECO)/finish.gds: $(TOP_ECO)/finish.odb $(SLICE_ECO)/finish.gds flow/gds.py
 
 eco: $(SLICE_ECO)/finish.gds $(TOP_ECO)/finish.gds
 
-# hand-off views of both levels and both revisions: GDS, abstract, timing
+# 950 MHz revision
+# Timing ECO rounds on the routed base resize cells and swap them to SLVT
+# where the faster period is missed, then place and route the cells that grew
+# and extract again. The top's round times against the revised slice's views.
+SPEED_PERIOD_PS := 1052.6
+SLICE_950 := build/eco_950/frt_slice
+TOP_950 := build/eco_950/frt_top
+SLICE_950_VIEWS := FRT_SLICE_VIEWS=$(SLICE_950)/views
+SPEED_ROUND = mkdir -p $(1)/reports && FRT_LEVEL=$(2) FRT_BASE=$(3) $(4) FRT_CLK_PERIOD=$(SPEED_PERIOD_PS) \
+  $(call LAYOUT,$(1),eco/speed_round.tcl)
+
+$(SLICE_950)/finish.odb: $(SLICE)/finish.odb $(SLICE)/finish.spef eco/speed_round.tcl eco/timing.tcl
+	$(call SPEED_ROUND,$(SLICE_950),slice,$(SLICE))
+
+$(SLICE_950)/views/frt_slice.lef: $(SLICE_950)/finish.odb flow/slice/views.tcl
+	FRT_CLK_PERIOD=$(SPEED_PERIOD_PS) $(call LAYOUT,$(SLICE_950),flow/slice/views.tcl)
+
+$(TOP_950)/finish.odb: $(TOP)/finish.odb $(TOP)/finish.spef $(SLICE_950)/views/frt_slice.lef eco/speed_round.tcl eco/timing.tcl
+	$(call SPEED_ROUND,$(TOP_950),top,$(TOP),$(SLICE_950_VIEWS))
+
+$(SLICE_950)/finish.gds: $(SLICE_950)/finish.odb flow/gds.py
+	$(call STREAM,$(SLICE_950)/finish.def,$@)
+	ln -f $@ $(SLICE_950)/final.gds
+
+$(TOP_950)/finish.gds: $(TOP_950)/finish.odb $(SLICE_950)/finish.gds flow/gds.py
+	$(call STREAM,$(TOP_950)/finish.def,$@,$(SLICE_950)/views/frt_slice.lef,$(SLICE_950)/finish.gds)
+	ln -f $@ $(TOP_950)/final.gds
+
+$(TOP_950)/views/frt_top.lef: $(TOP_950)/finish.odb flow/top/views.tcl
+	$(SLICE_950_VIEWS) FRT_CLK_PERIOD=$(SPEED_PERIOD_PS) $(call LAYOUT,$(TOP_950),flow/top/views.tcl)
+
+eco-950: $(SLICE_950)/finish.gds $(TOP_950)/finish.gds
+
+# hand-off views of both levels, the base and both revisions: GDS, abstract, timing
 # views by corner, netlist, parasitics by corner and constraints by mode
 # One set of extraction rules serves every corner, so each corner's SPEF is
 # the same extraction. A revision's constraints set its period first.
@@ -190,12 +223,15 @@ $(TOP_ECO)/views/frt_top.lef: $(TOP_ECO)/finish.odb flow/top/views.tcl
 	$(ECO_SLICE_VIEWS) FRT_CLK_PERIOD=$(ECO_PERIOD_PS) $(call LAYOUT,$(TOP_ECO),flow/top/views.tcl)
 
 handoff: $(SLICE)/finish.gds $(SLICE)/views/frt_slice.lef $(TOP)/finish.gds $(TOP)/views/frt_top.lef \
-  $(SLICE_ECO)/finish.gds $(SLICE_ECO)/views/frt_slice.lef $(TOP_ECO)/finish.gds $(TOP_ECO)/views/frt_top.lef
+  $(SLICE_ECO)/finish.gds $(SLICE_ECO)/views/frt_slice.lef $(TOP_ECO)/finish.gds $(TOP_ECO)/views/frt_top.lef \
+  $(SLICE_950)/finish.gds $(SLICE_950)/views/frt_slice.lef $(TOP_950)/finish.gds $(TOP_950)/views/frt_top.lef
 	rm -rf $(HANDOFF)
 	$(call HANDOFF_LEVEL,$(HANDOFF)/870mhz/frt_slice,$(SLICE),frt_slice,)
 	$(call HANDOFF_LEVEL,$(HANDOFF)/870mhz/frt_top,$(TOP),frt_top,)
 	$(call HANDOFF_LEVEL,$(HANDOFF)/900mhz/frt_slice,$(SLICE_ECO),frt_slice,$(ECO_PERIOD_PS))
 	$(call HANDOFF_LEVEL,$(HANDOFF)/900mhz/frt_top,$(TOP_ECO),frt_top,$(ECO_PERIOD_PS))
+	$(call HANDOFF_LEVEL,$(HANDOFF)/950mhz/frt_slice,$(SLICE_950),frt_slice,$(SPEED_PERIOD_PS))
+	$(call HANDOFF_LEVEL,$(HANDOFF)/950mhz/frt_top,$(TOP_950),frt_top,$(SPEED_PERIOD_PS))
 	ls $(HANDOFF)/*/*
 
 
@@ -236,6 +272,20 @@ equiv-eco-top: $(TOP_ECO)/finish.odb
 	mv $(TOP_ECO)/equiv/ref_unscanned.v $(TOP_ECO)/equiv/in/ref.v
 	$(SCAN_OUT_OFF) $(TOP_ECO)/finish.v | python3 flow/slice_scan_inputs_off.py > $(TOP_ECO)/equiv/in/netlist.v
 	$(call EQUIV_FINISH,$(TOP_ECO)/equiv)
+
+equiv-950-slice: export EQUIV_JOB = $(call equiv_job,frt_slice)
+equiv-950-slice: $(SLICE_950)/finish.odb
+	$(call EQUIV_START,$(SLICE_950)/equiv,$(SLICE)/stages,frt_slice)
+	$(SCAN_OUT_OFF) $(SLICE_950)/finish.v > $(SLICE_950)/equiv/in/netlist.v
+	$(call EQUIV_FINISH,$(SLICE_950)/equiv)
+
+equiv-950-top: export EQUIV_JOB = $(call equiv_job,frt_top,clk$(comma) ref_clk)
+equiv-950-top: $(TOP_950)/finish.odb
+	$(call EQUIV_START,$(TOP_950)/equiv,$(TOP)/stages,frt_top,frt_slice)
+	python3 flow/slice_scan_inputs_off.py < $(TOP_950)/equiv/in/ref.v > $(TOP_950)/equiv/ref_unscanned.v
+	mv $(TOP_950)/equiv/ref_unscanned.v $(TOP_950)/equiv/in/ref.v
+	$(SCAN_OUT_OFF) $(TOP_950)/finish.v | python3 flow/slice_scan_inputs_off.py > $(TOP_950)/equiv/in/netlist.v
+	$(call EQUIV_FINISH,$(TOP_950)/equiv)
 
 # One testbench run in the simulator, such as make sim TEST=hazards SEED=2
 TEST ?= workload
@@ -285,7 +335,7 @@ ci: check-docs bench-slice bench-top place-slice gates-slice equiv-slice synth-t
 # own checks of the final layouts, beside sign-off
 # Each prints one PASS or FAIL line; signoff-checks runs them all and fails if any did.
 SIGNOFF_CHECKS := check-flat-timing check-scan-shift check-reset-sim check-utilization check-slvt check-clock-trees
-.PHONY: check-eco-touched signoff-checks signoff-checks-eco $(SIGNOFF_CHECKS)
+.PHONY: check-eco-touched check-950-touched signoff-checks signoff-checks-eco signoff-checks-950 $(SIGNOFF_CHECKS)
 
 # A revision's checks name its folders, its period and the top's sign-off.
 CHECK_SLICE ?= $(SLICE)
@@ -318,11 +368,15 @@ signoff-checks:
 	done; \
 	exit $$failed
 
-# the own checks on the 900 MHz revision, after its sign-off, and the cells
-# that its rounds touched, against the specification's 5% at each level
+# the own checks on each revision, after its sign-off, and the cells that its
+# rounds touched, against the specification's 5% at each level
 check-eco-touched:
 	python3 checks/eco_touched.py frt_slice=$(SLICE)/finish.def,$(SLICE_ECO)/finish.def \
 	  frt_top=$(TOP)/finish.def,$(TOP_ECO)/finish.def
+
+check-950-touched:
+	python3 checks/eco_touched.py frt_slice=$(SLICE)/finish.def,$(SLICE_950)/finish.def \
+	  frt_top=$(TOP)/finish.def,$(TOP_950)/finish.def
 
 signoff-checks-eco:
 	@failed=0; \
@@ -331,29 +385,40 @@ signoff-checks-eco:
 	$(MAKE) --no-print-directory check-eco-touched || failed=1; \
 	exit $$failed
 
-# the four sign-off runs; a top's run reads its slice's report, and the own
-# checks read the top's sign-off constraints. The two sets of own checks
+signoff-checks-950:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-checks CHECK_SLICE=$(SLICE_950) CHECK_TOP=$(TOP_950) \
+	  TOP_SIGNOFF=build/signoff/frt_top_950 FRT_CLK_PERIOD=$(SPEED_PERIOD_PS) || failed=1; \
+	$(MAKE) --no-print-directory check-950-touched || failed=1; \
+	exit $$failed
+
+# the six sign-off runs; a top's run reads its slice's report, and the own
+# checks read the top's sign-off constraints. The three sets of own checks
 # share their work folders, so they run one after the other.
-SIGNOFF_CONFIGS := frt_slice frt_top frt_slice_eco frt_top_eco
-.PHONY: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) own-checks-base own-checks-eco signoff-all
+SIGNOFF_CONFIGS := frt_slice frt_top frt_slice_eco frt_top_eco frt_slice_950 frt_top_950
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) own-checks-base own-checks-eco own-checks-950 signoff-all
 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 	signoff run -j $(THREADS) signoff/$*.toml
 signoff-run-frt_top: signoff-run-frt_slice
 signoff-run-frt_top_eco: signoff-run-frt_slice_eco
+signoff-run-frt_top_950: signoff-run-frt_slice_950
 
 own-checks-base: signoff-run-frt_top
 	$(MAKE) --no-print-directory signoff-checks
 own-checks-eco: signoff-run-frt_top_eco own-checks-base
 	$(MAKE) --no-print-directory signoff-checks-eco
+own-checks-950: signoff-run-frt_top_950 own-checks-eco
+	$(MAKE) --no-print-directory signoff-checks-950
 
-signoff-all: own-checks-base own-checks-eco equiv-eco-slice equiv-eco-top handoff
+signoff-all: own-checks-base own-checks-eco own-checks-950 equiv-eco-slice equiv-eco-top \
+  equiv-950-slice equiv-950-top handoff
 
-# Both revisions from scratch: the layouts and rounds one after the other,
-# then the sign-off runs, own checks, proofs and hand-off views two at a
-# time, each sign-off run with THREADS threads.
+# The base and both revisions from scratch: the layouts and rounds one after
+# the other, then the sign-off runs, own checks, proofs and hand-off views two
+# at a time, each sign-off run with THREADS threads.
 signoff:
-	rm -rf $(SLICE) $(TOP) build/eco $(HANDOFF)
-	$(MAKE) finish-slice finish-top eco
+	rm -rf $(SLICE) $(TOP) build/eco build/eco_950 $(HANDOFF)
+	$(MAKE) finish-slice finish-top eco eco-950
 	$(MAKE) -k -j2 --output-sync=target signoff-all
 
 clean:
