@@ -184,13 +184,13 @@ SLICE_950_VIEWS := FRT_SLICE_VIEWS=$(SLICE_950)/views
 SPEED_ROUND = mkdir -p $(1)/reports && FRT_LEVEL=$(2) FRT_BASE=$(3) $(4) FRT_CLK_PERIOD=$(SPEED_PERIOD_PS) \
   $(call LAYOUT,$(1),eco/speed_round.tcl)
 
-$(SLICE_950)/finish.odb: $(SLICE)/finish.odb $(SLICE)/finish.spef eco/speed_round.tcl eco/timing.tcl
+$(SLICE_950)/finish.odb: $(SLICE)/finish.odb $(SLICE)/finish.spef eco/speed_round.tcl eco/timing.tcl eco/image.tcl
 	$(call SPEED_ROUND,$(SLICE_950),slice,$(SLICE))
 
 $(SLICE_950)/views/frt_slice.lef: $(SLICE_950)/finish.odb flow/slice/views.tcl
 	FRT_CLK_PERIOD=$(SPEED_PERIOD_PS) $(call LAYOUT,$(SLICE_950),flow/slice/views.tcl)
 
-$(TOP_950)/finish.odb: $(TOP)/finish.odb $(TOP)/finish.spef $(SLICE_950)/views/frt_slice.lef eco/speed_round.tcl eco/timing.tcl
+$(TOP_950)/finish.odb: $(TOP)/finish.odb $(TOP)/finish.spef $(SLICE_950)/views/frt_slice.lef eco/speed_round.tcl eco/timing.tcl eco/image.tcl
 	$(call SPEED_ROUND,$(TOP_950),top,$(TOP),$(SLICE_950_VIEWS))
 
 $(SLICE_950)/finish.gds: $(SLICE_950)/finish.odb flow/gds.py

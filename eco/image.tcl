@@ -6,8 +6,9 @@ frt_read_lefs
 read_def $build/finish.def
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [dbu_um [$die xMax]] [dbu_um [$die yMax]]]
-set resolution [expr {max([lindex $area 2], [lindex $area 3]) / 1200.0}]
+set resolution [expr {max([lindex $area 2], [lindex $area 3]) / 800.0}]
 gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 foreach report [glob -nocomplain $reports/eco_round*_cells.rpt] {
   set file [open $report]
