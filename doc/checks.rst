@@ -11,9 +11,11 @@ fails and fails if any did. Each check is also a make target of its own.
 
 ``make signoff-checks-eco`` runs the same checks on the 900 MHz revision
 (build/eco), with clk at 1,111.1 ps and the reference registers of the
-revision's top sign-off, and then ``check-eco-touched``. Sign-off's own frozen
-check would count the cells touched, but it refuses a start that equals the
-final layout, which a round without changes gives.
+revision's top sign-off, and then ``check-eco-touched``.
+``make signoff-checks-950`` does the same for the 950 MHz revision
+(build/eco_950, clk at 1,052.6 ps), followed by ``check-950-touched``.
+Sign-off's own frozen check counts the cells touched too, but it refuses a
+start that equals the final layout, which a round without changes gives.
 
 Every check reads the final files of both levels as they stand in build/
 (``finish.v``, ``finish.def``, ``finish.spef``, ``finish.odb`` and the slice's
@@ -40,6 +42,7 @@ target                measures                                   passes when    
                       level at SS and FF
 ``check-eco-touched`` cells added, removed, resized and moved by  at most 5% at each level, outline,   5 s
                       the 900 MHz rounds, against the base's DEF  pins, macros and slices unchanged
+``check-950-touched`` the same for the 950 MHz rounds             as above                             5 s
 ===================== ========================================== ==================================== ========
 
 The whole set takes about 80 seconds with four threads.

@@ -3,11 +3,13 @@ Paju-FRT integration notes
 
 Paju-FRT is delivered as one hardened block, frt_top, which holds eight
 placements of the hardened slice frt_slice. It sits between the packet parser
-on its north edge and the policy engine on its south edge. Two revisions are
-delivered from the same layout: the base at 870 MHz and the revision at
-900 MHz, made from the base by a timing ECO that changed no cell (runs
-record, Revision at 900 MHz). The ports, fields and ordering rules are in
-the Paju-FRT interface.
+on its north edge and the policy engine on its south edge. Three revisions
+are delivered from the same layout: the base at 870 MHz, the revision at
+900 MHz, made from the base by a timing ECO that changed no cell, and the
+950 MHz speed grade, whose ECO round resized or swapped to SLVT 252 cells of
+the slice and left the top unchanged (Layout runs, Revision at 900 MHz and
+Revision at 950 MHz). The ports, fields and ordering rules are in the
+Paju-FRT interface.
 
 Outline and pins
 ----------------
@@ -28,7 +30,7 @@ frt_slice 83.808 x 125.82 um      north: clk, rst_n, op_*, epoch; south: verdict
 
 The top routes on M1 to M7 and the slice on M1 to M6. Nothing of the top
 lies above M7. The outline, pins, pin order, macros, clock trees and scan
-chains are the same in both revisions.
+chains are the same in every revision.
 
 Port budgets
 ------------
@@ -37,16 +39,16 @@ Budgets are shares of the clk period outside the block, counted from the
 mean clock arrival of the top's registers (the constraints' reference
 register), with no hold requirement beyond zero.
 
-================================= ======= ============== ==============
-ports                             share   870 MHz (ps)   900 MHz (ps)
-================================= ======= ============== ==============
-desc_valid, desc_data (in),       40.05%  460.3          445.0
+================================= ======= ============== ============== ==============
+ports                             share   870 MHz (ps)   900 MHz (ps)   950 MHz (ps)
+================================= ======= ============== ============== ==============
+desc_valid, desc_data (in),       40.05%  460.3          445.0          421.6
 desc_ready (out)
-verdict_valid, verdict_data (out) 45.0%   517.2          500.0
-cpl_ready (in), cpl_valid,        49.95%  574.1          555.0
+verdict_valid, verdict_data (out) 45.0%   517.2          500.0          473.7
+cpl_ready (in), cpl_valid,        49.95%  574.1          555.0          525.8
 cpl_data (out)
-scan_in, scan_out (shift)         40%     4,000          4,000
-================================= ======= ============== ==============
+scan_in, scan_out (shift)         40%     4,000          4,000          4,000
+================================= ======= ============== ============== ==============
 
 rst_n and ref_rst_n are asynchronous and are timed only by a maximum delay of
 one clk period to their synchronizers.
@@ -60,8 +62,9 @@ Clocks and resets
 clock     period             notes
 ========= ================== ===================================================================
 clk       1.1494 ns (base),  enters at the north centre; insertion delay at the registers 449.5 ps
-          1.1111 ns (900     at SS and 245.6 ps at FF, spread 37.4 and 26.5 ps
-          MHz)
+          1.1111 ns (900     at SS and 245.6 ps at FF, spread 37.4 and 26.5 ps, in every revision
+          MHz), 1.0526 ns
+          (950 MHz)
 ref_clk   8 ns               west end; asynchronous to clk; insertion 73.5 ps at SS
 shift     10 ns              both clock pins in shift mode
 ========= ================== ===================================================================
@@ -98,8 +101,8 @@ run read 1.18% in the slice and 0.87% at the top, with the specification's
 Views
 -----
 
-make handoff writes, for each revision (build/handoff/870mhz and
-build/handoff/900mhz) and each level:
+make handoff writes, for each revision (build/handoff/870mhz,
+build/handoff/900mhz and build/handoff/950mhz) and each level:
 
 ============================== ==============================================================
 file                           contents

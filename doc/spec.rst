@@ -12,7 +12,9 @@ this document gives the implementation they rest on.
 
 The kit is ASAP7. The base is signed off at 870 MHz. The 900 MHz revision is
 made from the routed base by a timing ECO, which may add no register, so the
-RTL is pipelined for 1,111 ps.
+RTL is pipelined for 1,111 ps. A 950 MHz speed grade (1,052.6 ps) is made
+from the same routed base by timing ECO rounds that resize cells and swap
+them to SLVT, under the same rules.
 
 Structure
 ---------

@@ -14,6 +14,21 @@ frt_slice,setup_slack_ns,0.071041
 frt_slice,synth_cells,11663
 frt_slice,timed_endpoints,14794
 frt_slice,wire_length_um,133173
+frt_slice_950,bench_cycles,3340
+frt_slice_950,bench_descriptors_per_cycle,1
+frt_slice_950,bench_latency_max_cycles,8
+frt_slice_950,cell_area_um2,2213.71
+frt_slice_950,core_area_um2,10517.5
+frt_slice_950,die_area_um2,10544.7
+frt_slice_950,excepted_endpoints,0
+frt_slice_950,exceptions,2
+frt_slice_950,hold_slack_ns,0.010752
+frt_slice_950,period_ns,1.0526
+frt_slice_950,power_mw,101.82
+frt_slice_950,setup_slack_ns,0.028591
+frt_slice_950,synth_cells,11663
+frt_slice_950,timed_endpoints,14794
+frt_slice_950,wire_length_um,133225
 frt_slice_eco,bench_cycles,3340
 frt_slice_eco,bench_descriptors_per_cycle,1
 frt_slice_eco,bench_latency_max_cycles,8
