@@ -60,6 +60,22 @@ frt_top,setup_slack_ns,0.133541
 frt_top,synth_cells,15929
 frt_top,timed_endpoints,25344
 frt_top,wire_length_um,366989
+frt_top_950,bench_cycles,3340
+frt_top_950,bench_descriptors_per_cycle,1
+frt_top_950,bench_latency_max_cycles,8
+frt_top_950,cell_area_um2,3761.23
+frt_top_950,core_area_um2,118858
+frt_top_950,die_area_um2,118892
+frt_top_950,excepted_endpoints,12
+frt_top_950,exceptions,14
+frt_top_950,hold_slack_ns,0.009539
+frt_top_950,max_delays_ns,11.0526
+frt_top_950,period_ns,1.0526
+frt_top_950,power_mw,823.64
+frt_top_950,setup_slack_ns,0.071367
+frt_top_950,synth_cells,15929
+frt_top_950,timed_endpoints,25344
+frt_top_950,wire_length_um,366989
 frt_top_eco,bench_cycles,3340
 frt_top_eco,bench_descriptors_per_cycle,1
 frt_top_eco,bench_latency_max_cycles,8
