@@ -338,6 +338,119 @@ checks/eco_touched.py against the base's DEF. Sign-off's frozen check would
 count them too, but it refuses a start that equals the final layout, which
 a round without changes gives (listed in signoff/pending).
 
+Revision at 950 MHz
+-------------------
+
+The revision is made by timing ECO rounds on each routed base
+(eco/speed_round.tcl, make eco-950). A round reads the base's database and
+its extracted parasitics, times them at 1,052.6 ps at SS, FF and TT, and
+changes cells only on the late paths. The clock tree, registers, clock gates
+and macros are left alone.
+
+Paths at the start
+~~~~~~~~~~~~~~~~~~
+
+On the base, the router's timer reads the slice at -42.6 ps with 81 ends
+failing (TNS -480.5 ps) and hold at +11.4 ps (reports/eco_start_paths.rpt).
+The failing ends form two groups. 64 lie in the lookup stage (u_lookup.s2_key
+and s2_state), reached from u_merge.s3_set through the key compare, and 17 in
+the queue (u_queue.count, g_entry, queue_empty and cpl_valid), reached from
+u_merge.s3_state. The worst path runs from u_merge.s3_state[6] through 20
+gates to u_queue.count[3]. Its first three stages take 322 ps: an RVT SDFHx2
+(129 ps from clock to output), an RVT INVx3 that drives 22.5 fF at 129 ps of
+slew, and an RVT AO32x1 that drives ten loads at 138 ps. Most of the rest is
+SLVT already. The launching register's clock also arrives 56 ps after the
+capturing register's (274.3 against 218.0 ps), which the frozen tree keeps.
+The cone is wide: the state bits each reach the count through an AO32x1 of
+their own (s3_state[6] through _13055_, s3_state[36] through _13119_), so
+many paths miss by nearly the same amount.
+
+The top, timed against the revised slice's views, meets with +54.3 ps of
+setup (u_config's statistics counters, as at 900 MHz) and +10.1 ps of hold at
+FF, so the top's round changes no cell and its database is its base's.
+
+Attempts
+~~~~~~~~
+
+Each was tried on the base's loaded database and taken back.
+
+========================================================== ======= =========== =========
+attempt                                                    cells   WNS (ps)    hold (ps)
+========================================================== ======= =========== =========
+the router's own setup repair, Vt swaps only               9       -24.1       +11.4
+the router's own setup repair, sizing, Vt and buffers,     0       -42.6       +11.4
+logic and pins kept
+SLVT for every cell on the worst path of each failing end, 240     -32.7       +0.8
+registers included
+upsizing of drivers over 60 ps of slew with three loads    632     +10.9       +11.4
+or more, then SLVT for every cell on paths under 10 ps,
+three passes
+the round's search (below), on the base's parasitics       252     +15.1       +11.4
+========================================================== ======= =========== =========
+
+The router's repair priced each change above its gain on the extracted
+wires and took back every sizing step. Swapping registers to SLVT shortens
+the hold paths that they start, and fixing one path to each end leaves the
+next path of the wide cone. Upsizing every slow driver spends cells on paths
+that a shared earlier stage already mends.
+
+Round 1
+~~~~~~~
+
+The search tries each stage cell of the late paths (ten paths to each end
+under the aimed slack) as its SLVT twin and at its next drive in SLVT, keeps
+the eight changes that gain the most TNS, and repeats. It aims 15 ps past the
+period and undoes a change that takes hold under 10 ps. It stopped after 34
+passes with 252 cells changed, all now SLVT: 206 swapped on the same
+footprint and 46 grown to the next drive (AND5x1 to x2, AO221x1 to x2, INVx3
+to x4 and others). Of the 252, 107 were RVT, 125 LVT and 20 SLVT before.
+The fill within 3 um of each grown cell (3,107 fill cells) was removed, the
+other cells were locked, and the grown cells were legalized in place, so no
+cell moved. The 170 nets of the grown cells were routed again in an
+incremental session, with no marker, antenna or wiring fault, plain fillers
+closed the gaps, and the slice was extracted again
+(reports/eco_round1.rpt, eco_round1_cells.rpt).
+
+============== ========= ======== ========= ======= ========
+slice          WNS (ps)  TNS (ps) hold (ps) failing SLVT
+============== ========= ======== ========= ======= ========
+base           -42.6     -480.5   +11.4     81      0.9%
+after round 1  +15.2     0        +11.4     0       2.5%
+============== ========= ======== ========= ======= ========
+
+The round met the router's target of +5 ps, so no second round ran.
+
+.. image:: eco_950_slice.png
+   :width: 400
+
+The picture (eco_950_slice.png, from reports/eco_layout.png of the round)
+shows the slice with the changed cells highlighted: the merge and queue
+logic between the state columns, and the lookup's key compare between the
+key columns.
+
+===== ===== ========= ======== ========= ===== ======= ======= ===== ====== ====== ============ ============
+level round WNS (ps)  TNS (ps) hold (ps) added removed resized moved share  SLVT   equivalence  sign-off
+===== ===== ========= ======== ========= ===== ======= ======= ===== ====== ====== ============ ============
+slice 1     +15.2     0        +11.4     0     0       252     0     1.72%  2.5%   EQUIVALENT   PASS
+top   1     +54.3     0        +10.1     0     0       0       0     0%     0.9%   EQUIVALENT   OPEN
+===== ===== ========= ======== ========= ===== ======= ======= ===== ====== ====== ============ ============
+
+WNS, TNS and hold are the router's, after the round's extraction. Sign-off
+at 1.0526 ns reads the slice at +28.6 ps setup and +10.8 ps hold (IR 1.28%,
+101.8 mW), and every check passes, frozen too (6 of 6 items, 0 changes to
+ports, logic, clock tree, pins, pin order and outline), SIGNOFF PASS
+(runs/signoff/frt_slice_950-run1.txt). The top, unchanged and timed against
+the revised slice's views, reads +71.4 ps setup and +9.5 ps hold (IR 0.91%,
+824 mW), its level check reads the slice's PASS, and every check passes but
+frozen, which refuses the top's start because it equals the final layout:
+SIGNOFF OPEN (runs/signoff/frt_top_950-run1.txt, listed in
+signoff/pending). Both runs wrote their figures to runs/signoff.csv with
+--record. Both rounds were proved EQUIVALENT to the RTL (the top with the
+slices as boxes), and the own checks pass on the revision: flat timing
++15.2 ps setup and +10.1 ps hold, scan shift, reset simulation, utilization
+53.60%, SLVT 2.5% and 0.9%, clock trees unchanged (insertion 449.5 ps at SS
+at the top), and 252 of 14,677 slice cells touched (1.72%), none at the top.
+
 Release 1.0
 -----------
 
