@@ -96,7 +96,8 @@ The supplies are VDD and VSS. The top's supply pins are its M7 straps (285
 pin shapes a rail), which cross the slices' M6 pins. The static IR-drop limit
 of 3% a rail is shared as 2.0% in a slice and 1.0% at the top. The release
 run read 1.18% in the slice and 0.87% at the top, with the specification's
-3 mW a macro added to the macro's own Liberty power.
+3 mW a macro added to the macro's own Liberty power, and the 950 MHz
+revision's runs read 1.28% and 0.91%.
 
 Views
 -----
@@ -124,4 +125,5 @@ Estimates
 The register file fakeregfile_128x64 has a typical Liberty view only and no
 layout. Paths through it carry twice the cells' derate (10%), and every
 figure that rests on it is an estimate: the macros' timing at SS and FF, the
-power (96.3 mW a slice, 779 mW in all, from the workload run) and the IR drop.
+power (96.3 mW a slice, 779 mW in all, from the workload run at 870 MHz, and
+101.8 mW and 824 mW at 950 MHz) and the IR drop.

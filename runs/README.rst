@@ -500,6 +500,85 @@ row, and the top's revision also fails its level check, which reads the
 slice revision's FAIL. Every other check of the revisions passed, with the
 figures of the make signoff run.
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 34eea77. ``make signoff THREADS=4`` was started from a
+clean checkout of it. It built both levels of the base and of both
+revisions in 18 minutes (the layouts of the base and the 900 MHz revision
+byte for byte those of release 1.0, and those of the 950 MHz revision those
+of the runs above), proved all four rounds EQUIVALENT, built the hand-off
+views of the three revisions and ran the own checks of the base and the
+900 MHz revision, which all passed. Of its six sign-off runs, five finished
+(runs/signoff/frt_slice-run7.txt, frt_top-run6.txt, frt_slice_eco-run4.txt,
+frt_top_eco-run4.txt, frt_slice_950-run2.txt). The run of frt_top_950 and
+the own checks of the 950 MHz revision after it had not finished when this
+record was written, and the landing of this record ends the run. The
+figures of frt_top_950 below come from its run with --record at commit
+31d7eab, whose layouts are the same, and its --release run, and those of the
+950 MHz own checks from the runs in the working build recorded under
+Revision at 950 MHz.
+
+========= ======== ============= ========== ========= ======= ========= ===================================
+level     revision verdict       setup (ps) hold (ps) IR drop power     open
+========= ======== ============= ========== ========= ======= ========= ===================================
+frt_slice 870 MHz  SIGNOFF PASS  +71.0      +10.7     1.18%   96.3 mW   none
+frt_top   870 MHz  SIGNOFF PASS  +133.5     +9.5      0.87%   779 mW    none
+frt_slice 900 MHz  SIGNOFF OPEN  +32.7      +10.7     1.22%   98.3 mW   frozen (tool, signoff/pending)
+frt_top   900 MHz  SIGNOFF OPEN  +114.4     +9.5      0.88%   795 mW    frozen (tool), levels (the slice's
+                                                                        OPEN)
+frt_slice 950 MHz  SIGNOFF PASS  +28.6      +10.8     1.28%   101.8 mW  none
+frt_top   950 MHz  SIGNOFF OPEN  +71.4      +9.5      0.91%   824 mW    frozen (tool, signoff/pending);
+                                                                        not finished in the release run
+========= ======== ============= ========== ========= ======= ========= ===================================
+
+The figures of the five finished runs equal those of release 1.0 and of the
+950 MHz runs above (record check passed in each).
+
+``signoff run --release`` was run on a second clean checkout of 34eea77,
+whose layouts make built the same byte for byte. frt_slice, frt_top and
+frt_slice_950 gave SIGNOFF PASS, and frt_top_950 SIGNOFF FAIL on its frozen
+check alone, because a release counts no pending row
+(``runs/signoff/*-release-34eea77.txt``). The --release runs of the 900 MHz
+revision were not repeated at 1.1, to leave the machine to the release run.
+Its layouts, configurations and recorded figures are those of release 1.0,
+whose --release runs gave SIGNOFF FAIL on frozen, and at the top on levels
+(``runs/signoff/*-release-51838c0.txt``).
+
+DRC over more of the die
+------------------------
+
+Sign-off's DRC runs the deck on a draw of windows: 36 of the slice's 117 and
+247 of the top's 1,232. Further draws were run on the released base layouts,
+which the 900 MHz revision shares, with ``signoff run --only drc --seed N``
+and a folder of its own for each (build/drc/LEVEL-seedN), at commit 7c579f0's
+layouts (byte for byte those of release 1.0), six threads each and two at a
+time.
+
+========= ==== ============= ============ =============================
+level     seed windows       verdict      markers in stock-block rules
+========= ==== ============= ============ =============================
+frt_top   1    247 of 1,232  PASS (3/3)   160,782 in 13 rules
+frt_top   2    247 of 1,232  PASS (3/3)   161,707 in 13 rules
+frt_top   3    247 of 1,232  PASS (3/3)   156,021 in 13 rules
+frt_top   4    247 of 1,232  PASS (3/3)   158,367 in 13 rules
+frt_slice 1    36 of 117     PASS (3/3)   17,084 in 11 rules
+frt_slice 2    36 of 117     PASS (3/3)   16,991 in 11 rules
+frt_slice 3    36 of 117     PASS (3/3)   17,274 in 11 rules
+frt_slice 4    36 of 117     PASS (3/3)   17,613 in 11 rules
+frt_slice 5    36 of 117     PASS (3/3)   17,525 in 11 rules
+frt_slice 6    36 of 117     PASS (3/3)   16,476 in 11 rules
+========= ==== ============= ============ =============================
+
+Each draw checks that the GDS holds every wire, via, pin and cell of the
+database and runs the deck's 258 rules. The markers in rules that stock
+blocks break too are not judged by sign-off and were not read here. Which
+windows the draws share is not reported, so the windows covered in all are
+not counted. No draw found a marker in a judged rule, so the base needed no
+change for DRC. The status lines of the ten draws are in
+runs/signoff/drc-draws.txt. The top's draws took 46 to 108 minutes each and
+the slice's 20 to 64, depending on the load beside them.
+
 Open items
 ----------
 
@@ -510,5 +589,6 @@ Open items
 - The slice's route stage still repairs design rules after timing. It
   inserts few buffers there, and its order was left as it was.
 - The decaps add leakage that no power figure has counted yet.
-- DRC reads 247 of the top's 1,232 windows, so a marker outside them is not
-  seen.
+- DRC reads a draw of windows at each level. The further draws of the
+  section above add to what is seen, but a marker in a window that no draw
+  took is not seen.
