@@ -143,35 +143,75 @@ $(TOP)/finish.gds: $(TOP)/finish.odb $(SLICE)/finish.gds flow/gds.py
 finish-slice: $(SLICE)/finish.gds
 finish-top: $(TOP)/finish.gds
 
-# 900 MHz revision
+# Revisions
 # Each round times the routed base at the revision's period and writes the
 # revision's database. The top's round, views and GDS take the revision's
 # slice views, written from the slice's revised database.
+# $(call REVISION,NAME,FOLDER,PERIOD_PS,ROUND_SCRIPTS,MAKE_TARGET): the layout,
+# views and GDS of one revision, the proofs of its final netlists
+# (equiv-NAME-slice, equiv-NAME-top), the count of the cells its rounds
+# touched (check-NAME-touched) and the own checks on it (signoff-checks-NAME,
+# which reads the sign-off of frt_top_NAME). The first of ROUND_SCRIPTS runs
+# the round and the others are the files it reads.
+define REVISION
+$(2)/frt_slice/finish.odb: $$(SLICE)/finish.odb $$(SLICE)/finish.spef eco/base.tcl $(4)
+	mkdir -p $$(@D)/reports && FRT_LEVEL=slice FRT_BASE=$$(SLICE) FRT_CLK_PERIOD=$(3) \
+	  $$(call LAYOUT,$$(@D),$(firstword $(4)))
+
+$(2)/frt_slice/views/frt_slice.lef: $(2)/frt_slice/finish.odb flow/slice/views.tcl
+	FRT_CLK_PERIOD=$(3) $$(call LAYOUT,$(2)/frt_slice,flow/slice/views.tcl)
+
+$(2)/frt_top/finish.odb: $$(TOP)/finish.odb $$(TOP)/finish.spef $(2)/frt_slice/views/frt_slice.lef eco/base.tcl $(4)
+	mkdir -p $$(@D)/reports && FRT_LEVEL=top FRT_BASE=$$(TOP) FRT_SLICE_VIEWS=$(2)/frt_slice/views \
+	  FRT_CLK_PERIOD=$(3) $$(call LAYOUT,$$(@D),$(firstword $(4)))
+
+$(2)/frt_top/views/frt_top.lef: $(2)/frt_top/finish.odb flow/top/views.tcl
+	FRT_SLICE_VIEWS=$(2)/frt_slice/views FRT_CLK_PERIOD=$(3) $$(call LAYOUT,$(2)/frt_top,flow/top/views.tcl)
+
+$(2)/frt_slice/finish.gds: $(2)/frt_slice/finish.odb flow/gds.py
+	$$(call STREAM,$(2)/frt_slice/finish.def,$$@)
+	ln -f $$@ $(2)/frt_slice/final.gds
+
+$(2)/frt_top/finish.gds: $(2)/frt_top/finish.odb $(2)/frt_slice/finish.gds flow/gds.py
+	$$(call STREAM,$(2)/frt_top/finish.def,$$@,$(2)/frt_slice/views/frt_slice.lef,$(2)/frt_slice/finish.gds)
+	ln -f $$@ $(2)/frt_top/final.gds
+
+$(5): $(2)/frt_slice/finish.gds $(2)/frt_top/finish.gds
+
+equiv-$(1)-slice: export EQUIV_JOB = $$(call equiv_job,frt_slice)
+equiv-$(1)-slice: $(2)/frt_slice/finish.odb
+	$$(call EQUIV_START,$(2)/frt_slice/equiv,$$(SLICE)/stages,frt_slice)
+	$$(SCAN_OUT_OFF) $(2)/frt_slice/finish.v > $(2)/frt_slice/equiv/in/netlist.v
+	$$(call EQUIV_FINISH,$(2)/frt_slice/equiv)
+
+equiv-$(1)-top: export EQUIV_JOB = $$(call equiv_job,frt_top,clk$$(comma) ref_clk)
+equiv-$(1)-top: $(2)/frt_top/finish.odb
+	$$(call EQUIV_START,$(2)/frt_top/equiv,$$(TOP)/stages,frt_top,frt_slice)
+	python3 flow/slice_scan_inputs_off.py < $(2)/frt_top/equiv/in/ref.v > $(2)/frt_top/equiv/ref_unscanned.v
+	mv $(2)/frt_top/equiv/ref_unscanned.v $(2)/frt_top/equiv/in/ref.v
+	$$(SCAN_OUT_OFF) $(2)/frt_top/finish.v | python3 flow/slice_scan_inputs_off.py > $(2)/frt_top/equiv/in/netlist.v
+	$$(call EQUIV_FINISH,$(2)/frt_top/equiv)
+
+check-$(1)-touched:
+	python3 checks/eco_touched.py frt_slice=$$(SLICE)/finish.def,$(2)/frt_slice/finish.def \
+	  frt_top=$$(TOP)/finish.def,$(2)/frt_top/finish.def
+
+signoff-checks-$(1):
+	@failed=0; \
+	$$(MAKE) --no-print-directory signoff-checks CHECK_SLICE=$(2)/frt_slice CHECK_TOP=$(2)/frt_top \
+	  TOP_SIGNOFF=build/signoff/frt_top_$(1) FRT_CLK_PERIOD=$(3) || failed=1; \
+	$$(MAKE) --no-print-directory check-$(1)-touched || failed=1; \
+	exit $$$$failed
+
+.PHONY: $(5) equiv-$(1)-slice equiv-$(1)-top check-$(1)-touched signoff-checks-$(1)
+endef
+
+# 900 MHz revision
+# Both levels meet 900 MHz as routed, so its round (eco/round.tcl) changes no
+# cell.
 ECO_PERIOD_PS := 1111.1
 SLICE_ECO := build/eco/frt_slice
 TOP_ECO := build/eco/frt_top
-ECO_SLICE_VIEWS := FRT_SLICE_VIEWS=$(SLICE_ECO)/views
-ROUND = mkdir -p $(1)/reports && FRT_LEVEL=$(2) FRT_BASE=$(3) $(4) FRT_CLK_PERIOD=$(ECO_PERIOD_PS) \
-  $(call LAYOUT,$(1),eco/round.tcl)
-
-$(SLICE_ECO)/finish.odb: $(SLICE)/finish.odb $(SLICE)/finish.spef eco/round.tcl
-	$(call ROUND,$(SLICE_ECO),slice,$(SLICE))
-
-$(SLICE_ECO)/views/frt_slice.lef: $(SLICE_ECO)/finish.odb flow/slice/views.tcl
-	FRT_CLK_PERIOD=$(ECO_PERIOD_PS) $(call LAYOUT,$(SLICE_ECO),flow/slice/views.tcl)
-
-$(TOP_ECO)/finish.odb: $(TOP)/finish.odb $(TOP)/finish.spef $(SLICE_ECO)/views/frt_slice.lef eco/round.tcl
-	$(call ROUND,$(TOP_ECO),top,$(TOP),$(ECO_SLICE_VIEWS))
-
-$(SLICE_ECO)/finish.gds: $(SLICE_ECO)/finish.odb flow/gds.py
-	$(call STREAM,$(SLICE_ECO)/finish.def,$@)
-	ln -f $@ $(SLICE_ECO)/final.gds
-
-$(TOP_ECO)/finish.gds: $(TOP_ECO)/finish.odb $(SLICE_ECO)/finish.gds flow/gds.py
-	$(call STREAM,$(TOP_ECO)/finish.def,$@,$(SLICE_ECO)/views/frt_slice.lef,$(SLICE_ECO)/finish.gds)
-	ln -f $@ $(TOP_ECO)/final.gds
-
-eco: $(SLICE_ECO)/finish.gds $(TOP_ECO)/finish.gds
 
 # 950 MHz revision
 # Timing ECO rounds on the routed base resize cells and swap them to SLVT
@@ -180,31 +220,6 @@ eco: $(SLICE_ECO)/finish.gds $(TOP_ECO)/finish.gds
 SPEED_PERIOD_PS := 1052.6
 SLICE_950 := build/eco_950/frt_slice
 TOP_950 := build/eco_950/frt_top
-SLICE_950_VIEWS := FRT_SLICE_VIEWS=$(SLICE_950)/views
-SPEED_ROUND = mkdir -p $(1)/reports && FRT_LEVEL=$(2) FRT_BASE=$(3) $(4) FRT_CLK_PERIOD=$(SPEED_PERIOD_PS) \
-  $(call LAYOUT,$(1),eco/speed_round.tcl)
-
-$(SLICE_950)/finish.odb: $(SLICE)/finish.odb $(SLICE)/finish.spef eco/speed_round.tcl eco/timing.tcl eco/image.tcl
-	$(call SPEED_ROUND,$(SLICE_950),slice,$(SLICE))
-
-$(SLICE_950)/views/frt_slice.lef: $(SLICE_950)/finish.odb flow/slice/views.tcl
-	FRT_CLK_PERIOD=$(SPEED_PERIOD_PS) $(call LAYOUT,$(SLICE_950),flow/slice/views.tcl)
-
-$(TOP_950)/finish.odb: $(TOP)/finish.odb $(TOP)/finish.spef $(SLICE_950)/views/frt_slice.lef eco/speed_round.tcl eco/timing.tcl eco/image.tcl
-	$(call SPEED_ROUND,$(TOP_950),top,$(TOP),$(SLICE_950_VIEWS))
-
-$(SLICE_950)/finish.gds: $(SLICE_950)/finish.odb flow/gds.py
-	$(call STREAM,$(SLICE_950)/finish.def,$@)
-	ln -f $@ $(SLICE_950)/final.gds
-
-$(TOP_950)/finish.gds: $(TOP_950)/finish.odb $(SLICE_950)/finish.gds flow/gds.py
-	$(call STREAM,$(TOP_950)/finish.def,$@,$(SLICE_950)/views/frt_slice.lef,$(SLICE_950)/finish.gds)
-	ln -f $@ $(TOP_950)/final.gds
-
-$(TOP_950)/views/frt_top.lef: $(TOP_950)/finish.odb flow/top/views.tcl
-	$(SLICE_950_VIEWS) FRT_CLK_PERIOD=$(SPEED_PERIOD_PS) $(call LAYOUT,$(TOP_950),flow/top/views.tcl)
-
-eco-950: $(SLICE_950)/finish.gds $(TOP_950)/finish.gds
 
 # hand-off views of both levels, the base and both revisions: GDS, abstract, timing
 # views by corner, netlist, parasitics by corner and constraints by mode
@@ -218,9 +233,6 @@ HANDOFF_LEVEL = mkdir -p $(1) && \
   for mode in func shift; do \
     { $(if $(4),echo 'set ::frt_clk_period $(4)';) cat constraints/$(3).$$mode.sdc; } > $(1)/$(3).$$mode.sdc; \
   done
-
-$(TOP_ECO)/views/frt_top.lef: $(TOP_ECO)/finish.odb flow/top/views.tcl
-	$(ECO_SLICE_VIEWS) FRT_CLK_PERIOD=$(ECO_PERIOD_PS) $(call LAYOUT,$(TOP_ECO),flow/top/views.tcl)
 
 handoff: $(SLICE)/finish.gds $(SLICE)/views/frt_slice.lef $(TOP)/finish.gds $(TOP)/views/frt_top.lef \
   $(SLICE_ECO)/finish.gds $(SLICE_ECO)/views/frt_slice.lef $(TOP_ECO)/finish.gds $(TOP_ECO)/views/frt_top.lef \
@@ -255,37 +267,6 @@ equiv-slice: $(SLICE)/place.odb
 	$(call EQUIV_START,$(SLICE)/equiv,$(SLICE)/stages,frt_slice)
 	$(SCAN_OUT_OFF) $(SLICE)/place.v > $(SLICE)/equiv/in/netlist.v
 	$(call EQUIV_FINISH,$(SLICE)/equiv)
-
-# each revision's final netlists
-# The top is proved with the slices as boxes, whose scan inputs, rewired by
-# the chain stitching, leave both sides.
-equiv-eco-slice: export EQUIV_JOB = $(call equiv_job,frt_slice)
-equiv-eco-slice: $(SLICE_ECO)/finish.odb
-	$(call EQUIV_START,$(SLICE_ECO)/equiv,$(SLICE)/stages,frt_slice)
-	$(SCAN_OUT_OFF) $(SLICE_ECO)/finish.v > $(SLICE_ECO)/equiv/in/netlist.v
-	$(call EQUIV_FINISH,$(SLICE_ECO)/equiv)
-
-equiv-eco-top: export EQUIV_JOB = $(call equiv_job,frt_top,clk$(comma) ref_clk)
-equiv-eco-top: $(TOP_ECO)/finish.odb
-	$(call EQUIV_START,$(TOP_ECO)/equiv,$(TOP)/stages,frt_top,frt_slice)
-	python3 flow/slice_scan_inputs_off.py < $(TOP_ECO)/equiv/in/ref.v > $(TOP_ECO)/equiv/ref_unscanned.v
-	mv $(TOP_ECO)/equiv/ref_unscanned.v $(TOP_ECO)/equiv/in/ref.v
-	$(SCAN_OUT_OFF) $(TOP_ECO)/finish.v | python3 flow/slice_scan_inputs_off.py > $(TOP_ECO)/equiv/in/netlist.v
-	$(call EQUIV_FINISH,$(TOP_ECO)/equiv)
-
-equiv-950-slice: export EQUIV_JOB = $(call equiv_job,frt_slice)
-equiv-950-slice: $(SLICE_950)/finish.odb
-	$(call EQUIV_START,$(SLICE_950)/equiv,$(SLICE)/stages,frt_slice)
-	$(SCAN_OUT_OFF) $(SLICE_950)/finish.v > $(SLICE_950)/equiv/in/netlist.v
-	$(call EQUIV_FINISH,$(SLICE_950)/equiv)
-
-equiv-950-top: export EQUIV_JOB = $(call equiv_job,frt_top,clk$(comma) ref_clk)
-equiv-950-top: $(TOP_950)/finish.odb
-	$(call EQUIV_START,$(TOP_950)/equiv,$(TOP)/stages,frt_top,frt_slice)
-	python3 flow/slice_scan_inputs_off.py < $(TOP_950)/equiv/in/ref.v > $(TOP_950)/equiv/ref_unscanned.v
-	mv $(TOP_950)/equiv/ref_unscanned.v $(TOP_950)/equiv/in/ref.v
-	$(SCAN_OUT_OFF) $(TOP_950)/finish.v | python3 flow/slice_scan_inputs_off.py > $(TOP_950)/equiv/in/netlist.v
-	$(call EQUIV_FINISH,$(TOP_950)/equiv)
 
 # One testbench run in the simulator, such as make sim TEST=hazards SEED=2
 TEST ?= workload
@@ -335,7 +316,7 @@ ci: check-docs bench-slice bench-top place-slice gates-slice equiv-slice synth-t
 # own checks of the final layouts, beside sign-off
 # Each prints one PASS or FAIL line; signoff-checks runs them all and fails if any did.
 SIGNOFF_CHECKS := check-flat-timing check-scan-shift check-reset-sim check-utilization check-slvt check-clock-trees
-.PHONY: check-eco-touched check-950-touched signoff-checks signoff-checks-eco signoff-checks-950 $(SIGNOFF_CHECKS)
+.PHONY: signoff-checks $(SIGNOFF_CHECKS)
 
 # A revision's checks name its folders, its period and the top's sign-off.
 CHECK_SLICE ?= $(SLICE)
@@ -368,29 +349,9 @@ signoff-checks:
 	done; \
 	exit $$failed
 
-# the own checks on each revision, after its sign-off, and the cells that its
-# rounds touched, against the specification's 5% at each level
-check-eco-touched:
-	python3 checks/eco_touched.py frt_slice=$(SLICE)/finish.def,$(SLICE_ECO)/finish.def \
-	  frt_top=$(TOP)/finish.def,$(TOP_ECO)/finish.def
-
-check-950-touched:
-	python3 checks/eco_touched.py frt_slice=$(SLICE)/finish.def,$(SLICE_950)/finish.def \
-	  frt_top=$(TOP)/finish.def,$(TOP_950)/finish.def
-
-signoff-checks-eco:
-	@failed=0; \
-	$(MAKE) --no-print-directory signoff-checks CHECK_SLICE=$(SLICE_ECO) CHECK_TOP=$(TOP_ECO) \
-	  TOP_SIGNOFF=build/signoff/frt_top_eco FRT_CLK_PERIOD=$(ECO_PERIOD_PS) || failed=1; \
-	$(MAKE) --no-print-directory check-eco-touched || failed=1; \
-	exit $$failed
-
-signoff-checks-950:
-	@failed=0; \
-	$(MAKE) --no-print-directory signoff-checks CHECK_SLICE=$(SLICE_950) CHECK_TOP=$(TOP_950) \
-	  TOP_SIGNOFF=build/signoff/frt_top_950 FRT_CLK_PERIOD=$(SPEED_PERIOD_PS) || failed=1; \
-	$(MAKE) --no-print-directory check-950-touched || failed=1; \
-	exit $$failed
+# the two revisions; their rules read the variables above, so they come last
+$(eval $(call REVISION,eco,build/eco,$(ECO_PERIOD_PS),eco/round.tcl,eco))
+$(eval $(call REVISION,950,build/eco_950,$(SPEED_PERIOD_PS),eco/speed_round.tcl eco/timing.tcl eco/image.tcl,eco-950))
 
 # the six sign-off runs; a top's run reads its slice's report, and the own
 # checks read the top's sign-off constraints. The three sets of own checks

@@ -1,22 +1,5 @@
-source [file dirname [info script]]/../flow/common.tcl
-set level $::env(FRT_LEVEL)
-source [file dirname [info script]]/../flow/$level/settings.tcl
-set base $::env(FRT_BASE)
-if {![info exists ::frt_clk_period]} {
-  error "FRT_CLK_PERIOD is not set"
-}
-
 # the base's routed database, timed at the revision's period
-if {$level eq "top"} {
-  frt_read_top_corners {SS FF TT}
-} else {
-  frt_read_lefs
-  frt_read_corners {SS FF TT}
-}
-read_db $base/finish.odb
-frt_tool_settings
-frt_read_built_constraints
-read_spef $base/finish.spef
+source [file dirname [info script]]/base.tcl
 frt_report_timing eco_start
 frt_report_corners eco_start
 
