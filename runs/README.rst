@@ -503,21 +503,17 @@ figures of the make signoff run.
 Release 1.1
 -----------
 
-Release 1.1 is commit 34eea77. ``make signoff THREADS=4`` was started from a
-clean checkout of it. It built both levels of the base and of both
-revisions in 18 minutes (the layouts of the base and the 900 MHz revision
-byte for byte those of release 1.0, and those of the 950 MHz revision those
-of the runs above), proved all four rounds EQUIVALENT, built the hand-off
-views of the three revisions and ran the own checks of the base and the
-900 MHz revision, which all passed. Of its six sign-off runs, five finished
-(runs/signoff/frt_slice-run7.txt, frt_top-run6.txt, frt_slice_eco-run4.txt,
-frt_top_eco-run4.txt, frt_slice_950-run2.txt). The run of frt_top_950 and
-the own checks of the 950 MHz revision after it had not finished when this
-record was written, and the landing of this record ends the run. The
-figures of frt_top_950 below come from its run with --record at commit
-31d7eab, whose layouts are the same, and its --release run, and those of the
-950 MHz own checks from the runs in the working build recorded under
-Revision at 950 MHz.
+Release 1.1 is commit 49f957b. ``make signoff THREADS=4`` from a clean
+checkout of it built both levels of the base and of both revisions in
+14 minutes: the layouts of the base and the 900 MHz revision are byte for
+byte those of release 1.0, and those of the 950 MHz revision those of the
+runs above (DEF, SPEF, GDS, netlists and slice views compared by SHA-1). It
+then proved all four rounds EQUIVALENT, built the hand-off views of the
+three revisions, and ran the six sign-off runs and the three sets of own
+checks, which all passed (runs/signoff/frt_slice-run8.txt, frt_top-run7.txt,
+frt_slice_eco-run5.txt, frt_top_eco-run5.txt, frt_slice_950-run3.txt,
+frt_top_950-run2.txt). The whole run took 206 minutes, on a machine shared
+with the --release runs below.
 
 ========= ======== ============= ========== ========= ======= ========= ===================================
 level     revision verdict       setup (ps) hold (ps) IR drop power     open
@@ -528,22 +524,31 @@ frt_slice 900 MHz  SIGNOFF OPEN  +32.7      +10.7     1.22%   98.3 mW   frozen (
 frt_top   900 MHz  SIGNOFF OPEN  +114.4     +9.5      0.88%   795 mW    frozen (tool), levels (the slice's
                                                                         OPEN)
 frt_slice 950 MHz  SIGNOFF PASS  +28.6      +10.8     1.28%   101.8 mW  none
-frt_top   950 MHz  SIGNOFF OPEN  +71.4      +9.5      0.91%   824 mW    frozen (tool, signoff/pending);
-                                                                        not finished in the release run
+frt_top   950 MHz  SIGNOFF OPEN  +71.4      +9.5      0.91%   824 mW    frozen (tool, signoff/pending)
 ========= ======== ============= ========== ========= ======= ========= ===================================
 
-The figures of the five finished runs equal those of release 1.0 and of the
-950 MHz runs above (record check passed in each).
+The figures equal those of release 1.0 and of the 950 MHz runs above (record
+check passed in each run). The own checks of the 950 MHz revision passed
+with the figures recorded above: flat timing +15.2 ps setup and +10.1 ps
+hold, scan shift, reset simulation, utilization 53.60%, SLVT 2.5% in the
+slice and 0.9% at the top, the clock trees within 0.5 ps of the base's, and
+252 slice cells and 0 top cells touched (1.72% and 0%).
 
-``signoff run --release`` was run on a second clean checkout of 34eea77,
-whose layouts make built the same byte for byte. frt_slice, frt_top and
-frt_slice_950 gave SIGNOFF PASS, and frt_top_950 SIGNOFF FAIL on its frozen
-check alone, because a release counts no pending row
-(``runs/signoff/*-release-34eea77.txt``). The --release runs of the 900 MHz
-revision were not repeated at 1.1, to leave the machine to the release run.
-Its layouts, configurations and recorded figures are those of release 1.0,
-whose --release runs gave SIGNOFF FAIL on frozen, and at the top on levels
-(``runs/signoff/*-release-51838c0.txt``).
+``signoff run --release`` ran on all six configurations, on a second clean
+checkout of 49f957b whose build folders took the layouts of the working
+build (the same files by SHA-1), four threads each, slices before tops.
+frt_slice, frt_top and frt_slice_950 gave SIGNOFF PASS. frt_slice_eco and
+frt_top_950 gave SIGNOFF FAIL on frozen alone, and frt_top_eco on frozen and
+on levels, which reads the slice revision's FAIL; a release counts no pending
+row (``runs/signoff/*-release-49f957b.txt``).
+
+Release 1.1 was first stated at 34eea77. Its release run, at the same
+layouts, had finished five of the six sign-off runs with the same verdicts
+and figures (frt_slice-run7.txt, frt_top-run6.txt, frt_slice_eco-run4.txt,
+frt_top_eco-run4.txt, frt_slice_950-run2.txt) when it was ended, before the
+950 MHz top's sign-off and own checks. 49f957b makes both
+revisions from one template in the Makefile and opens both round scripts
+with eco/base.tcl, and changes no built file.
 
 DRC over more of the die
 ------------------------
