@@ -184,6 +184,8 @@ equiv-$(1)-slice: $(2)/frt_slice/finish.odb
 	$$(SCAN_OUT_OFF) $(2)/frt_slice/finish.v > $(2)/frt_slice/equiv/in/netlist.v
 	$$(call EQUIV_FINISH,$(2)/frt_slice/equiv)
 
+# The top is proved with the slices as boxes, whose scan inputs, rewired by
+# the chain stitching, leave both sides.
 equiv-$(1)-top: export EQUIV_JOB = $$(call equiv_job,frt_top,clk$$(comma) ref_clk)
 equiv-$(1)-top: $(2)/frt_top/finish.odb
 	$$(call EQUIV_START,$(2)/frt_top/equiv,$$(TOP)/stages,frt_top,frt_slice)
@@ -192,6 +194,7 @@ equiv-$(1)-top: $(2)/frt_top/finish.odb
 	$$(SCAN_OUT_OFF) $(2)/frt_top/finish.v | python3 flow/slice_scan_inputs_off.py > $(2)/frt_top/equiv/in/netlist.v
 	$$(call EQUIV_FINISH,$(2)/frt_top/equiv)
 
+# the cells that the rounds touched, against the specification's 5% at each level
 check-$(1)-touched:
 	python3 checks/eco_touched.py frt_slice=$$(SLICE)/finish.def,$(2)/frt_slice/finish.def \
 	  frt_top=$$(TOP)/finish.def,$(2)/frt_top/finish.def
@@ -349,7 +352,7 @@ signoff-checks:
 	done; \
 	exit $$failed
 
-# the two revisions; their rules read the variables above, so they come last
+# the two revisions, once the variables that their rules name stand
 $(eval $(call REVISION,eco,build/eco,$(ECO_PERIOD_PS),eco/round.tcl,eco))
 $(eval $(call REVISION,950,build/eco_950,$(SPEED_PERIOD_PS),eco/speed_round.tcl eco/timing.tcl eco/image.tcl,eco-950))
 
