@@ -512,8 +512,8 @@ then proved all four rounds EQUIVALENT, built the hand-off views of the
 three revisions, and ran the six sign-off runs and the three sets of own
 checks, which all passed (runs/signoff/frt_slice-run8.txt, frt_top-run7.txt,
 frt_slice_eco-run5.txt, frt_top_eco-run5.txt, frt_slice_950-run3.txt,
-frt_top_950-run2.txt). The whole run took 206 minutes, on a machine shared
-with the --release runs below.
+frt_top_950-run2.txt, cut from the run's log by runs/excerpt.py). The whole
+run took 206 minutes, on a machine shared with the --release runs below.
 
 ========= ======== ============= ========== ========= ======= ========= ===================================
 level     revision verdict       setup (ps) hold (ps) IR drop power     open

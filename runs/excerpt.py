@@ -1,0 +1,38 @@
+"""Write a short excerpt of one sign-off run: its status lines, notes and
+figures, taken from the log that the sign-off command printed.
+
+    python3 runs/excerpt.py LOG CONFIG HEADER OUT
+
+LOG may hold several runs (a make log); the run of CONFIG is the block from
+its opening line to its verdict. VERDICT in HEADER is replaced by the verdict.
+The excerpt's first line is HEADER and says that this script made it.
+"""
+import re
+import sys
+
+STATUS = re.compile(r'^(PASS|FAIL|ERROR|OPEN|N/A|WARN|SIGNOFF|figures:|\s+(note|error|open|fail|warning))')
+
+
+def main():
+    log, config, header, out = sys.argv[1:5]
+    lines = open(log).read().splitlines()
+    start = end = None
+    for i, line in enumerate(lines):
+        if re.match(r'^signoff \S+: %s \(' % re.escape(config), line):
+            start = i
+        elif start is not None and re.match(r'^SIGNOFF \S+ %s\b' % re.escape(config), line):
+            end = i
+            break
+    if end is None:
+        sys.exit('no finished run of %s in %s' % (config, log))
+    # the opening line names the run's folder on this machine, so it stays out
+    kept = [line for line in lines[start + 1:end + 1] if STATUS.match(line)]
+    verdict = ' '.join(lines[end].split()[:3]).rstrip(':')
+    with open(out, 'w') as f:
+        f.write(header.replace('VERDICT', verdict) + ' Made by runs/excerpt.py.\n')
+        f.write('\n'.join(kept) + '\n')
+    print(out, len(kept), verdict)
+
+
+if __name__ == '__main__':
+    main()
