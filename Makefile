@@ -213,16 +213,18 @@ endef
 # Both levels meet 900 MHz as routed, so its round (eco/round.tcl) changes no
 # cell.
 ECO_PERIOD_PS := 1111.1
-SLICE_ECO := build/eco/frt_slice
-TOP_ECO := build/eco/frt_top
+ECO := build/eco
+SLICE_ECO := $(ECO)/frt_slice
+TOP_ECO := $(ECO)/frt_top
 
 # 950 MHz revision
 # Timing ECO rounds on the routed base resize cells and swap them to SLVT
 # where the faster period is missed, then place and route the cells that grew
 # and extract again. The top's round times against the revised slice's views.
 SPEED_PERIOD_PS := 1052.6
-SLICE_950 := build/eco_950/frt_slice
-TOP_950 := build/eco_950/frt_top
+ECO_950 := build/eco_950
+SLICE_950 := $(ECO_950)/frt_slice
+TOP_950 := $(ECO_950)/frt_top
 
 # hand-off views of both levels, the base and both revisions: GDS, abstract, timing
 # views by corner, netlist, parasitics by corner and constraints by mode
@@ -353,8 +355,8 @@ signoff-checks:
 	exit $$failed
 
 # the two revisions, once the variables that their rules name stand
-$(eval $(call REVISION,eco,build/eco,$(ECO_PERIOD_PS),eco/round.tcl,eco))
-$(eval $(call REVISION,950,build/eco_950,$(SPEED_PERIOD_PS),eco/speed_round.tcl eco/timing.tcl eco/image.tcl,eco-950))
+$(eval $(call REVISION,eco,$(ECO),$(ECO_PERIOD_PS),eco/round.tcl,eco))
+$(eval $(call REVISION,950,$(ECO_950),$(SPEED_PERIOD_PS),eco/speed_round.tcl eco/timing.tcl eco/image.tcl,eco-950))
 
 # the six sign-off runs; a top's run reads its slice's report, and the own
 # checks read the top's sign-off constraints. The three sets of own checks
@@ -381,7 +383,7 @@ signoff-all: own-checks-base own-checks-eco own-checks-950 equiv-eco-slice equiv
 # the other, then the sign-off runs, own checks, proofs and hand-off views two
 # at a time, each sign-off run with THREADS threads.
 signoff:
-	rm -rf $(SLICE) $(TOP) build/eco build/eco_950 $(HANDOFF)
+	rm -rf $(SLICE) $(TOP) $(ECO) $(ECO_950) $(HANDOFF)
 	$(MAKE) finish-slice finish-top eco eco-950
 	$(MAKE) -k -j2 --output-sync=target signoff-all
 
