@@ -5,8 +5,10 @@ module frt_sweeper
   input  logic                rst_n,
   input  logic                op_valid,
   input  logic                flush,
+  input  logic                visit_valid,
   input  logic                visit_empty,
   input  logic [SET_BITS-1:0] visit_set,
+  input  logic                reserve_full,
   input  logic                s3_clear,
   input  logic [SET_BITS-1:0] s3_set,
   output logic                sweep_clear,
@@ -15,7 +17,16 @@ module frt_sweeper
   output logic                idle_request
 );
 
-  logic [5:0] busy_cycles;
+  // sweep deadline: one visit owed every DEBT_PERIOD cycles, at most DEBT_BOUND owed
+  localparam int DEBT_PERIOD_BITS = 6;
+  localparam int DEBT_BITS = 8;
+  localparam logic [DEBT_BITS-1:0] DEBT_BOUND = '1;
+
+  logic [DEBT_PERIOD_BITS-1:0] debt_timer;
+  logic [DEBT_BITS-1:0] debt;
+  logic [DEBT_BITS-1:0] debt_next;
+  logic owed;
+  logic progress;
 
   // set pointer, shared by the clear and the sweep
   always_ff @(posedge clk) begin
@@ -46,17 +57,37 @@ module frt_sweeper
     end
   end
 
-  // forced idle cycle after 64 busy cycles in a row
+  // A visit in S2 to the pointer's set, with room for a notice, frees a due way
+  // or moves the pointer on: that is the sweep's progress. Visits that follow
+  // one to the same set too closely to see its result are not counted.
+  assign owed = &debt_timer;
+  assign progress = visit_valid && visit_set == sweep_set && !reserve_full;
+
+  always_comb begin
+    debt_next = debt;
+    if (owed && !progress && debt != DEBT_BOUND) begin
+      debt_next = debt + 1'b1;
+    end else if (progress && !owed && debt != '0) begin
+      debt_next = debt - 1'b1;
+    end
+  end
+
+  // forced idle cycle when the debt stands at its bound after a visit falls due
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy_cycles <= '0;
-      idle_request <= 1'b0;
-    end else if (op_valid) begin
-      busy_cycles <= busy_cycles + 1'b1;
-      idle_request <= &busy_cycles;
+      debt_timer <= '0;
     end else begin
-      busy_cycles <= '0;
+      debt_timer <= debt_timer + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || sweep_clear) begin
+      debt <= '0;
       idle_request <= 1'b0;
+    end else begin
+      debt <= debt_next;
+      idle_request <= owed && debt_next == DEBT_BOUND;
     end
   end
 
