@@ -188,17 +188,46 @@ whose age has reached TIMEOUT.epochs (1 to 8) is due. The sweeper of each
 slice visits its sets in turn and frees due entries, one a visit, queueing an
 expired notice for each. A due entry can still take fragments until the
 sweeper reaches it. A full sweep takes 128 visits plus one for each due entry,
-at most 128 x (WAYS + 1). A slice makes a visit in each cycle that it has no
-descriptor, and a slice that has had no free cycle for 64 cycles asks for a
-forced idle cycle (desc_ready falls for one cycle), so it makes at least one
-visit in every 72 cycles.
+at most 128 x (WAYS + 1) = 512 visits that count (below).
 
-An entry is therefore never freed before its age reaches the timeout, and
-while cpl_ready is high it is freed within one full sweep after that, at most
-128 x (WAYS + 1) x 72 cycles (36,864 at three ways). EPOCH.divider is at least
-15, so that eight epochs (at least 58,000 cycles at 900 MHz) are longer than a
-sweep, and an age is never seen to wrap. A write of a smaller divider stores
-15.
+A slice makes a visit in each cycle that it has no descriptor. It asks for a
+forced idle cycle (desc_ready falls for one cycle) only when its sweep falls
+behind a deadline, kept as a debt of visits:
+
+- one visit falls due every 64 cycles, and adds one to the debt;
+- each visit that counts takes one off, down to zero: a visit counts when it
+  reaches the sweeper's current set with room for an expired notice, so that
+  it frees a due entry or moves the sweeper on;
+- the debt stops at its bound of 255, and when a visit falls due with the debt
+  at 255 the slice asks for one forced idle cycle.
+
+A forced idle cycle is one in which nothing is accepted, so it reaches every
+slice's first stage as a free cycle six edges later. Its visit counts, or one
+just ahead of it that moved the sweeper on did, before the next visit falls
+due, as long as visits find room for a notice. With cpl_ready high that holds
+unless the completion stream is still taking earlier expired notices of the
+slice; a visit without room frees nothing and the debt stays, so a forced idle
+cycle comes with every visit that falls due until one counts. With room, no
+visit that falls due is lost at the bound, so in any stretch of T x 64 cycles
+at least T - 255 visits count. A due entry is freed within 512 counted visits
+of falling due, that is within (512 + 255 + 1) x 64 + 8 = 49,160 cycles.
+Entries that open and fall due in the set where the sweeper stands add one
+counted visit each; each takes an epoch or more, and the margin to eight
+epochs (7,856 cycles, 122 visits at 870 MHz) covers them. EPOCH.divider is at
+least 15, so that eight epochs (57,016 cycles at 870 MHz, 58,982 at 900 MHz
+and 62,259 at 950 MHz) are longer than that, and an age is never seen to wrap.
+A write of a smaller divider stores 15. An entry is never freed before its age
+reaches the timeout.
+
+A slice whose debt stands below 255 - D asks for no forced idle cycle for
+D x 64 cycles, whatever it receives. A slice that has free cycles pays its
+debt off at one counted visit in every four free cycles or better, so after
+any traffic that gives each slice four free cycles in every 64 or more its
+debt stays at one or two. A stream of back-to-back descriptors into one
+slice alone then meets no forced idle cycle for at least 252 x 64 = 16,128
+cycles, which holds every fragment of the largest datagram (8,192 fragments:
+13-bit offsets in 8-byte units), and after that at most one forced idle cycle
+in every 64 cycles.
 
 Configuration registers
 -----------------------
@@ -304,11 +333,13 @@ A descriptor that is accepted never waits inside the tracker, and its verdict
 is presented exactly eight cycles after the edge of its acceptance. The
 tracker sustains one descriptor per cycle while cpl_ready stays high and no
 slice receives more than its share of completing datagrams. A stream of
-descriptors into one slice alone (one large datagram, say) is accepted at 69
-descriptors in 70 cycles (0.9857). The slice raises idle_request at the edge
-that loads its 64th busy operation into S0, the band's register passes it on
-at the next edge, and desc_ready falls at the edge after that. The five
-descriptors accepted in the meantime reach the slice ahead of its free cycle.
+descriptors into one slice alone (one large datagram, say) is accepted at one
+descriptor a cycle for at least 16,128 cycles from any state that ordinary
+traffic leaves, which covers every fragment of a datagram cut into the most
+fragments that the format allows, and after that at 63 descriptors in 64
+cycles or better (Aging). The slice raises idle_request at the edge that sees
+its debt at the bound, the band's register passes it on at the next edge, and
+desc_ready falls at the edge after that.
 
 The completion stream keeps cpl_valid and cpl_data stable until the transfer.
 cpl_ready may change at any edge.

@@ -151,17 +151,38 @@ S3. A visit that finds no room frees nothing and leaves the sweeper on its
 set, so a due entry is never skipped and the reserve never overflows, even
 with three visits to one set in flight. The timeout is at most 8 of the 16
 epoch values and EPOCH.divider is at least 15, so a full sweep (at most 512
-visits, one in every 72 cycles or better) ends within eight epochs and never
-sees an age wrap.
+visits that count) ends within eight epochs and never sees an age wrap.
 
 In clear mode, after rst_n and after a flush operation, the sweeper writes an
 empty state word to every way of each set in turn, one set a cycle. clear_busy
 is high from reset or from the flush operation until the last clear has been
 written.
 
-A slice that has had a dispatched operation in S0 in each of 64 cycles in a
-row raises idle_request for one cycle. The top then holds desc_ready low for
-one cycle, which gives every slice one free cycle a few cycles later.
+The sweep's deadline is a debt of visits (Paju-FRT interface, Aging). A 6-bit
+timer that runs from reset makes a visit fall due once in 64 cycles. An 8-bit
+debt, held at zero in clear mode, counts up at each visit that falls due and
+down at each visit that counts, and stays within 0 and 255. A visit counts
+when it is in S2, its set is the sweeper's current set and the queue's
+reserve is not full: it then frees a due way or moves the sweeper on. A visit
+that entered S0 within three edges after a visit that moved the sweeper on
+reads the old set and does not count, and a visit that finds no room does
+not count. When a visit falls due and the debt then stands at 255, the slice
+raises idle_request for one cycle. The top then holds desc_ready low for one
+cycle, which gives every slice one free cycle six edges later, and its visit
+(or one just ahead of it) counts within ten edges of the request, long before
+the next visit falls due.
+
+The arithmetic at three ways: a sweep is at most 512 counted visits. With
+room for notices, no visit that falls due is lost at the bound, so T visits
+falling due bring at least T - 255 counted visits, and a due entry is freed
+within (512 + 255 + 1) x 64 + 8 = 49,160 cycles. Eight epochs at the
+smallest EPOCH.divider (15) are 16 x 8 x 512 ns = 65.5 us: 57,016 cycles at
+870 MHz, 58,982 at 900 MHz and 62,259 at 950 MHz, all longer. From a debt
+of two or less, a slice that receives a descriptor in every cycle raises no
+request for 252 x 64 = 16,128 cycles, twice the 8,192 fragments of the
+largest datagram, and then at most one in 64 cycles. A slice with four free
+cycles in every 64 makes a counted visit in each 64 cycles, so its debt stays
+at two or less under any such traffic.
 
 Completion queue and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
