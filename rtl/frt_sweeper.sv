@@ -17,7 +17,7 @@ module frt_sweeper
   output logic                idle_request
 );
 
-  // sweep deadline: one visit owed every DEBT_PERIOD cycles, at most DEBT_BOUND owed
+  // sweep deadline: one visit owed every 64 cycles, at most DEBT_BOUND owed
   localparam int DEBT_PERIOD_BITS = 6;
   localparam int DEBT_BITS = 8;
   localparam logic [DEBT_BITS-1:0] DEBT_BOUND = '1;
@@ -57,11 +57,12 @@ module frt_sweeper
     end
   end
 
-  // A visit in S2 to the pointer's set, with room for a notice, frees a due way
-  // or moves the pointer on: that is the sweep's progress. Visits that follow
-  // one to the same set too closely to see its result are not counted.
+  // A visit in S2 to the pointer's set frees a due way, if the reserve has room,
+  // or finds none and moves the pointer on: that is the sweep's progress.
+  // Visits that follow one to the same set too closely to see its result are
+  // not counted.
   assign owed = &debt_timer;
-  assign progress = visit_valid && visit_set == sweep_set && !reserve_full;
+  assign progress = visit_valid && visit_set == sweep_set && (visit_empty || !reserve_full);
 
   always_comb begin
     debt_next = debt;
