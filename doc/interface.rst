@@ -196,38 +196,44 @@ behind a deadline, kept as a debt of visits:
 
 - one visit falls due every 64 cycles, and adds one to the debt;
 - each visit that counts takes one off, down to zero: a visit counts when it
-  reaches the sweeper's current set with room for an expired notice, so that
-  it frees a due entry or moves the sweeper on;
-- the debt stops at its bound of 255, and when a visit falls due with the debt
-  at 255 the slice asks for one forced idle cycle.
+  reaches the sweeper's current set and either finds no due entry, and so
+  moves the sweeper on, or frees one, for which it needs room for an expired
+  notice;
+- the debt stops at its bound of 255, and when the debt stands at 255 after a
+  visit has fallen due the slice asks for one forced idle cycle.
 
-A forced idle cycle is one in which nothing is accepted, so it reaches every
-slice's first stage as a free cycle six edges later. Its visit counts, or one
-just ahead of it that moved the sweeper on did, before the next visit falls
-due, as long as visits find room for a notice. With cpl_ready high that holds
-unless the completion stream is still taking earlier expired notices of the
-slice; a visit without room frees nothing and the debt stays, so a forced idle
-cycle comes with every visit that falls due until one counts. With room, no
-visit that falls due is lost at the bound, so in any stretch of T x 64 cycles
-at least T - 255 visits count. A due entry is freed within 512 counted visits
-of falling due, that is within (512 + 255 + 1) x 64 + 8 = 49,160 cycles.
-Entries that open and fall due in the set where the sweeper stands add one
-counted visit each; each takes an epoch or more, and the margin to eight
-epochs (7,856 cycles, 122 visits at 870 MHz) covers them. EPOCH.divider is at
-least 15, so that eight epochs (57,016 cycles at 870 MHz, 58,982 at 900 MHz
-and 62,259 at 950 MHz) are longer than that, and an age is never seen to wrap.
-A write of a smaller divider stores 15. An entry is never freed before its age
-reaches the timeout.
+A forced idle cycle is one in which nothing is accepted, so every slice's
+first stage is free three edges later (six after the request). Its visit
+counts, or one just ahead of it that moved the sweeper on did, before the next
+visit falls due, unless it needs room for a notice and finds none, or a
+TIMEOUT or TINY write fills the free cycle with its settings operation. A
+visit without room frees nothing and the debt stays, so a forced idle cycle
+comes with every visit that falls due until one counts. While cpl_ready is
+high and visits find room, no visit that falls due is lost at the bound, so
+in any stretch of T x 64 cycles at least T - 255 visits count. A due entry is
+then freed within 512 counted visits of falling due, that is within
+(512 + 255 + 1) x 64 + 8 = 49,160 cycles, plus 64 cycles for each TIMEOUT or
+TINY write in that time. Entries that open and fall due in the set where the
+sweeper stands add at most WAYS counted visits for each epoch advance, at most
+24 visits (1,536 cycles) in that time, and the margin to eight epochs (7,856
+cycles at 870 MHz) covers them. EPOCH.divider is at least 15, so that eight
+epochs (57,016 cycles at 870 MHz, 58,982 at 900 MHz and 62,259 at 950 MHz)
+are longer than that, and while cpl_ready is high an age is never seen to
+wrap. A write of a smaller divider stores 15. An entry is never freed before
+its age reaches the timeout.
 
 A slice whose debt stands below 255 - D asks for no forced idle cycle for
-D x 64 cycles, whatever it receives. A slice that has free cycles pays its
-debt off at one counted visit in every four free cycles or better, so after
-any traffic that gives each slice four free cycles in every 64 or more its
-debt stays at one or two. A stream of back-to-back descriptors into one
-slice alone then meets no forced idle cycle for at least 252 x 64 = 16,128
-cycles, which holds every fragment of the largest datagram (8,192 fragments:
-13-bit offsets in 8-byte units), and after that at most one forced idle cycle
-in every 64 cycles.
+D x 64 cycles, whatever it receives. Free cycles pay the debt off at one
+counted visit in every four free cycles or better, so about 1,020 free cycles
+clear a full debt, and a slice with four free cycles in every 64 never adds
+to it. Ordinary traffic spread over the slices gives each slice most cycles
+free, so its debt stays at two or less. A stream of back-to-back descriptors
+into one slice alone then meets no forced idle cycle for at least
+252 x 64 = 16,128 cycles, which holds every fragment of the largest datagram
+(8,192 fragments: 13-bit offsets in 8-byte units), and after that at most one
+forced idle cycle in every 64 cycles. A second largest datagram straight
+after the first therefore meets forced idle cycles in its last 256 fragments
+or so.
 
 Configuration registers
 -----------------------
@@ -337,9 +343,9 @@ descriptors into one slice alone (one large datagram, say) is accepted at one
 descriptor a cycle for at least 16,128 cycles from any state that ordinary
 traffic leaves, which covers every fragment of a datagram cut into the most
 fragments that the format allows, and after that at 63 descriptors in 64
-cycles or better (Aging). The slice raises idle_request at the edge that sees
-its debt at the bound, the band's register passes it on at the next edge, and
-desc_ready falls at the edge after that.
+cycles or better (Aging). The slice raises idle_request at the edge that
+leaves its debt at the bound after a visit has fallen due, the band's register
+passes it on at the next edge, and desc_ready falls at the edge after that.
 
 The completion stream keeps cpl_valid and cpl_data stable until the transfer.
 cpl_ready may change at any edge.

@@ -162,15 +162,19 @@ The sweep's deadline is a debt of visits (Paju-FRT interface, Aging). A 6-bit
 timer that runs from reset makes a visit fall due once in 64 cycles. An 8-bit
 debt, held at zero in clear mode, counts up at each visit that falls due and
 down at each visit that counts, and stays within 0 and 255. A visit counts
-when it is in S2, its set is the sweeper's current set and the queue's
-reserve is not full: it then frees a due way or moves the sweeper on. A visit
+when it is in S2 and its set is the sweeper's current set, and it either
+finds no due way, and so moves the sweeper on, or finds one with room in the
+queue's reserve, and so frees it. A visit
 that entered S0 within three edges after a visit that moved the sweeper on
 reads the old set and does not count, and a visit that finds no room does
 not count. When a visit falls due and the debt then stands at 255, the slice
 raises idle_request for one cycle. The top then holds desc_ready low for one
-cycle, which gives every slice one free cycle six edges later, and its visit
-(or one just ahead of it) counts within ten edges of the request, long before
-the next visit falls due.
+cycle, so that nothing is accepted in that cycle, and every slice's S0 is
+free three edges later (six after the request). Its visit (or one just ahead
+of it that moved the sweeper on) counts within ten edges of the request, long
+before the next visit falls due. A TIMEOUT or TINY write whose settings
+operation fills that free cycle takes the visit, and the next request comes
+64 cycles later, so each such write can add 64 cycles to the bounds below.
 
 The arithmetic at three ways: a sweep is at most 512 counted visits. With
 room for notices, no visit that falls due is lost at the bound, so T visits
@@ -179,10 +183,12 @@ within (512 + 255 + 1) x 64 + 8 = 49,160 cycles. Eight epochs at the
 smallest EPOCH.divider (15) are 16 x 8 x 512 ns = 65.5 us: 57,016 cycles at
 870 MHz, 58,982 at 900 MHz and 62,259 at 950 MHz, all longer. From a debt
 of two or less, a slice that receives a descriptor in every cycle raises no
-request for 252 x 64 = 16,128 cycles, twice the 8,192 fragments of the
-largest datagram, and then at most one in 64 cycles. A slice with four free
-cycles in every 64 makes a counted visit in each 64 cycles, so its debt stays
-at two or less under any such traffic.
+request for 252 x 64 = 16,128 cycles, which holds the 8,192 fragments of the
+largest datagram, and then at most one in 64 cycles. A second largest
+datagram straight after the first meets forced idle cycles in its last 256
+fragments or so. Free cycles pay the debt off at one counted visit in four
+free cycles or better, so about 1,020 free cycles clear a debt of 255, and a
+slice with four free cycles in every 64 never adds to it.
 
 Completion queue and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -406,6 +412,15 @@ any change to the RTL, to meet the specification's outline of about 5:1.
 The outlines, pins, macros and scan structure below are frozen with this
 layout, for the timing ECO, and an RTL change needs a reason from a report,
 a review or a failing test.
+
+One such change followed release 1.1: the sweep deadline (Sweeper), whose
+reason is the one-slice rate that the testbench measured. It enters the
+routed 870 MHz slice as a functional ECO, which removes the old forced-idle
+logic and adds its own gates and 14 registers (8 more than it removes) in
+free sites, on the scan chains, without moving a cell of the base. The
+revised slice is the base of both timing revisions, whose rounds still add
+no register. The top's RTL and layout are unchanged. The base had no spare
+cells, so the ECO needs base layers.
 
 ============ ========================== ============== =========================================
 level        die                        area           derivation
