@@ -27,6 +27,7 @@ module frt_sweeper
   logic [DEBT_BITS-1:0] debt_next;
   logic owed;
   logic progress;
+  logic counted;
 
   // set pointer, shared by the clear and the sweep
   always_ff @(posedge clk) begin
@@ -60,15 +61,24 @@ module frt_sweeper
   // A visit in S2 to the pointer's set frees a due way, if the reserve has room,
   // or finds none and moves the pointer on: that is the sweep's progress.
   // Visits that follow one to the same set too closely to see its result are
-  // not counted.
+  // not counted. The count is registered, because the due ways settle late
+  // in S2.
   assign owed = &debt_timer;
   assign progress = visit_valid && visit_set == sweep_set && (visit_empty || !reserve_full);
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counted <= 1'b0;
+    end else begin
+      counted <= progress;
+    end
+  end
+
   always_comb begin
     debt_next = debt;
-    if (owed && !progress && debt != DEBT_BOUND) begin
+    if (owed && !counted && debt != DEBT_BOUND) begin
       debt_next = debt + 1'b1;
-    end else if (progress && !owed && debt != '0) begin
+    end else if (counted && !owed && debt != '0) begin
       debt_next = debt - 1'b1;
     end
   end
