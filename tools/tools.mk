@@ -7,15 +7,15 @@ ROUTER_SETTINGS := tools/router_settings.tcl
 SIMULATOR := poppy sim
 EQUIV := eqcheck
 
-# $(call synthesize,LEVEL): writes build/LEVEL/synth.v and its stages
+# $(call synthesize,LEVEL,FOLDER,SOURCES): writes FOLDER/synth.v and its stages
 synthesize = FRT_LIBERTY="$(SS_LIBERTY)" FRT_LEF="$(KIT_LEF)" FRT_THREADS=$(FLOW_THREADS) \
   FRT_CLK_PERIOD=$(SYNTH_PERIOD_PS) \
-  $(SYNTH) tools/synth.tcl $(1) build/$(1) $(RTL)
+  $(SYNTH) tools/synth.tcl $(1) $(2) $(3)
 
-# $(call equiv_reference,TOP,FILE[,BOXES]): the RTL as the reference, without the scan
-# outputs, with the modules BOXES as black boxes
+# $(call equiv_reference,TOP,FILE,SOURCES[,BOXES]): the RTL as the reference, without the
+# scan outputs, with the modules BOXES as black boxes
 equiv_reference = $(SYNTH) ref --top $(1) $(foreach lib,$(SS_LIBERTY),--lib $(lib)) \
-  $(foreach box,$(3),--blackbox $(box)) --remove-port scan_out --threads $(THREADS) -o $(2) $(RTL)
+  $(foreach box,$(4),--blackbox $(box)) --remove-port scan_out --threads $(THREADS) -o $(2) $(3)
 
 comma := ,
 empty :=
