@@ -161,7 +161,8 @@ written.
 The sweep's deadline is a debt of visits (Paju-FRT interface, Aging). A 6-bit
 timer that runs from reset makes a visit fall due once in 64 cycles. An 8-bit
 debt, held at zero in clear mode, counts up at each visit that falls due and
-down at each visit that counts, and stays within 0 and 255. A visit counts
+down one edge after each visit that counts, and stays within 0 and 255. A
+visit counts
 when it is in S2 and its set is the sweeper's current set, and it either
 finds no due way, and so moves the sweeper on, or finds one with room in the
 queue's reserve, and so frees it. A visit
@@ -171,7 +172,7 @@ not count. When a visit falls due and the debt then stands at 255, the slice
 raises idle_request for one cycle. The top then holds desc_ready low for one
 cycle, so that nothing is accepted in that cycle, and every slice's S0 is
 free three edges later (six after the request). Its visit (or one just ahead
-of it that moved the sweeper on) counts within ten edges of the request, long
+of it that moved the sweeper on) counts within eleven edges of the request, long
 before the next visit falls due. A TIMEOUT or TINY write whose settings
 operation fills that free cycle takes the visit, and the next request comes
 64 cycles later, so each such write can add 64 cycles to the bounds below.
