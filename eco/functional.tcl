@@ -490,6 +490,41 @@ foreach inst $new_registers {
   dict set chains $port [linsert $elements $index $inst]
   puts "feco: [$inst getName] joins chain $port ahead of [$next getName], [format %.2f [dbu_um $distance]] um away"
 }
+# scan enable
+# The enable leaf of idle_request alone would take all the new registers and
+# break the slew limit, so each new register joins the enable net of the
+# nearest base register, at most three new pins a net.
+set enable_loads {}
+set base_registers {}
+foreach inst [frt_instances_of SDFH*] {
+  if {[lsearch -exact $new_registers $inst] < 0} {
+    lappend base_registers [list $inst {*}[frt_centre $inst]]
+  }
+}
+foreach inst $new_registers {
+  lassign [frt_centre $inst] x y
+  set ranked {}
+  foreach entry $base_registers {
+    lassign $entry other ox oy
+    lappend ranked [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
+  }
+  foreach entry [lsort -integer -index 0 $ranked] {
+    set net [[[lindex $entry 1] findITerm SE] getNet]
+    set name [$net getName]
+    if {![dict exists $enable_loads $name] || [dict get $enable_loads $name] < 3} {
+      dict incr enable_loads $name
+      break
+    }
+  }
+  [$inst findITerm SE] disconnect
+  [$inst findITerm SE] connect $net
+  feco_touch $net
+}
+feco_touch $scan_enable_net
+dict for {name count} $enable_loads {
+  puts "feco: scan enable $name takes $count new pins"
+}
+
 foreach chain $scan_chains {
   lassign $chain scan_in scan_out
   set traced [feco_chain $scan_in]
