@@ -11,8 +11,17 @@ package frt_model_pkg;
   localparam logic [63:0] CREDITS_IDLE = 64'h0000_0000_CCCC_CCCC;
   localparam logic [63:0] ID_VALUE = {32'd0, 8'(WAYS), 24'h465254};
 
-  // longest gap between sweeper visits
-  localparam int VISIT_INTERVAL = 72;
+  // sweep deadline
+  localparam int DEBT_PERIOD = 64;
+  localparam int DEBT_BOUND = 255;
+  // A visit first falls due at the debt's edge w + 65 after a core reset whose first working edge
+  // is w: the slice leaves reset two edges after the top, and its timer reaches 63 after 63 more.
+  localparam int DEBT_FIRST_DUE = 65;
+  // a free acceptance edge reaches S2 five edges later and moves the debt at the sixth
+  localparam int VISIT_DELAY = 6;
+  // the band register and desc_ready's own register lie between a request and the refusal
+  localparam int FORCED_DELAY = 3;
+  localparam int BUSY_RUN_LIMIT = (DEBT_BOUND + 1) * DEBT_PERIOD + 8;
   localparam int DIVIDER_MIN = 15;
 
   function automatic logic [9:0] toeplitz(logic [127:0] key, logic [136:0] secret);
@@ -530,9 +539,28 @@ package frt_model_pkg;
     frt_answer answers[$];
     frt_answer snapshots[$];
 
-    // forced idle tracking
+    // sweep deadline from the ports
     int busy_run[SLICES];
     bit [SLICES-1:0] operation_mask;
+    bit [SLICES-1:0] mask_at[longint];
+    longint accepted_edge;
+    longint due_base;
+    int debt_high[SLICES];
+    int debt_low[SLICES];
+    int high_at_due[SLICES];
+    int low_at_due[SLICES];
+    longint last_due;
+    longint last_pick[SLICES];
+    int room_run[SLICES];
+    int maydue_live[SLICES];
+    bit debt_hold;
+    longint hold_until;
+    longint flush_clear_edge;
+    longint flush_done;
+    longint forced_edges[$];
+    int debt_high_max;
+    longint expiry_limit;
+    longint expiry_max;
     bit in_reset;
     longint last_slice_operation;
     longint last_definite_transfer;
@@ -567,6 +595,9 @@ package frt_model_pkg;
     function new();
       errors = 0;
       now = 0;
+      debt_high_max = 0;
+      expiry_limit = 0;
+      expiry_max = 0;
       timebase = new();
       chain = new();
       chain_edges_judged = 0;
@@ -602,6 +633,23 @@ package frt_model_pkg;
       snapshots.delete();
       foreach (busy_run[s]) busy_run[s] = 0;
       operation_mask = '0;
+      mask_at.delete();
+      accepted_edge = -1;
+      due_base = -1;
+      foreach (debt_high[s]) begin
+        debt_high[s] = 0;
+        debt_low[s] = 0;
+        high_at_due[s] = 0;
+        low_at_due[s] = 0;
+        last_pick[s] = -100;
+        room_run[s] = 0;
+        maydue_live[s] = 0;
+      end
+      last_due = -1;
+      debt_hold = 1;
+      hold_until = 0;
+      flush_clear_edge = -1;
+      flush_done = -100;
       in_reset = 1;
       last_slice_operation = edge_now - 1000;
       last_definite_transfer = edge_now - 1000;
@@ -707,6 +755,7 @@ package frt_model_pkg;
         frt_entry entry = live[id];
         if (!entry.maydue && high - entry.stamp_min >= timeout) begin
           entry.maydue = 1;
+          maydue_live[entry.slice]++;
           entry.maydue_time = when;
           chain_lost("an entry may be due");
         end
@@ -727,6 +776,13 @@ package frt_model_pkg;
 
     function void reset_release(longint edge_now);
       in_reset = 0;
+      due_base = edge_now + DEBT_FIRST_DUE;
+    endfunction
+
+    // the table clear has ended by the edge at which desc_ready first rises
+    function void clear_ended(longint edge_now);
+      debt_hold = 0;
+      hold_until = edge_now + VISIT_DELAY + 4;
     endfunction
 
     // the edge detector loads the level during a core reset, so a tick then may be lost
@@ -850,6 +906,7 @@ package frt_model_pkg;
       item.data = data;
       item.is_config = data[175];
       item.expect_code = expect_code;
+      accepted_edge = edge_now;
       item.tiny_tcp = tiny_tcp;
       item.tiny_other = tiny_other;
       if (!item.is_config) begin
@@ -866,10 +923,97 @@ package frt_model_pkg;
     function void count_operation(int slice);
       operation_mask[slice] = 1;
       busy_run[slice]++;
-      if (busy_run[slice] >= VISIT_INTERVAL) begin
+      if (busy_run[slice] >= BUSY_RUN_LIMIT) begin
         fail($sformatf("slice %0d took %0d operations in a row without a free cycle", slice, busy_run[slice]));
         busy_run[slice] = 0;
       end
+    endfunction
+
+    function int debt_step(int debt, bit due, bit paid);
+      if (due && !paid) return debt < DEBT_BOUND ? debt + 1 : debt;
+      if (paid && !due) return debt > 0 ? debt - 1 : debt;
+      return debt;
+    endfunction
+
+    // Each slice's debt is bounded at its own edges from what the ports show. A visit falls due
+    // every 64 edges from the reset's release, and a free acceptance edge gives a visit that can
+    // pay one, six edges later. The lower bound lets every such visit pay. The upper bound lets a
+    // visit pay only while the slice cannot hold two expired notices, and only one in any four
+    // edges, because a visit that enters S0 within three edges of one that moved the sweeper on
+    // reads the old set.
+    function void debt_edge(longint edge_now);
+      longint visit = edge_now - VISIT_DELAY;
+      bit due;
+      due = due_base >= 0 && edge_now >= due_base && (edge_now - due_base) % DEBT_PERIOD == 0;
+      if (edge_now == flush_clear_edge) begin
+        foreach (debt_high[s]) begin
+          debt_high[s] = 0;
+          debt_low[s] = 0;
+        end
+      end
+      foreach (debt_high[s]) begin
+        bit free;
+        bit pay_low;
+        bit pay_high;
+        free = mask_at.exists(visit) && !mask_at[visit][s];
+        pay_low = free && !debt_hold && edge_now >= hold_until;
+        room_run[s] = maydue_live[s] + swept[s].size() <= 1 ? room_run[s] + 1 : 0;
+        pay_high = pay_low && room_run[s] >= 8 && visit >= last_pick[s] + 4;
+        if (pay_high) last_pick[s] = visit;
+        debt_high[s] = debt_step(debt_high[s], due, pay_high);
+        debt_low[s] = debt_hold ? 0 : debt_step(debt_low[s], due, pay_low);
+        if (due) begin
+          high_at_due[s] = debt_high[s];
+          low_at_due[s] = debt_low[s];
+        end
+        if (debt_high[s] > debt_high_max) debt_high_max = debt_high[s];
+      end
+      if (due) last_due = edge_now;
+
+      // a debt that surely stands at the bound when a visit falls due refuses the acceptance that follows
+      if (last_due >= 0 && edge_now == last_due + FORCED_DELAY && accepted_edge == edge_now) begin
+        foreach (low_at_due[s]) begin
+          if (low_at_due[s] >= DEBT_BOUND) begin
+            fail($sformatf("slice %0d owed %0d visits when one fell due at edge %0d, yet a packet was accepted at edge %0d",
+                           s, DEBT_BOUND, last_due, edge_now));
+            break;
+          end
+        end
+      end
+    endfunction
+
+    // desc_ready is low for the acceptance at edge_now + 1, and the testbench has ruled out a reset,
+    // a table clear and a configuration packet at edge_now
+    function void ready_low(longint edge_now);
+      int highest = 0;
+      if (flush_outstanding || edge_now <= flush_done + 4) return;
+      if (answers.size() > 2) return;
+      // credits out: operations whose credit_op has not reached the counters, and credited notices
+      foreach (expected[s]) begin
+        int out;
+        out = expected[s].size();
+        for (longint edge_at = edge_now - 8; edge_at <= edge_now - 2; edge_at++) begin
+          if (mask_at.exists(edge_at) && mask_at[edge_at][s]) out++;
+        end
+        if (out > CREDITS - 3) return;
+      end
+      forced_edges.push_back(edge_now + 1);
+      if (last_due != edge_now + 1 - FORCED_DELAY) begin
+        fail($sformatf("forced idle cycle at edge %0d, but no visit fell due at edge %0d", edge_now + 1,
+                       edge_now + 1 - FORCED_DELAY));
+        return;
+      end
+      foreach (high_at_due[s]) if (high_at_due[s] > highest) highest = high_at_due[s];
+      if (highest < DEBT_BOUND - 1)
+        fail($sformatf("forced idle cycle at edge %0d, but no slice can owe more than %0d visits", edge_now + 1, highest));
+    endfunction
+
+    function void expiry_overdue(longint edge_now);
+      frt_entry late;
+      late = overdue(edge_now - expiry_limit);
+      if (late == null) return;
+      fail($sformatf("%s, due since edge %0d, still open %0d cycles later", late.describe(), late.mustdue_time, expiry_limit));
+      expiry_limit = 0;
     endfunction
 
     function void accept_config(frt_pending item);
@@ -917,6 +1061,8 @@ package frt_model_pkg;
           answer.is_flush = 1;
           flush_outstanding = 1;
           flush_accepted = item.accepted;
+          flush_clear_edge = item.accepted + VISIT_DELAY + 2;
+          debt_hold = 1;
           last_slice_operation = item.accepted;
           foreach (busy_run[s]) count_operation(s);
         end
@@ -956,7 +1102,11 @@ package frt_model_pkg;
         void'(pending.pop_front());
       end
       foreach (busy_run[s]) if (!operation_mask[s]) busy_run[s] = 0;
+      mask_at[edge_now] = operation_mask;
+      if (mask_at.exists(edge_now - 16)) mask_at.delete(edge_now - 16);
       operation_mask = '0;
+      debt_edge(edge_now);
+      if (expiry_limit > 0 && edge_now % 64 == 0) expiry_overdue(edge_now);
       while (snapshots.size() > 0 && snapshots[0].accepted <= edge_now) begin
         snapshots[0].value = register_value(snapshots[0].address);
         snapshots[0].value_ready = 1;
@@ -1042,6 +1192,7 @@ package frt_model_pkg;
           break;
         end
       end
+      if (live.exists(entry.id) && entry.maydue) maydue_live[entry.slice]--;
       live.delete(entry.id);
     endfunction
 
@@ -1203,6 +1354,7 @@ package frt_model_pkg;
       live[entry.id] = entry;
       if (timebase.epoch_max() - entry.stamp_min >= timeout_epochs()) begin
         entry.maydue = 1;
+        maydue_live[entry.slice]++;
         entry.maydue_time = item.accepted;
         chain_lost("an entry may be due");
       end
@@ -1273,6 +1425,12 @@ package frt_model_pkg;
       if (expected[slice].size() > 0 && expected[slice][0].time_queued < earliest) begin
         fail($sformatf("expired notice for %s overtook the %s notice of key %s queued at edge %0d", entry.describe(),
                        kind_name(expected[slice][0].kind), hex128(expected[slice][0].key), expected[slice][0].time_queued));
+      end
+      if (entry.mustdue) begin
+        if (now - entry.mustdue_time > expiry_max) expiry_max = now - entry.mustdue_time;
+        if (expiry_limit > 0 && now - entry.mustdue_time > expiry_limit)
+          fail($sformatf("expired notice for %s %0d cycles after it fell due at edge %0d, beyond %0d", entry.describe(),
+                         now - entry.mustdue_time, entry.mustdue_time, expiry_limit));
       end
       if (cohort.exists(entry.id)) begin
         cohort_sets[slice].push_back(entry.set);
@@ -1390,7 +1548,11 @@ package frt_model_pkg;
       fifo.delete();
       live.delete();
       cohort.delete();
+      foreach (maydue_live[s]) maydue_live[s] = 0;
       flush_outstanding = 0;
+      flush_done = now;
+      hold_until = now + VISIT_DELAY + 4;
+      debt_hold = 0;
     endfunction
 
     function void final_checks();

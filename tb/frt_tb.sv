@@ -267,6 +267,7 @@ module frt_tb;
     if (n == last_config_edge && desc_ready === 1'b1) model.fail("desc_ready high in the cycle after a configuration packet");
     if (model.flush_outstanding && n >= model.flush_accepted && desc_ready === 1'b1)
       model.fail("desc_ready high while a flush or rekey answer is outstanding");
+    if (!core_resetting && n != last_config_edge && desc_ready === 1'b0) model.ready_low(n);
     if (n > watchdog_cycles) model.fail($sformatf("watchdog: the run passed %0d cycles", watchdog_cycles));
     if (model.errors >= max_errors) stop(0);
     drive(n);
@@ -321,6 +322,7 @@ module frt_tb;
         core_resetting = 0;
         clear_end_edge = n;
         first_accept_edge = -1;
+        model.clear_ended(n);
       end
     end else if (core_released && n > release_edge + 400) begin
       model.fail("desc_ready did not rise within 400 cycles of the core reset's release");
@@ -649,6 +651,7 @@ module frt_tb;
     $display("entries swept ahead of a fragment %0d, fragments on due entries %0d, sets left open to either outcome %0d",
              model.sweeps_proven, model.hits_on_due, model.relaxed_sets);
     $display("completion path judged cycle by cycle after %0d edges", model.chain_edges_judged);
+    $display("forced idle cycles %0d, highest bound on a slice's debt %0d", model.forced_edges.size(), model.debt_high_max);
     $display("FIGURE cycles %0d", cycle);
   endtask
 
