@@ -93,6 +93,8 @@ module frt_tb;
   longint last_accept_edge;
   longint first_accept_edge;
   longint last_config_edge;
+  longint mark_count;
+  longint mark_edge;
 
   // pending transfer and hold
   bit transfer_pending;
@@ -158,6 +160,8 @@ module frt_tb;
     last_accept_edge = 0;
     first_accept_edge = -1;
     last_config_edge = -10;
+    mark_count = -1;
+    mark_edge = -1;
     transfer_pending = 0;
     transfer_data = '0;
     hold_pending = 0;
@@ -410,6 +414,7 @@ module frt_tb;
       end else begin
         descriptors_accepted++;
         last_accept_edge = n + 1;
+        if (descriptors_accepted == mark_count) mark_edge = n + 1;
         if (first_accept_edge < 0) first_accept_edge = n + 1;
       end
       void'(offers.pop_front());
@@ -766,11 +771,45 @@ module frt_tb;
     finish_run();
   endtask
 
-  // long datagrams in one slice are sent in order, because then every fragment but the last
-  // queues no notice and returns its credit from S3
+  // every fragment of a largest datagram: 8-byte UDP fragments at offsets 0 to 8190, which TINY's
+  // reset value (8 bytes for protocols other than TCP) does not call tiny, and a last one of 7
+  // bytes at offset 8191 that ends at byte 65,535
+  function automatic void push_largest(logic [127:0] key);
+    for (int unit = 0; unit < 8191; unit++) push_fragment(key, unit, 8, 1, UDP, unit == 0 ? CODE_NEW_ENTRY : CODE_STORED);
+    push_fragment(key, 8191, 7, 0, UDP, CODE_COMPLETE);
+  endfunction
+
+  // refusals at edges first to last
+  function automatic int refusals(longint first, longint last, output longint spacing_min, output longint spacing_max);
+    int count = 0;
+    longint previous = -1;
+    spacing_min = 0;
+    spacing_max = 0;
+    foreach (refused_edges[i]) begin
+      longint refused = refused_edges[i];
+      if (refused < first || refused > last) continue;
+      count++;
+      if (previous >= 0) begin
+        if (spacing_min == 0 || refused - previous < spacing_min) spacing_min = refused - previous;
+        if (refused - previous > spacing_max) spacing_max = refused - previous;
+      end
+      previous = refused;
+    end
+    return count;
+  endfunction
+
+  function automatic int forced_between(longint first, longint last);
+    int count = 0;
+    foreach (model.forced_edges[i]) if (model.forced_edges[i] >= first && model.forced_edges[i] <= last) count++;
+    return count;
+  endfunction
+
+  // Long datagrams in one slice are sent in order, because then every fragment but the last
+  // queues no notice and returns its credit from S3. The stream follows ordinary traffic without
+  // a gap and ends with eight shorter datagrams in two other sets, four open at a time.
   task automatic test_one_slice();
     int slice = random.below(SLICES);
-    int sets[2];
+    int sets[3];
     int open_in_set[2] = '{0, 0};
     logic [127:0] keys[$];
     int key_side[$];
@@ -780,21 +819,26 @@ module frt_tb;
     int last = -1;
     real rate;
     longint window;
-    longint forced = 0;
-    longint previous = -1;
-    longint spacing_min = 0;
-    longint spacing_max = 0;
-    watchdog_cycles = 20000;
+    longint accepted;
+    int refused;
+    int forced;
+    longint spacing_min;
+    longint spacing_max;
+    watchdog_cycles = 30000;
     sets[0] = random.below(SETS);
-    sets[1] = (sets[0] + random.range(1, SETS - 1)) % SETS;
+    sets[1] = (sets[0] + random.range(1, SETS / 2)) % SETS;
+    sets[2] = (sets[1] + random.range(1, SETS / 2 - 1)) % SETS;
 
     // queued before the table clear ends, to keep desc_valid high from the first cycle
+    push_stream(2000, 16, 40, 0, 30);
+    mark_count = offers.size() + 1;
+    push_largest(key_in(slice, sets[0]));
     while (started < 8 || keys.size() > 0) begin
       int pick;
       int length;
       if (started < 8 && keys.size() < 4) begin
         int side = open_in_set[0] <= open_in_set[1] ? 0 : 1;
-        keys.push_back(key_in(slice, sets[side]));
+        keys.push_back(key_in(slice, sets[1 + side]));
         key_side.push_back(side);
         next_unit.push_back(0);
         pieces_left.push_back(random.range(400, 800));
@@ -821,41 +865,40 @@ module frt_tb;
     end
     wait_ready();
     wait_offers();
-    window = last_accept_edge - clear_end_edge;
-    rate = real'(descriptors_accepted) / real'(window);
 
-    // refusals and their spacing
-    foreach (refused_edges[i]) begin
-      longint refused = refused_edges[i];
-      if (refused <= clear_end_edge || refused > last_accept_edge) continue;
-      forced++;
-      if (previous >= 0) begin
-        if (spacing_min == 0 || refused - previous < spacing_min) spacing_min = refused - previous;
-        if (refused - previous > spacing_max) spacing_max = refused - previous;
-      end
-      previous = refused;
-    end
-    if (descriptors_accepted + forced != window)
-      model.fail($sformatf("%0d accepted and %0d refused over %0d cycles, a descriptor was not offered in every cycle",
-                           descriptors_accepted, forced, window));
+    // the window runs from the first fragment of the largest datagram to the last acceptance
+    accepted = descriptors_accepted - mark_count + 1;
+    window = last_accept_edge - mark_edge + 1;
+    rate = real'(accepted) / real'(window);
+    refused = refusals(mark_edge, last_accept_edge, spacing_min, spacing_max);
+    forced = forced_between(mark_edge, last_accept_edge);
+    if (accepted + refused != window)
+      model.fail($sformatf("%0d accepted and %0d refused over %0d cycles, a descriptor was not offered in every cycle", accepted,
+                           refused, window));
 
     settle();
     $display("FIGURE one_slice_descriptors_per_cycle %0.4f", rate);
     $display("FIGURE one_slice_forced_idle_cycles %0d", forced);
-    $display("slice %0d sets %0d and %0d: accepted %0d descriptors over %0d cycles, refused in %0d, %0d to %0d cycles apart",
-             slice, sets[0], sets[1], descriptors_accepted, window, forced, spacing_min, spacing_max);
+    $display("slice %0d sets %0d, %0d and %0d: accepted %0d descriptors over %0d cycles, refused in %0d", slice, sets[0], sets[1],
+             sets[2], accepted, window, refused);
     if (model.open_entries() != 0) model.fail($sformatf("%0d entries left open after every datagram was sent", model.open_entries()));
 
-    // the rate is judged last so that a miss still leaves every verdict, notice and statistic checked
+    // the stream is judged last so that a miss still leaves every verdict, notice and statistic checked
     closing_checks();
-    if (rate < 0.99) model.fail($sformatf("one_slice_descriptors_per_cycle %0.4f is below 0.99", rate));
+    if (refused != 0)
+      model.fail($sformatf("%0d descriptors of the one-slice stream were refused (%0d of them in forced idle cycles)", refused,
+                           forced));
     stop(model.errors == 0);
   endtask
 
   task automatic test_hazards();
     watchdog_cycles = 20000;
     wait_ready();
+    hazards_phase();
+    finish_run();
+  endtask
 
+  task automatic hazards_phase();
     // same key at distances 1 to 6
     for (int filler = 0; filler < 3; filler++) begin
       for (int distance = 1; distance <= 6; distance++) begin
