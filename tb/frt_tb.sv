@@ -28,6 +28,12 @@ module frt_tb;
   localparam real REF_HALF_NS = 4.0;
   localparam real TICK_NS = 512.0;
 
+  // The interface's sweep bound, and an allowance for the notice's path to the port: the slice
+  // queues, merges and centre hold at most 130 words, which leave at one a cycle with cpl_ready high.
+  localparam int SWEEP_BOUND_CYCLES = 49160;
+  localparam int NOTICE_PATH_CYCLES = 256;
+  localparam int QUIET_DEBT_CYCLES = 252 * 64;
+
   logic clk;
   logic ref_clk;
   logic rst_n;
@@ -740,6 +746,7 @@ module frt_tb;
       "random": test_random();
       "full_queue": test_full_queue();
       "one_slice": test_one_slice();
+      "deadline": test_deadline();
       default: begin
         $display("unknown run %s", test_name);
         stop(0);
@@ -889,6 +896,143 @@ module frt_tb;
       model.fail($sformatf("%0d descriptors of the one-slice stream were refused (%0d of them in forced idle cycles)", refused,
                            forced));
     stop(model.errors == 0);
+  endtask
+
+  // next fragment of a stream of in-order datagrams into one set of a list
+  int stream_unit;
+  int stream_pieces;
+  int stream_count;
+  logic [127:0] stream_key;
+
+  function automatic void push_saturating(int slice, int sets[4]);
+    if (stream_unit >= stream_pieces) begin
+      stream_key = key_in(slice, sets[stream_count % 4]);
+      stream_pieces = random.range(2000, 8192);
+      stream_unit = 0;
+      stream_count++;
+    end
+    if (stream_unit == stream_pieces - 1) push_fragment(stream_key, stream_unit, 8 - random.below(8), 0);
+    else push_fragment(stream_key, stream_unit, 8, 1);
+    stream_unit++;
+  endfunction
+
+  // Entries fall due in the other sets of one slice while in-order datagrams keep that slice busy
+  // in every cycle. The debt reaches its bound, forced idle cycles then sweep the slice, and a
+  // flush taken at the bound clears the debt.
+  task automatic test_deadline();
+    int slice = random.below(SLICES);
+    int sets[4];
+    int used[int];
+    logic [127:0] due_keys[$];
+    longint start_edge;
+    longint end_edge;
+    longint first_forced = -1;
+    longint last_forced = -1;
+    longint spacing_min;
+    longint spacing_max;
+    longint accepted_start;
+    longint accepted_first;
+    int forced;
+    int refused;
+    int open_due;
+    real rate;
+    watchdog_cycles = 80000;
+    wait_ready();
+    write_expect(ADDRESS_EPOCH, 64'd15, 64'd15);
+    write_expect(ADDRESS_TIMEOUT, 64'd0, 64'd0);
+    settle();
+    model.expiry_limit = SWEEP_BOUND_CYCLES + NOTICE_PATH_CYCLES;
+
+    // stream sets, then due entries in 20 other sets of the slice, 12 of them full, and in every other slice
+    foreach (sets[i]) begin
+      int set;
+      do set = random.below(SETS); while (used.exists(set));
+      used[set] = 1;
+      sets[i] = set;
+    end
+    for (int i = 0; i < 20; i++) begin
+      int set;
+      do set = random.below(SETS); while (used.exists(set));
+      used[set] = 1;
+      for (int way = 0; way < (i < 12 ? WAYS : 1); way++) begin
+        due_keys.push_back(key_in(slice, set));
+        push_fragment(due_keys[due_keys.size() - 1], 1, 8, 1, UDP, CODE_NEW_ENTRY);
+      end
+    end
+    for (int other = 0; other < SLICES; other++) begin
+      if (other == slice) continue;
+      repeat (4) begin
+        due_keys.push_back(key_in_slice(other));
+        push_fragment(due_keys[due_keys.size() - 1], 1, 8, 1);
+      end
+    end
+
+    // saturation, until every due entry is freed and 32 forced idle cycles have come
+    stream_unit = 0;
+    stream_pieces = 0;
+    stream_count = 0;
+    mark_edge = -1;
+    mark_count = descriptors_accepted + offers.size() + 1;
+    accepted_start = mark_count;
+    open_due = due_keys.size();
+    while (open_due > 0 || first_forced < 0 || forced_between(first_forced, cycle) < 32) begin
+      while (offers.size() < 512) push_saturating(slice, sets);
+      wait_cycles(64);
+      open_due = 0;
+      foreach (due_keys[i]) if (model.live_id(due_keys[i]) >= 0) open_due++;
+      if (first_forced < 0) begin
+        foreach (model.forced_edges[i]) begin
+          if (mark_edge >= 0 && model.forced_edges[i] >= mark_edge) begin
+            first_forced = model.forced_edges[i];
+            break;
+          end
+        end
+      end
+      if (model.errors > 0 || cycle > 70000) break;
+    end
+    wait_offers();
+    start_edge = mark_edge;
+    end_edge = last_accept_edge;
+    accepted_first = descriptors_accepted;
+    refused = refusals(start_edge, end_edge, spacing_min, spacing_max);
+    forced = forced_between(start_edge, end_edge);
+    foreach (model.forced_edges[i]) if (model.forced_edges[i] <= end_edge) last_forced = model.forced_edges[i];
+    rate = first_forced < 0 ? 1.0 : real'(end_edge - first_forced + 1 - forced) / real'(end_edge - first_forced + 1);
+    $display("FIGURE deadline_first_forced_idle_cycles %0d", first_forced < 0 ? -1 : first_forced - start_edge);
+    $display("FIGURE deadline_forced_idle_cycles %0d", forced);
+    $display("FIGURE deadline_forced_idle_spacing_min %0d", spacing_min);
+    $display("FIGURE deadline_forced_idle_spacing_max %0d", spacing_max);
+    $display("FIGURE deadline_descriptors_per_cycle %0.4f", rate);
+    $display("FIGURE deadline_expiry_max_cycles %0d", model.expiry_max);
+    $display("slice %0d saturated from edge %0d to %0d by %0d datagrams in sets %p, %0d due entries, %0d refusals",
+             slice, start_edge, end_edge, stream_count, sets, due_keys.size(), refused);
+    if (open_due > 0) model.fail($sformatf("%0d due entries still open after %0d cycles of saturation", open_due, end_edge - start_edge));
+    if (first_forced < 0) model.fail($sformatf("no forced idle cycle in %0d cycles of saturation", end_edge - start_edge));
+    else if (first_forced - start_edge < QUIET_DEBT_CYCLES)
+      model.fail($sformatf("the first forced idle cycle came %0d cycles into the saturation, the interface gives %0d at least",
+                           first_forced - start_edge, QUIET_DEBT_CYCLES));
+    if (refused != forced)
+      model.fail($sformatf("%0d refusals in the saturation, of which %0d forced idle cycles", refused, forced));
+    // with no free cycle but the forced ones the debt cannot fall below 254, so every visit that
+    // falls due brings a request
+    if (forced > 1 && (spacing_min < 64 || spacing_max > 64))
+      model.fail($sformatf("forced idle cycles %0d to %0d cycles apart in the saturation, the deadline gives exactly 64",
+                           spacing_min, spacing_max));
+
+    // flush at the bound, then a stream that a cleared debt lets through
+    flush_tables(0);
+    mark_edge = -1;
+    mark_count = descriptors_accepted + 1;
+    stream_unit = 0;
+    stream_pieces = 0;
+    repeat (4000) push_saturating(slice, sets);
+    wait_offers();
+    refused = refusals(mark_edge, last_accept_edge, spacing_min, spacing_max);
+    forced = forced_between(mark_edge, last_accept_edge);
+    $display("FIGURE deadline_flush_forced_idle_cycles %0d", forced);
+    if (refused != 0) model.fail($sformatf("%0d refusals in the %0d cycles after the flush", refused, last_accept_edge - mark_edge + 1));
+    model.expiry_limit = 0;
+    finish_run();
   endtask
 
   task automatic test_hazards();
