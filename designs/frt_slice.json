@@ -48,17 +48,17 @@
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=hazards +seed=2",
-      "+test=classify +seed=3",
+      "+test=hazards_classify +seed=2",
       "+test=aging +seed=4",
       "+test=credits +seed=5",
-      "+test=config +seed=6",
-      "+test=flush +seed=7",
+      "+test=config_flush +seed=6",
       "+test=backpressure +seed=8",
       "+test=reset_core +seed=9",
       "+test=reset_ref +seed=10",
       "+test=reset_both +seed=11",
-      "+test=random +seed=12"
+      "+test=random +seed=12",
+      "+test=one_slice +seed=14",
+      "+test=deadline +seed=15"
     ]
   },
   "spec": "doc/spec.rst",

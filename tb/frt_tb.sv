@@ -747,6 +747,8 @@ module frt_tb;
       "full_queue": test_full_queue();
       "one_slice": test_one_slice();
       "deadline": test_deadline();
+      "hazards_classify": test_hazards_classify();
+      "config_flush": test_config_flush();
       default: begin
         $display("unknown run %s", test_name);
         stop(0);
@@ -1173,13 +1175,17 @@ module frt_tb;
       for (int i = 0; i < 3; i++) push_fragment(keys[i], 6, 1, 0, UDP, CODE_COMPLETE);
     end
     push_stream(600, 4, 70, 10, 20);
-    finish_run();
   endtask
 
   task automatic test_classify();
-    logic [127:0] key;
     watchdog_cycles = 20000;
     wait_ready();
+    classify_phase();
+    finish_run();
+  endtask
+
+  task automatic classify_phase();
+    logic [127:0] key;
     write_expect(ADDRESS_TINY, 64'h1814, 64'h1814);
 
     // misses
@@ -1413,7 +1419,6 @@ module frt_tb;
     push_fragment(key, 1, 8, 1, TCP, CODE_TINY_MISS);
     settle();
     push_disorder(400);
-    finish_run();
   endtask
 
   // the key gets a fragment every distance cycles, and the idle cycle ahead of it is the only free
@@ -1828,10 +1833,15 @@ module frt_tb;
   endtask
 
   task automatic test_config();
-    logic [63:0] secret_low = {random.next()};
-    logic [63:0] secret_high = {random.next()};
     watchdog_cycles = 20000;
     wait_ready();
+    config_phase();
+    finish_run();
+  endtask
+
+  task automatic config_phase();
+    logic [63:0] secret_low = {random.next()};
+    logic [63:0] secret_high = {random.next()};
 
     // reset values
     read_expect(ADDRESS_ID, 64'h0000_0000_0346_5254);
@@ -1928,13 +1938,17 @@ module frt_tb;
     wait_offers();
     cpl_mode = CPL_HIGH;
     write_expect(ADDRESS_EPOCH, 64'h0F_FFFF, 64'h0F_FFFF);
-    finish_run();
   endtask
 
   task automatic test_flush();
-    logic [127:0] open_keys[$];
     watchdog_cycles = 30000;
     wait_ready();
+    flush_phase();
+    finish_run();
+  endtask
+
+  task automatic flush_phase();
+    logic [127:0] open_keys[$];
 
     // flush amid open entries
     for (int round = 0; round < 3; round++) begin
@@ -2005,6 +2019,34 @@ module frt_tb;
       flush_tables(1);
       push_stream(200, 8, 40, 0, 20);
     end
+  endtask
+
+  // a flush between the phases leaves the second the empty tables that its codes assume
+  task automatic test_hazards_classify();
+    watchdog_cycles = 40000;
+    wait_ready();
+    hazards_phase();
+    settle();
+    flush_tables(0);
+    settle();
+    classify_phase();
+    finish_run();
+  endtask
+
+  task automatic test_config_flush();
+    watchdog_cycles = 50000;
+    wait_ready();
+    config_phase();
+    settle();
+    // the register values that flush_phase meets after a power-up
+    write_expect(ADDRESS_TIMEOUT, 64'(TIMEOUT_RESET), 64'(TIMEOUT_RESET));
+    write_expect(ADDRESS_TINY, 64'h0814, 64'h0814);
+    write_expect(ADDRESS_SECRET0, SECRET_RESET[63:0], SECRET_RESET[63:0]);
+    write_expect(ADDRESS_SECRET1, SECRET_RESET[127:64], SECRET_RESET[127:64]);
+    write_expect(ADDRESS_SECRET2, 64'(SECRET_RESET[136:128]), 64'(SECRET_RESET[136:128]));
+    flush_tables(0);
+    settle();
+    flush_phase();
     finish_run();
   endtask
 
