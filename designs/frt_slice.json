@@ -58,7 +58,7 @@
       "+test=reset_both +seed=11",
       "+test=random +seed=12",
       "+test=one_slice +seed=14",
-      "+test=deadline +seed=15"
+      "+test=deadline +seed=15 +slice=2"
     ]
   },
   "spec": "doc/spec.rst",

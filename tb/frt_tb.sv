@@ -101,6 +101,8 @@ module frt_tb;
   longint last_config_edge;
   longint mark_count;
   longint mark_edge;
+  longint second_count;
+  longint second_edge;
 
   // pending transfer and hold
   bit transfer_pending;
@@ -168,6 +170,8 @@ module frt_tb;
     last_config_edge = -10;
     mark_count = -1;
     mark_edge = -1;
+    second_count = -1;
+    second_edge = -1;
     transfer_pending = 0;
     transfer_data = '0;
     hold_pending = 0;
@@ -421,6 +425,7 @@ module frt_tb;
         descriptors_accepted++;
         last_accept_edge = n + 1;
         if (descriptors_accepted == mark_count) mark_edge = n + 1;
+        if (descriptors_accepted == second_count) second_edge = n + 1;
         if (first_accept_edge < 0) first_accept_edge = n + 1;
       end
       void'(offers.pop_front());
@@ -918,11 +923,20 @@ module frt_tb;
     stream_unit++;
   endfunction
 
+  // the slice can hold no expired notice and no tick window is near
+  function automatic bit sparse_ready(int slice);
+    return model.maydue_live[slice] + model.swept[slice].size() == 0 && !model.timebase.window_open &&
+           model.timebase.ticks_before_advance() >= 4;
+  endfunction
+
   // Entries fall due in the other sets of one slice while in-order datagrams keep that slice busy
-  // in every cycle. The debt reaches its bound, forced idle cycles then sweep the slice, and a
-  // flush taken at the bound clears the debt.
+  // in every cycle. The debt reaches its bound, forced idle cycles then sweep the slice, isolated
+  // free cycles pay the debt, and a flush taken near the bound clears it. A slice of the other
+  // half then has its debt raised above 32 and paid off before a saturation shorter than 252
+  // periods.
   task automatic test_deadline();
-    int slice = random.below(SLICES);
+    int slice;
+    int other;
     int sets[4];
     int used[int];
     logic [127:0] due_keys[$];
@@ -938,7 +952,9 @@ module frt_tb;
     int refused;
     int open_due;
     real rate;
-    watchdog_cycles = 80000;
+    watchdog_cycles = 100000;
+    if (!$value$plusargs("slice=%d", slice)) slice = random.below(SLICES);
+    other = (slice + SLICES / 2) % SLICES;
     wait_ready();
     write_expect(ADDRESS_EPOCH, 64'd15, 64'd15);
     write_expect(ADDRESS_TIMEOUT, 64'd0, 64'd0);
@@ -969,7 +985,8 @@ module frt_tb;
       end
     end
 
-    // saturation, until every due entry is freed and 32 forced idle cycles have come
+    // saturation, until every due entry is freed, 32 forced idle cycles have come and the slice is
+    // ready for isolated free cycles
     stream_unit = 0;
     stream_pieces = 0;
     stream_count = 0;
@@ -977,7 +994,7 @@ module frt_tb;
     mark_count = descriptors_accepted + offers.size() + 1;
     accepted_start = mark_count;
     open_due = due_keys.size();
-    while (open_due > 0 || first_forced < 0 || forced_between(first_forced, cycle) < 32) begin
+    while (open_due > 0 || first_forced < 0 || forced_between(first_forced, cycle) < 32 || !sparse_ready(slice)) begin
       while (offers.size() < 512) push_saturating(slice, sets);
       wait_cycles(64);
       open_due = 0;
@@ -992,9 +1009,17 @@ module frt_tb;
       end
       if (model.errors > 0 || cycle > 70000) break;
     end
+
+    // one free cycle in every 16, right behind the saturation and in a new datagram
+    second_count = descriptors_accepted + offers.size() + 1;
+    stream_unit = stream_pieces;
+    repeat (64) begin
+      repeat (15) push_saturating(slice, sets);
+      push_idle(1);
+    end
     wait_offers();
     start_edge = mark_edge;
-    end_edge = last_accept_edge;
+    end_edge = second_edge - 1;
     accepted_first = descriptors_accepted;
     refused = refusals(start_edge, end_edge, spacing_min, spacing_max);
     forced = forced_between(start_edge, end_edge);
@@ -1021,7 +1046,14 @@ module frt_tb;
       model.fail($sformatf("forced idle cycles %0d to %0d cycles apart in the saturation, the deadline gives exactly 64",
                            spacing_min, spacing_max));
 
-    // flush at the bound, then a stream that a cleared debt lets through
+    // with room for notices every isolated visit counts, so the requests stop within two periods
+    forced = forced_between(second_edge + 128, last_accept_edge);
+    $display("FIGURE deadline_sparse_forced_idle_cycles %0d", forced);
+    if (forced != 0)
+      model.fail($sformatf("%0d forced idle cycles from edge %0d to %0d, where one free cycle in 16 pays the debt", forced,
+                           second_edge + 128, last_accept_edge));
+
+    // flush, then a stream that a cleared debt lets through
     flush_tables(0);
     mark_edge = -1;
     mark_count = descriptors_accepted + 1;
@@ -1034,6 +1066,25 @@ module frt_tb;
     $display("FIGURE deadline_flush_forced_idle_cycles %0d", forced);
     if (refused != 0) model.fail($sformatf("%0d refusals in the %0d cycles after the flush", refused, last_accept_edge - mark_edge + 1));
     model.expiry_limit = 0;
+
+    // the other slice: 3,000 cycles busy, 400 free, then 15,000 busy, with no entry falling due
+    write_expect(ADDRESS_TIMEOUT, 64'd7, 64'd7);
+    settle();
+    stream_unit = 0;
+    stream_pieces = 0;
+    repeat (3000) push_saturating(other, sets);
+    push_idle(400);
+    mark_edge = -1;
+    mark_count = descriptors_accepted + offers.size() - 400 + 1;
+    stream_unit = stream_pieces;
+    repeat (15000) push_saturating(other, sets);
+    wait_offers();
+    refused = refusals(mark_edge, last_accept_edge, spacing_min, spacing_max);
+    forced = forced_between(mark_edge, last_accept_edge);
+    $display("FIGURE deadline_second_forced_idle_cycles %0d", forced);
+    if (refused != 0)
+      model.fail($sformatf("%0d refusals in the %0d cycles of slice %0d's second saturation", refused, last_accept_edge - mark_edge + 1,
+                           other));
     finish_run();
   endtask
 
