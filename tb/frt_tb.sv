@@ -951,8 +951,9 @@ module frt_tb;
     int forced;
     int refused;
     int open_due;
+    int epoch_before;
     real rate;
-    watchdog_cycles = 100000;
+    watchdog_cycles = 120000;
     if (!$value$plusargs("slice=%d", slice)) slice = random.below(SLICES);
     other = (slice + SLICES / 2) % SLICES;
     wait_ready();
@@ -1085,6 +1086,44 @@ module frt_tb;
     if (refused != 0)
       model.fail($sformatf("%0d refusals in the %0d cycles of slice %0d's second saturation", refused, last_accept_edge - mark_edge + 1,
                            other));
+
+    // every slice's reserve full behind cpl_ready low: no visit counts, every debt climbs to the
+    // bound, and a forced idle cycle comes with every visit that falls due
+    write_expect(ADDRESS_TIMEOUT, 64'd0, 64'd0);
+    settle();
+    for (int s = 0; s < SLICES; s++) repeat (14) push_fragment(key_in_slice(s), 1, 8, 1);
+    settle();
+    cpl_mode = CPL_LOW;
+    epoch_before = model.timebase.epoch_max();
+    while (model.timebase.epoch_min() <= epoch_before) @(posedge clk);
+    start_edge = cycle;
+    wait_cycles((DEBT_BOUND + 1) * DEBT_PERIOD + 1024 + 8 * DEBT_PERIOD);
+    end_edge = cycle;
+    first_forced = -1;
+    last_forced = -1;
+    forced = 0;
+    spacing_min = 0;
+    spacing_max = 0;
+    foreach (model.forced_edges[i]) begin
+      longint edge_at = model.forced_edges[i];
+      if (edge_at < start_edge || edge_at > end_edge) continue;
+      if (first_forced < 0) first_forced = edge_at;
+      if (last_forced >= 0 && (spacing_min == 0 || edge_at - last_forced < spacing_min)) spacing_min = edge_at - last_forced;
+      if (last_forced >= 0 && edge_at - last_forced > spacing_max) spacing_max = edge_at - last_forced;
+      last_forced = edge_at;
+      forced++;
+    end
+    cpl_mode = CPL_HIGH;
+    $display("FIGURE deadline_held_first_forced_idle_cycles %0d", first_forced < 0 ? -1 : first_forced - start_edge);
+    $display("FIGURE deadline_held_forced_idle_cycles %0d", forced);
+    // the reserves fill within the first 1,024 cycles after the advance, a sweep of an idle slice
+    // taking about 384
+    if (first_forced < 0 || first_forced - start_edge > (DEBT_BOUND + 1) * DEBT_PERIOD + 1024)
+      model.fail($sformatf("with every reserve full from the advance at edge %0d, the first forced idle cycle came at edge %0d",
+                           start_edge, first_forced));
+    if (forced > 1 && (spacing_min != DEBT_PERIOD || spacing_max != DEBT_PERIOD))
+      model.fail($sformatf("forced idle cycles %0d to %0d cycles apart with every reserve full, the deadline gives exactly 64",
+                           spacing_min, spacing_max));
     finish_run();
   endtask
 
