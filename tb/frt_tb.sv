@@ -28,6 +28,12 @@ module frt_tb;
   localparam real REF_HALF_NS = 4.0;
   localparam real TICK_NS = 512.0;
 
+  // The interface's sweep bound, and an allowance for the notice's path to the port: the slice
+  // queues, merges and centre hold at most 130 words, which leave at one a cycle with cpl_ready high.
+  localparam int SWEEP_BOUND_CYCLES = 49160;
+  localparam int NOTICE_PATH_CYCLES = 256;
+  localparam int QUIET_DEBT_CYCLES = 252 * 64;
+
   logic clk;
   logic ref_clk;
   logic rst_n;
@@ -93,6 +99,10 @@ module frt_tb;
   longint last_accept_edge;
   longint first_accept_edge;
   longint last_config_edge;
+  longint mark_count;
+  longint mark_edge;
+  longint second_count;
+  longint second_edge;
 
   // pending transfer and hold
   bit transfer_pending;
@@ -158,6 +168,10 @@ module frt_tb;
     last_accept_edge = 0;
     first_accept_edge = -1;
     last_config_edge = -10;
+    mark_count = -1;
+    mark_edge = -1;
+    second_count = -1;
+    second_edge = -1;
     transfer_pending = 0;
     transfer_data = '0;
     hold_pending = 0;
@@ -267,6 +281,7 @@ module frt_tb;
     if (n == last_config_edge && desc_ready === 1'b1) model.fail("desc_ready high in the cycle after a configuration packet");
     if (model.flush_outstanding && n >= model.flush_accepted && desc_ready === 1'b1)
       model.fail("desc_ready high while a flush or rekey answer is outstanding");
+    if (!core_resetting && n != last_config_edge && desc_ready === 1'b0) model.ready_low(n);
     if (n > watchdog_cycles) model.fail($sformatf("watchdog: the run passed %0d cycles", watchdog_cycles));
     if (model.errors >= max_errors) stop(0);
     drive(n);
@@ -321,6 +336,7 @@ module frt_tb;
         core_resetting = 0;
         clear_end_edge = n;
         first_accept_edge = -1;
+        model.clear_ended(n);
       end
     end else if (core_released && n > release_edge + 400) begin
       model.fail("desc_ready did not rise within 400 cycles of the core reset's release");
@@ -408,6 +424,8 @@ module frt_tb;
       end else begin
         descriptors_accepted++;
         last_accept_edge = n + 1;
+        if (descriptors_accepted == mark_count) mark_edge = n + 1;
+        if (descriptors_accepted == second_count) second_edge = n + 1;
         if (first_accept_edge < 0) first_accept_edge = n + 1;
       end
       void'(offers.pop_front());
@@ -649,6 +667,7 @@ module frt_tb;
     $display("entries swept ahead of a fragment %0d, fragments on due entries %0d, sets left open to either outcome %0d",
              model.sweeps_proven, model.hits_on_due, model.relaxed_sets);
     $display("completion path judged cycle by cycle after %0d edges", model.chain_edges_judged);
+    $display("forced idle cycles %0d, highest bound on a slice's debt %0d", model.forced_edges.size(), model.debt_high_max);
     $display("FIGURE cycles %0d", cycle);
   endtask
 
@@ -732,6 +751,9 @@ module frt_tb;
       "random": test_random();
       "full_queue": test_full_queue();
       "one_slice": test_one_slice();
+      "deadline": test_deadline();
+      "hazards_classify": test_hazards_classify();
+      "config_flush": test_config_flush();
       default: begin
         $display("unknown run %s", test_name);
         stop(0);
@@ -763,11 +785,45 @@ module frt_tb;
     finish_run();
   endtask
 
-  // long datagrams in one slice are sent in order, because then every fragment but the last
-  // queues no notice and returns its credit from S3
+  // every fragment of a largest datagram: 8-byte UDP fragments at offsets 0 to 8190, which TINY's
+  // reset value (8 bytes for protocols other than TCP) does not call tiny, and a last one of 7
+  // bytes at offset 8191 that ends at byte 65,535
+  function automatic void push_largest(logic [127:0] key);
+    for (int unit = 0; unit < 8191; unit++) push_fragment(key, unit, 8, 1, UDP, unit == 0 ? CODE_NEW_ENTRY : CODE_STORED);
+    push_fragment(key, 8191, 7, 0, UDP, CODE_COMPLETE);
+  endfunction
+
+  // refusals at edges first to last
+  function automatic int refusals(longint first, longint last, output longint spacing_min, output longint spacing_max);
+    int count = 0;
+    longint previous = -1;
+    spacing_min = 0;
+    spacing_max = 0;
+    foreach (refused_edges[i]) begin
+      longint refused = refused_edges[i];
+      if (refused < first || refused > last) continue;
+      count++;
+      if (previous >= 0) begin
+        if (spacing_min == 0 || refused - previous < spacing_min) spacing_min = refused - previous;
+        if (refused - previous > spacing_max) spacing_max = refused - previous;
+      end
+      previous = refused;
+    end
+    return count;
+  endfunction
+
+  function automatic int forced_between(longint first, longint last);
+    int count = 0;
+    foreach (model.forced_edges[i]) if (model.forced_edges[i] >= first && model.forced_edges[i] <= last) count++;
+    return count;
+  endfunction
+
+  // Long datagrams in one slice are sent in order, because then every fragment but the last
+  // queues no notice and returns its credit from S3. The stream follows ordinary traffic without
+  // a gap and ends with eight shorter datagrams in two other sets, four open at a time.
   task automatic test_one_slice();
     int slice = random.below(SLICES);
-    int sets[2];
+    int sets[3];
     int open_in_set[2] = '{0, 0};
     logic [127:0] keys[$];
     int key_side[$];
@@ -777,21 +833,26 @@ module frt_tb;
     int last = -1;
     real rate;
     longint window;
-    longint forced = 0;
-    longint previous = -1;
-    longint spacing_min = 0;
-    longint spacing_max = 0;
-    watchdog_cycles = 20000;
+    longint accepted;
+    int refused;
+    int forced;
+    longint spacing_min;
+    longint spacing_max;
+    watchdog_cycles = 30000;
     sets[0] = random.below(SETS);
-    sets[1] = (sets[0] + random.range(1, SETS - 1)) % SETS;
+    sets[1] = (sets[0] + random.range(1, SETS / 2)) % SETS;
+    sets[2] = (sets[1] + random.range(1, SETS / 2 - 1)) % SETS;
 
     // queued before the table clear ends, to keep desc_valid high from the first cycle
+    push_stream(2000, 16, 40, 0, 30);
+    mark_count = offers.size() + 1;
+    push_largest(key_in(slice, sets[0]));
     while (started < 8 || keys.size() > 0) begin
       int pick;
       int length;
       if (started < 8 && keys.size() < 4) begin
         int side = open_in_set[0] <= open_in_set[1] ? 0 : 1;
-        keys.push_back(key_in(slice, sets[side]));
+        keys.push_back(key_in(slice, sets[1 + side]));
         key_side.push_back(side);
         next_unit.push_back(0);
         pieces_left.push_back(random.range(400, 800));
@@ -818,41 +879,262 @@ module frt_tb;
     end
     wait_ready();
     wait_offers();
-    window = last_accept_edge - clear_end_edge;
-    rate = real'(descriptors_accepted) / real'(window);
 
-    // refusals and their spacing
-    foreach (refused_edges[i]) begin
-      longint refused = refused_edges[i];
-      if (refused <= clear_end_edge || refused > last_accept_edge) continue;
-      forced++;
-      if (previous >= 0) begin
-        if (spacing_min == 0 || refused - previous < spacing_min) spacing_min = refused - previous;
-        if (refused - previous > spacing_max) spacing_max = refused - previous;
-      end
-      previous = refused;
-    end
-    if (descriptors_accepted + forced != window)
-      model.fail($sformatf("%0d accepted and %0d refused over %0d cycles, a descriptor was not offered in every cycle",
-                           descriptors_accepted, forced, window));
+    // the window runs from the first fragment of the largest datagram to the last acceptance
+    accepted = descriptors_accepted - mark_count + 1;
+    window = last_accept_edge - mark_edge + 1;
+    rate = real'(accepted) / real'(window);
+    refused = refusals(mark_edge, last_accept_edge, spacing_min, spacing_max);
+    forced = forced_between(mark_edge, last_accept_edge);
+    if (accepted + refused != window)
+      model.fail($sformatf("%0d accepted and %0d refused over %0d cycles, a descriptor was not offered in every cycle", accepted,
+                           refused, window));
 
     settle();
     $display("FIGURE one_slice_descriptors_per_cycle %0.4f", rate);
     $display("FIGURE one_slice_forced_idle_cycles %0d", forced);
-    $display("slice %0d sets %0d and %0d: accepted %0d descriptors over %0d cycles, refused in %0d, %0d to %0d cycles apart",
-             slice, sets[0], sets[1], descriptors_accepted, window, forced, spacing_min, spacing_max);
+    $display("slice %0d sets %0d, %0d and %0d: accepted %0d descriptors over %0d cycles, refused in %0d", slice, sets[0], sets[1],
+             sets[2], accepted, window, refused);
     if (model.open_entries() != 0) model.fail($sformatf("%0d entries left open after every datagram was sent", model.open_entries()));
 
-    // the rate is judged last so that a miss still leaves every verdict, notice and statistic checked
+    // the stream is judged last so that a miss still leaves every verdict, notice and statistic checked
     closing_checks();
-    if (rate < 0.99) model.fail($sformatf("one_slice_descriptors_per_cycle %0.4f is below 0.99", rate));
+    if (refused != 0)
+      model.fail($sformatf("%0d descriptors of the one-slice stream were refused (%0d of them in forced idle cycles)", refused,
+                           forced));
     stop(model.errors == 0);
+  endtask
+
+  // next fragment of a stream of in-order datagrams into one set of a list
+  int stream_unit;
+  int stream_pieces;
+  int stream_count;
+  logic [127:0] stream_key;
+
+  function automatic void push_saturating(int slice, int sets[4]);
+    if (stream_unit >= stream_pieces) begin
+      stream_key = key_in(slice, sets[stream_count % 4]);
+      stream_pieces = random.range(2000, 8192);
+      stream_unit = 0;
+      stream_count++;
+    end
+    if (stream_unit == stream_pieces - 1) push_fragment(stream_key, stream_unit, 8 - random.below(8), 0);
+    else push_fragment(stream_key, stream_unit, 8, 1);
+    stream_unit++;
+  endfunction
+
+  // the slice can hold no expired notice and no tick window is near
+  function automatic bit sparse_ready(int slice);
+    return model.maydue_live[slice] + model.swept[slice].size() == 0 && !model.timebase.window_open &&
+           model.timebase.ticks_before_advance() >= 4;
+  endfunction
+
+  // Entries fall due in the other sets of one slice while in-order datagrams keep that slice busy
+  // in every cycle. The debt reaches its bound, forced idle cycles then sweep the slice, isolated
+  // free cycles pay the debt, and a flush taken near the bound clears it. A slice of the other
+  // half then has its debt raised above 32 and paid off before a saturation shorter than 252
+  // periods.
+  task automatic test_deadline();
+    int slice;
+    int other;
+    int sets[4];
+    int used[int];
+    logic [127:0] due_keys[$];
+    longint start_edge;
+    longint end_edge;
+    longint first_forced = -1;
+    longint last_forced = -1;
+    longint spacing_min;
+    longint spacing_max;
+    longint accepted_start;
+    longint accepted_first;
+    int forced;
+    int refused;
+    int open_due;
+    int epoch_before;
+    real rate;
+    watchdog_cycles = 120000;
+    if (!$value$plusargs("slice=%d", slice)) slice = random.below(SLICES);
+    other = (slice + SLICES / 2) % SLICES;
+    wait_ready();
+    write_expect(ADDRESS_EPOCH, 64'd15, 64'd15);
+    write_expect(ADDRESS_TIMEOUT, 64'd0, 64'd0);
+    settle();
+    model.expiry_limit = SWEEP_BOUND_CYCLES + NOTICE_PATH_CYCLES;
+
+    // stream sets, then due entries in 20 other sets of the slice, 12 of them full, and in every other slice
+    foreach (sets[i]) begin
+      int set;
+      do set = random.below(SETS); while (used.exists(set));
+      used[set] = 1;
+      sets[i] = set;
+    end
+    for (int i = 0; i < 20; i++) begin
+      int set;
+      do set = random.below(SETS); while (used.exists(set));
+      used[set] = 1;
+      for (int way = 0; way < (i < 12 ? WAYS : 1); way++) begin
+        due_keys.push_back(key_in(slice, set));
+        push_fragment(due_keys[due_keys.size() - 1], 1, 8, 1, UDP, CODE_NEW_ENTRY);
+      end
+    end
+    for (int other = 0; other < SLICES; other++) begin
+      if (other == slice) continue;
+      repeat (4) begin
+        due_keys.push_back(key_in_slice(other));
+        push_fragment(due_keys[due_keys.size() - 1], 1, 8, 1);
+      end
+    end
+
+    // saturation, until every due entry is freed, 32 forced idle cycles have come and the slice is
+    // ready for isolated free cycles
+    stream_unit = 0;
+    stream_pieces = 0;
+    stream_count = 0;
+    mark_edge = -1;
+    mark_count = descriptors_accepted + offers.size() + 1;
+    accepted_start = mark_count;
+    open_due = due_keys.size();
+    while (open_due > 0 || first_forced < 0 || forced_between(first_forced, cycle) < 32 || !sparse_ready(slice)) begin
+      while (offers.size() < 512) push_saturating(slice, sets);
+      wait_cycles(64);
+      open_due = 0;
+      foreach (due_keys[i]) if (model.live_id(due_keys[i]) >= 0) open_due++;
+      if (first_forced < 0) begin
+        foreach (model.forced_edges[i]) begin
+          if (mark_edge >= 0 && model.forced_edges[i] >= mark_edge) begin
+            first_forced = model.forced_edges[i];
+            break;
+          end
+        end
+      end
+      if (model.errors > 0 || cycle > 70000) break;
+    end
+
+    // one free cycle in every 16, right behind the saturation and in a new datagram
+    second_count = descriptors_accepted + offers.size() + 1;
+    stream_unit = stream_pieces;
+    repeat (64) begin
+      repeat (15) push_saturating(slice, sets);
+      push_idle(1);
+    end
+    wait_offers();
+    start_edge = mark_edge;
+    end_edge = second_edge - 1;
+    accepted_first = descriptors_accepted;
+    refused = refusals(start_edge, end_edge, spacing_min, spacing_max);
+    forced = forced_between(start_edge, end_edge);
+    foreach (model.forced_edges[i]) if (model.forced_edges[i] <= end_edge) last_forced = model.forced_edges[i];
+    rate = first_forced < 0 ? 1.0 : real'(end_edge - first_forced + 1 - forced) / real'(end_edge - first_forced + 1);
+    $display("FIGURE deadline_first_forced_idle_cycles %0d", first_forced < 0 ? -1 : first_forced - start_edge);
+    $display("FIGURE deadline_forced_idle_cycles %0d", forced);
+    $display("FIGURE deadline_forced_idle_spacing_min %0d", spacing_min);
+    $display("FIGURE deadline_forced_idle_spacing_max %0d", spacing_max);
+    $display("FIGURE deadline_descriptors_per_cycle %0.4f", rate);
+    $display("FIGURE deadline_expiry_max_cycles %0d", model.expiry_max);
+    $display("slice %0d saturated from edge %0d to %0d by %0d datagrams in sets %p, %0d due entries, %0d refusals",
+             slice, start_edge, end_edge, stream_count, sets, due_keys.size(), refused);
+    if (open_due > 0) model.fail($sformatf("%0d due entries still open after %0d cycles of saturation", open_due, end_edge - start_edge));
+    if (first_forced < 0) model.fail($sformatf("no forced idle cycle in %0d cycles of saturation", end_edge - start_edge));
+    else if (first_forced - start_edge < QUIET_DEBT_CYCLES)
+      model.fail($sformatf("the first forced idle cycle came %0d cycles into the saturation, the interface gives %0d at least",
+                           first_forced - start_edge, QUIET_DEBT_CYCLES));
+    if (refused != forced)
+      model.fail($sformatf("%0d refusals in the saturation, of which %0d forced idle cycles", refused, forced));
+    // with no free cycle but the forced ones the debt cannot fall below 254, so every visit that
+    // falls due brings a request
+    if (forced > 1 && (spacing_min < 64 || spacing_max > 64))
+      model.fail($sformatf("forced idle cycles %0d to %0d cycles apart in the saturation, the deadline gives exactly 64",
+                           spacing_min, spacing_max));
+
+    // with room for notices every isolated visit counts, so the requests stop within two periods
+    forced = forced_between(second_edge + 128, last_accept_edge);
+    $display("FIGURE deadline_sparse_forced_idle_cycles %0d", forced);
+    if (forced != 0)
+      model.fail($sformatf("%0d forced idle cycles from edge %0d to %0d, where one free cycle in 16 pays the debt", forced,
+                           second_edge + 128, last_accept_edge));
+
+    // flush, then a stream that a cleared debt lets through
+    flush_tables(0);
+    mark_edge = -1;
+    mark_count = descriptors_accepted + 1;
+    stream_unit = 0;
+    stream_pieces = 0;
+    repeat (4000) push_saturating(slice, sets);
+    wait_offers();
+    refused = refusals(mark_edge, last_accept_edge, spacing_min, spacing_max);
+    forced = forced_between(mark_edge, last_accept_edge);
+    $display("FIGURE deadline_flush_forced_idle_cycles %0d", forced);
+    if (refused != 0) model.fail($sformatf("%0d refusals in the %0d cycles after the flush", refused, last_accept_edge - mark_edge + 1));
+    model.expiry_limit = 0;
+
+    // the other slice: 3,000 cycles busy, 400 free, then 15,000 busy, with no entry falling due
+    write_expect(ADDRESS_TIMEOUT, 64'd7, 64'd7);
+    settle();
+    stream_unit = 0;
+    stream_pieces = 0;
+    repeat (3000) push_saturating(other, sets);
+    push_idle(400);
+    mark_edge = -1;
+    mark_count = descriptors_accepted + offers.size() - 400 + 1;
+    stream_unit = stream_pieces;
+    repeat (15000) push_saturating(other, sets);
+    wait_offers();
+    refused = refusals(mark_edge, last_accept_edge, spacing_min, spacing_max);
+    forced = forced_between(mark_edge, last_accept_edge);
+    $display("FIGURE deadline_second_forced_idle_cycles %0d", forced);
+    if (refused != 0)
+      model.fail($sformatf("%0d refusals in the %0d cycles of slice %0d's second saturation", refused, last_accept_edge - mark_edge + 1,
+                           other));
+
+    // every slice's reserve full behind cpl_ready low: no visit counts, every debt climbs to the
+    // bound, and a forced idle cycle comes with every visit that falls due
+    write_expect(ADDRESS_TIMEOUT, 64'd0, 64'd0);
+    settle();
+    for (int s = 0; s < SLICES; s++) repeat (14) push_fragment(key_in_slice(s), 1, 8, 1);
+    settle();
+    cpl_mode = CPL_LOW;
+    epoch_before = model.timebase.epoch_max();
+    while (model.timebase.epoch_min() <= epoch_before) @(posedge clk);
+    start_edge = cycle;
+    wait_cycles((DEBT_BOUND + 1) * DEBT_PERIOD + 1024 + 8 * DEBT_PERIOD);
+    end_edge = cycle;
+    first_forced = -1;
+    last_forced = -1;
+    forced = 0;
+    spacing_min = 0;
+    spacing_max = 0;
+    foreach (model.forced_edges[i]) begin
+      longint edge_at = model.forced_edges[i];
+      if (edge_at < start_edge || edge_at > end_edge) continue;
+      if (first_forced < 0) first_forced = edge_at;
+      if (last_forced >= 0 && (spacing_min == 0 || edge_at - last_forced < spacing_min)) spacing_min = edge_at - last_forced;
+      if (last_forced >= 0 && edge_at - last_forced > spacing_max) spacing_max = edge_at - last_forced;
+      last_forced = edge_at;
+      forced++;
+    end
+    cpl_mode = CPL_HIGH;
+    $display("FIGURE deadline_held_first_forced_idle_cycles %0d", first_forced < 0 ? -1 : first_forced - start_edge);
+    $display("FIGURE deadline_held_forced_idle_cycles %0d", forced);
+    // the reserves fill within the first 1,024 cycles after the advance, a sweep of an idle slice
+    // taking about 384
+    if (first_forced < 0 || first_forced - start_edge > (DEBT_BOUND + 1) * DEBT_PERIOD + 1024)
+      model.fail($sformatf("with every reserve full from the advance at edge %0d, the first forced idle cycle came at edge %0d",
+                           start_edge, first_forced));
+    if (forced > 1 && (spacing_min != DEBT_PERIOD || spacing_max != DEBT_PERIOD))
+      model.fail($sformatf("forced idle cycles %0d to %0d cycles apart with every reserve full, the deadline gives exactly 64",
+                           spacing_min, spacing_max));
+    finish_run();
   endtask
 
   task automatic test_hazards();
     watchdog_cycles = 20000;
     wait_ready();
+    hazards_phase();
+    finish_run();
+  endtask
 
+  task automatic hazards_phase();
     // same key at distances 1 to 6
     for (int filler = 0; filler < 3; filler++) begin
       for (int distance = 1; distance <= 6; distance++) begin
@@ -983,13 +1265,17 @@ module frt_tb;
       for (int i = 0; i < 3; i++) push_fragment(keys[i], 6, 1, 0, UDP, CODE_COMPLETE);
     end
     push_stream(600, 4, 70, 10, 20);
-    finish_run();
   endtask
 
   task automatic test_classify();
-    logic [127:0] key;
     watchdog_cycles = 20000;
     wait_ready();
+    classify_phase();
+    finish_run();
+  endtask
+
+  task automatic classify_phase();
+    logic [127:0] key;
     write_expect(ADDRESS_TINY, 64'h1814, 64'h1814);
 
     // misses
@@ -1223,7 +1509,6 @@ module frt_tb;
     push_fragment(key, 1, 8, 1, TCP, CODE_TINY_MISS);
     settle();
     push_disorder(400);
-    finish_run();
   endtask
 
   // the key gets a fragment every distance cycles, and the idle cycle ahead of it is the only free
@@ -1638,10 +1923,15 @@ module frt_tb;
   endtask
 
   task automatic test_config();
-    logic [63:0] secret_low = {random.next()};
-    logic [63:0] secret_high = {random.next()};
     watchdog_cycles = 20000;
     wait_ready();
+    config_phase();
+    finish_run();
+  endtask
+
+  task automatic config_phase();
+    logic [63:0] secret_low = {random.next()};
+    logic [63:0] secret_high = {random.next()};
 
     // reset values
     read_expect(ADDRESS_ID, 64'h0000_0000_0346_5254);
@@ -1738,13 +2028,17 @@ module frt_tb;
     wait_offers();
     cpl_mode = CPL_HIGH;
     write_expect(ADDRESS_EPOCH, 64'h0F_FFFF, 64'h0F_FFFF);
-    finish_run();
   endtask
 
   task automatic test_flush();
-    logic [127:0] open_keys[$];
     watchdog_cycles = 30000;
     wait_ready();
+    flush_phase();
+    finish_run();
+  endtask
+
+  task automatic flush_phase();
+    logic [127:0] open_keys[$];
 
     // flush amid open entries
     for (int round = 0; round < 3; round++) begin
@@ -1815,6 +2109,34 @@ module frt_tb;
       flush_tables(1);
       push_stream(200, 8, 40, 0, 20);
     end
+  endtask
+
+  // a flush between the phases leaves the second the empty tables that its codes assume
+  task automatic test_hazards_classify();
+    watchdog_cycles = 40000;
+    wait_ready();
+    hazards_phase();
+    settle();
+    flush_tables(0);
+    settle();
+    classify_phase();
+    finish_run();
+  endtask
+
+  task automatic test_config_flush();
+    watchdog_cycles = 50000;
+    wait_ready();
+    config_phase();
+    settle();
+    // the register values that flush_phase meets after a power-up
+    write_expect(ADDRESS_TIMEOUT, 64'(TIMEOUT_RESET), 64'(TIMEOUT_RESET));
+    write_expect(ADDRESS_TINY, 64'h0814, 64'h0814);
+    write_expect(ADDRESS_SECRET0, SECRET_RESET[63:0], SECRET_RESET[63:0]);
+    write_expect(ADDRESS_SECRET1, SECRET_RESET[127:64], SECRET_RESET[127:64]);
+    write_expect(ADDRESS_SECRET2, 64'(SECRET_RESET[136:128]), 64'(SECRET_RESET[136:128]));
+    flush_tables(0);
+    settle();
+    flush_phase();
     finish_run();
   endtask
 
