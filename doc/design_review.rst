@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work started.
 Each finding below is a failing case worked through the plan, with the fix
 that the specification now carries and the run that covers it. Runs are the
-testbench runs of the Paju-FRT verification plan (doc/verification.rst),
-named by their +test value.
+testbench runs of the Paju-FRT verification plan, named by their +test
+value.
 
 First review
 ------------
@@ -138,3 +138,71 @@ F4   A datagram of 8,192 fragments, all into one       serious  Open. The forced
                                                                 falls behind its deadline would lose at most one
                                                                 cycle in 115
 ==== ================================================= ======== =================================================== ============================
+
+Review of the sweep deadline
+----------------------------
+
+The change that replaces the forced idle cycle after 64 busy cycles with a
+debt of visits (Paju-FRT specification, Sweeper; Paju-FRT interface, Aging
+and Flow control) was reviewed by a reader who had only the requirements, the
+specification, the interface and the change to the RTL. The reader checked
+the arithmetic (49,160 cycles against eight epochs of 57,016, 58,982 and
+62,259 cycles at 870, 900 and 950 MHz, 16,128 cycles for a largest datagram),
+the claim that a counted visit frees a due way or moves the sweeper on and
+that no free is counted twice, the debt's widths, saturation and reset, and
+requests from several slices at once, and found no fault in these. The reader
+also ran a slice-level testbench of its own (a five-cycle loop from
+idle_request to a free cycle, no credits): three largest datagrams into one
+slice met the first forced idle cycle at cycle 16,311 and then 63 in 64, and
+384 entries due at once with a stream into the slice were all freed within
+48,859 cycles.
+
+==== ================================================= ======== =================================================== ============================
+id   failing case                                      severity fix                                                 covered by
+==== ================================================= ======== =================================================== ============================
+G1   The RTL change lands while the testbench still    serious  The testbench's forced-idle rule is restated as     every run
+     holds the old rule (no slice takes 72 operations           the debt rule in the same release
+     in a row), so classify, credits and one_slice
+     fail
+G2   The timing revisions may add no register, but     serious  The specification's RTL freeze section states that  sign-off of the revised
+     the change adds eight to each slice, and the               the change enters the 870 MHz slice as a            slice; the rounds of both
+     documents did not say how the frozen layout                functional ECO that adds its registers in free      revisions run again on it
+     takes it                                                   sites and on the chains, and that both revisions
+                                                                start from the revised slice
+G3   A visit that finds no due way moves the sweeper   minor    Such a visit counts whatever the reserve holds      deadline
+     on even with the reserve full, but was not
+     counted: with cpl_ready low and two expired
+     notices queued the debt ran to its bound while
+     the sweep went on, and a largest datagram then
+     met a forced idle cycle from its third fragment
+G4   The one-slice figures left out the debt that      minor    The documents state the precondition (a debt of     one_slice (after ordinary
+     earlier traffic leaves: a second largest                   two or less), what a second datagram meets, and     traffic)
+     datagram straight after the first, or one after            how fast free cycles pay the debt off
+     a stretch with four free cycles in 64, meets
+     forced idle cycles near its end, and 16,128 is
+     not twice 8,192
+G5   The interface put the freed cycle six edges       minor    Reworded: three edges after the cycle in which      deadline
+     after the missed acceptance, and "with the debt            nothing is accepted, six after the request, and a
+     at 255" did not say whether before or after the            request when the debt stands at 255 after a visit
+     visit falls due                                            falls due
+G6   With TIMEOUT 1 an entry can fall due one cycle    minor    The bound counts at most WAYS extra visits for      deadline (no entry freed
+     after it opens, so "each takes an epoch or more"           each epoch advance, 24 in the window (1,536         late)
+     does not hold                                              cycles), within the margin of 7,856 cycles
+G7   "An age is never seen to wrap" lost the           minor    The condition (cpl_ready high, visits finding       aging (cpl_ready low runs)
+     condition on cpl_ready: with three due entries in          room) is stated again
+     a set and cpl_ready low for over eight epochs an
+     age wraps (as before the change)
+G8   An RTL comment named a parameter that does not    minor    Comment corrected                                   none needed
+     exist
+==== ================================================= ======== =================================================== ============================
+
+The reader did not check whether a settings operation can take the cycle that
+a forced idle cycle frees. It can: a configuration packet accepted in the
+cycle before holds desc_ready low, and its settings operation fills the next
+slot. The specification now counts 64 cycles for each TIMEOUT or TINY write
+in the bounds. The reader also left out the phase of the timers across slices
+(every slice leaves reset at the same edge, so their timers run in step) and
+the timing of the new logic, which the functional ECO's reports give
+(Paju-FRT run records, Functional ECO). After the review, the timing of the
+first placement of the new logic led to one more change: the counted visit is
+registered before it meets the debt.

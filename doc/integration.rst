@@ -11,6 +11,33 @@ the slice and left the top unchanged (Layout runs, Revision at 900 MHz and
 Revision at 950 MHz). The ports, fields and ordering rules are in the
 Paju-FRT interface.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes when desc_ready falls for a forced idle cycle, and
+nothing else at the ports. In release 1.1 a slice that had taken an
+operation in each of 64 cycles asked for one, so a stream into one slice
+alone (the fragments of one large datagram) was refused once in every 70
+cycles. Each slice now keeps a debt of sweeper visits and asks only when the
+sweep falls behind its deadline (Paju-FRT interface, Aging and Flow
+control):
+
+- After ordinary traffic, a stream into one slice alone is accepted in every
+  cycle for at least 16,128 cycles, which holds every fragment of a largest
+  datagram (8,192), and then with at most one refused cycle in every 64.
+- A forced idle cycle is still one cycle of desc_ready low, two edges after
+  the slice's request, and it still frees a cycle in every slice.
+- The parser must keep taking desc_ready as it comes, with no assumption
+  about where the refused cycles fall.
+- For the policy engine, a due entry is now freed within 49,160 cycles of
+  falling due while cpl_ready is high, where release 1.1 gave 36,864. Both
+  are within the eight epochs that the smallest EPOCH.divider allows.
+  Notices, verdicts and their order are as before.
+
+The change is made in the slice by a functional ECO on the routed slice. The
+slice's ports, pins and outline, and the top's RTL and layout, are those of
+release 1.1, and the slice's timing views differ only in their figures.
+
 Outline and pins
 ----------------
 
