@@ -173,9 +173,10 @@ event                             edge
 a visit falls due                 w + 65 + 64k after a core reset whose first
                                   working edge is w (two band registers, then 63
                                   counts of the timer)
-visit of a free acceptance edge a moves the debt at a + 6 (S0 at a + 3, S2 at a +
-                                  5); the edge is free when no operation for the
-                                  slice was accepted at it
+visit of a free acceptance edge a moves the debt at a + 7 (S0 at a + 3, S2 at a +
+                                  5, the count registered at a + 6); the edge is
+                                  free when no operation for the slice was
+                                  accepted at it
 request at debt edge d            refuses the acceptance at d + 3
 ================================= ==================================================
 

@@ -17,8 +17,9 @@ package frt_model_pkg;
   // A visit first falls due at the debt's edge w + 65 after a core reset whose first working edge
   // is w: the slice leaves reset two edges after the top, and its timer reaches 63 after 63 more.
   localparam int DEBT_FIRST_DUE = 65;
-  // a free acceptance edge reaches S2 five edges later and moves the debt at the sixth
-  localparam int VISIT_DELAY = 6;
+  // a free acceptance edge reaches S2 five edges later, its count is registered at the sixth,
+  // and it moves the debt at the seventh
+  localparam int VISIT_DELAY = 7;
   // the band register and desc_ready's own register lie between a request and the refusal
   localparam int FORCED_DELAY = 3;
   localparam int BUSY_RUN_LIMIT = (DEBT_BOUND + 1) * DEBT_PERIOD + 8;
@@ -937,7 +938,7 @@ package frt_model_pkg;
 
     // Each slice's debt is bounded at its own edges from what the ports show. A visit falls due
     // every 64 edges from the reset's release, and a free acceptance edge gives a visit that can
-    // pay one, six edges later. The lower bound lets every such visit pay. The upper bound lets a
+    // pay one, seven edges later. The lower bound lets every such visit pay. The upper bound lets a
     // visit pay only while the slice cannot hold two expired notices, and only one in any four
     // edges, because a visit that enters S0 within three edges of one that moved the sweeper on
     // reads the old set.
