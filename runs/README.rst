@@ -584,6 +584,116 @@ change for DRC. The status lines of the ten draws are in
 runs/signoff/drc-draws.txt. The top's draws took 46 to 108 minutes each and
 the slice's 20 to 64, depending on the load beside them.
 
+Functional ECO: sweep deadline
+------------------------------
+
+The sweep deadline (Paju-FRT specification, Sweeper) changes the slice's RTL
+after release 1.1, and enters the routed 870 MHz slice of release 1.1 as a
+functional ECO (eco/functional.tcl, make feco). The start is the base slice,
+which the Makefile still builds from the released sweeper and slice
+(rtl/base) and checks by SHA-1 against release 1.1's files
+(runs/release-1.1-base.sha1, make check-base-unchanged). The top's RTL and
+layout are unchanged.
+
+Cells read
+~~~~~~~~~~
+
+The old forced-idle logic is the busy counter (u_sweeper.busy_cycles[0] to
+[5]) and the next state of u_sweeper.idle_request. The script walks back
+from their D pins to registers and ports, and keeps the gates whose every
+load is removed as well: 16 gates and the six counter registers. The
+idle_request register stays, with a new D net. The counter's registers sat
+in one chain, so the register after them (u_lookup.s0_set[3]) takes the net
+that fed the first of them.
+
+The new logic comes from a synthesis of the changed RTL with the project's
+synthesis settings (build/feco/frt_slice/synth.v, also sign-off's files.synth).
+eco/patch.py cuts from it the fan-in of the new registers (u_sweeper.debt,
+debt_timer and counted) and of idle_request's D pin, back to the outputs of
+registers that the base already holds (u_lookup.s2_visit, s2_set, s2_due,
+s2_same_set, s2_epoch and timeout, u_merge.s3_write and s3_state[123:127],
+u_queue.expired, u_sweeper.sweep_set and sweep_clear) and to rst_n: 132 gates
+and 15 registers. The due-way terms of visit_empty account for most of the
+gates. The script finds each of these registers in the routed base by its
+RTL name, and joins rst_n on the reset tree's net of the right polarity
+nearest to the removed cells (net181, past two inverters).
+
+Placement, scan and routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new cell aims at the mean of the pins that it joins. The fill within
+4 um of the aims goes (1,269 fill cells), every base cell is locked, and the
+new cells are legalized into the free sites, within 5.6 um of their aims.
+No base cell moved (the script fails if one does). The new registers are
+SDFHx1 scan flops on the clock leaves of the sweeper's own registers
+(clknet_leaf_11_clk and clknet_leaf_12_clk, now 26 and 42 pins). Each joins
+the chain link ahead of the nearest register, on the shorter chain where
+the two would differ by more than two: 11 go into chain 0 and 4 into chain 1,
+which now hold 1,572 and 1,571 registers (1,567 each before, less the six
+removed). Each takes the scan enable net of the nearest base register, three
+new pins a net at most. A first try put all fifteen on idle_request's enable
+net, and sign-off's electrical check found 32 pins of that net over the
+320 ps slew limit at SS. 207 nets were routed again in an incremental
+session, with no marker, antenna or wiring fault, and the slice was
+extracted again.
+
+A first placement and routing of the new logic timed the path from
+u_merge.s3_state[123] through the due-way compare, the count and the debt to
+idle_request at -5.9 ps at SS; the count is now registered (u_sweeper.counted),
+and the slice meets as before. A second try joined rst_n at the port
+buffer's output, which missed hold at FF by 8.6 ps on the new registers; the
+tree's deeper net meets it.
+
+.. image:: feco_slice.png
+   :width: 400
+
+The picture (feco_slice.png, from reports/feco_layout.png) shows the revised
+slice with the added cells highlighted, in the logic between the key columns
+beside the lookup stage and the sweeper.
+
+============================ ======== ========== ========= ========= ========
+slice at 870 MHz, router     setup SS hold SS    setup FF  hold FF   ends
+============================ ======== ========== ========= ========= ========
+base (release 1.1)           +54.2 ps +30.8 ps   +382.6 ps +11.4 ps  0 failing
+after the functional ECO     +54.2 ps +30.8 ps   +382.6 ps +11.4 ps  0 failing
+============================ ======== ========== ========= ========= ========
+
+============================ ======= ======= ======= ===== ============ =========
+change                       added   removed resized moved nets routed  chains
+============================ ======= ======= ======= ===== ============ =========
+functional ECO, slice        147     22      0       0     207          1,572 and
+                                                                        1,571
+top                          0       0       0       0     0            as before
+============================ ======= ======= ======= ===== ============ =========
+
+checks/eco_touched.py counts 169 of the base's 14,677 slice cells touched
+(1.15%, 147 added and 22 removed) and none at the top. The slice now holds
+14,802 cells. The base had no spare cells, so the change needed base layers
+(cells, fill and wires); the next functional change will too.
+
+Revisions on the revised base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both rounds ran again, unchanged, from the revised slice and the unchanged
+top. At 900 MHz the router reads the revised slice at +15.9 ps setup and
++11.4 ps hold and the top at +112.8 ps and +10.1 ps, so neither round changes
+a cell and the frozen rows of signoff/pending stay. At 950 MHz the revised
+slice starts at -42.6 ps with 98 ends failing (TNS -621.6 ps, against 81 ends
+and -480.5 ps on the released base, the extra ends in the same lookup and
+queue cones), and round 1 changes 261 cells (all resized or swapped to SLVT,
+41 grown and placed again in free sites, none moved) to +15.0 ps setup and
++11.4 ps hold, SLVT 2.6%, 1.76% of the revised slice's 14,802 cells. The
+950 MHz top again meets as routed (+54.3 ps, +10.1 ps) and changes no cell.
+
+===== ======== ===== ======== ======== ========= ======= ===== ===== ====
+level revision round WNS (ps) TNS (ps) hold (ps) resized moved share SLVT
+===== ======== ===== ======== ======== ========= ======= ===== ===== ====
+slice 900 MHz  1     +15.9    0        +11.4     0       0     0%    0.9%
+top   900 MHz  1     +112.8   0        +10.1     0       0     0%    0.9%
+slice 950 MHz  1     +15.0    0        +11.4     261     0     1.76% 2.6%
+top   950 MHz  1     +54.3    0        +10.1     0       0     0%    0.9%
+===== ======== ===== ======== ======== ========= ======= ===== ===== ====
+
 Open items
 ----------
 
