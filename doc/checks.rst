@@ -17,6 +17,16 @@ revision's top sign-off, and then ``check-eco-touched``.
 Sign-off's own frozen check counts the cells touched too, but it refuses a
 start that equals the final layout, which a round without changes gives.
 
+The base's own checks read the revised slice and the top (build/feco), and
+``make signoff`` follows them with ``check-feco-touched``, which counts the
+functional ECO's changes against the base's DEF (the 5% bar that it
+prints is the timing rounds' and does not bind a functional change), and runs
+``check-base-unchanged`` once the base is built, which compares the base's
+netlists, DEF, SPEF, GDS and views with release 1.1's by SHA-1
+(runs/release-1.1-base.sha1). ``make equiv-feco-slice`` proves the revised
+slice's final netlist equivalent to the changed RTL with the equivalence
+checker.
+
 Every check reads the final files of both levels as they stand in build/
 (``finish.v``, ``finish.def``, ``finish.spef``, ``finish.odb`` and the slice's
 views), and prints one line that starts with PASS or FAIL and gives its
@@ -27,23 +37,25 @@ include in tools/ defines.
 Checks
 ------
 
-===================== ========================================== ==================================== ========
-target                measures                                   passes when                          run time
-===================== ========================================== ==================================== ========
-``check-flat-timing`` setup and hold WNS of both levels linked   no slack is negative                 50 s
-                      flat, func and shift modes, SS and FF
-``check-scan-shift``  length and polarity of the top's 17 chains traced and simulated chains agree,    20 s
-                      and the slice's 2, traced and simulated    every flop is on one chain
-``check-reset-sim``   control outputs and idle data after both   no unknown control output, data      5 s
-                      resets at their minimum lengths            zero while its valid is low
-``check-utilization`` slice utilization from its final DEF       54% within 1.5 points                3 s
-``check-slvt``        SLVT share of each level's final netlist   at most 25% at each level            2 s
-``check-clock-trees`` clock skew and insertion delay of each     the figures can be measured          30 s
-                      level at SS and FF
-``check-eco-touched`` cells added, removed, resized and moved by  at most 5% at each level, outline,   5 s
-                      the 900 MHz rounds, against the base's DEF  pins, macros and slices unchanged
-``check-950-touched`` the same for the 950 MHz rounds             as above                             5 s
-===================== ========================================== ==================================== ========
+====================== ========================================== ==================================== ========
+target                 measures                                   passes when                          run time
+====================== ========================================== ==================================== ========
+``check-flat-timing``  setup and hold WNS of both levels linked   no slack is negative                 50 s
+                       flat, func and shift modes, SS and FF
+``check-scan-shift``   length and polarity of the top's 17 chains traced and simulated chains agree,    20 s
+                       and the slice's 2, traced and simulated    every flop is on one chain
+``check-reset-sim``    control outputs and idle data after both   no unknown control output, data      5 s
+                       resets at their minimum lengths            zero while its valid is low
+``check-utilization``  slice utilization from its final DEF       54% within 1.5 points                3 s
+``check-slvt``         SLVT share of each level's final netlist   at most 25% at each level            2 s
+``check-clock-trees``  clock skew and insertion delay of each     the figures can be measured          30 s
+                       level at SS and FF
+``check-eco-touched``  cells added, removed, resized and moved by  at most 5% at each level, outline,   5 s
+                       the 900 MHz rounds, against the base's DEF  pins, macros and slices unchanged
+``check-950-touched``  the same for the 950 MHz rounds             as above                             5 s
+``check-feco-touched`` the functional ECO's changes against       outline, pins and slices unchanged   5 s
+                       release 1.1's base
+====================== ========================================== ==================================== ========
 
 The whole set takes about 80 seconds with four threads.
 
