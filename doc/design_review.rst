@@ -130,13 +130,12 @@ F2   The end bands grew from 5.7 um to 12.5 um, so the minor    None in the layo
 F3   The grid is sized for 7.7 mW a macro (the         minor    None. A grid that meets its share of the drop at    sign-off IR drop at both
      Liberty's 4.7 mW plus the specification's 3 mW),           7.7 mW a macro meets it at 3 mW, since the drop     levels
      not for the specification's 3 mW alone                     grows with the current
-F4   A datagram of 8,192 fragments, all into one       serious  Open. The forced idle cycle after 64 busy cycles    one_slice, a listed miss
-     slice: every 65th cycle is a forced idle cycle,            (D3) is RTL, which stays frozen in this layout      at 0.9859 (open in the
-     so one slice accepts 64 descriptors in 65 cycles           change. The run one_slice measured 69 descriptors   README)
-     (98.5%), against the specification's one a cycle           in 70 cycles, and the interface now states that
-     for back-to-back fragments                                 bound. A forced idle cycle only when the sweep
-                                                                falls behind its deadline would lose at most one
-                                                                cycle in 115
+F4   A datagram of 8,192 fragments, all into one       serious  Closed by the sweep deadline (review below), made   one_slice (every fragment
+     slice: every 65th cycle is a forced idle cycle,            in the routed slice by a functional ECO. A forced   accepted in the cycle it is
+     so one slice accepts 64 descriptors in 65 cycles           idle cycle now comes only when the sweep falls      offered, 0 forced idle
+     (98.5%), against the specification's one a cycle           behind its deadline. The run one_slice measured     cycles, in sign-off's runs),
+     for back-to-back fragments                                 69 descriptors in 70 cycles before the change and   deadline
+                                                                measures 1.0000 with it
 ==== ================================================= ======== =================================================== ============================
 
 Review of the sweep deadline

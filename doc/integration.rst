@@ -36,7 +36,10 @@ control):
 
 The change is made in the slice by a functional ECO on the routed slice. The
 slice's ports, pins and outline, and the top's RTL and layout, are those of
-release 1.1, and the slice's timing views differ only in their figures.
+release 1.1, and the slice's timing views differ only in their figures. The
+routed slice held no spare cells, so the ECO added cells and changed fill and
+wires on the base layers, and a later functional change will need base
+layers too.
 
 Outline and pins
 ----------------
