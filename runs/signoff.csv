@@ -1,7 +1,20 @@
 name,figure,value
 frt_slice,bench_cycles,3340
+frt_slice,bench_deadline_descriptors_per_cycle,0.9844
+frt_slice,bench_deadline_expiry_max_cycles,19716
+frt_slice,bench_deadline_first_forced_idle_cycles,16280
+frt_slice,bench_deadline_flush_forced_idle_cycles,0
+frt_slice,bench_deadline_forced_idle_cycles,240
+frt_slice,bench_deadline_forced_idle_spacing_max,64
+frt_slice,bench_deadline_forced_idle_spacing_min,64
+frt_slice,bench_deadline_held_first_forced_idle_cycles,16306
+frt_slice,bench_deadline_held_forced_idle_cycles,26
+frt_slice,bench_deadline_second_forced_idle_cycles,0
+frt_slice,bench_deadline_sparse_forced_idle_cycles,0
 frt_slice,bench_descriptors_per_cycle,1
 frt_slice,bench_latency_max_cycles,8
+frt_slice,bench_one_slice_descriptors_per_cycle,1
+frt_slice,bench_one_slice_forced_idle_cycles,0
 frt_slice,cell_area_um2,2211.49
 frt_slice,core_area_um2,10517.5
 frt_slice,die_area_um2,10544.7
@@ -15,8 +28,21 @@ frt_slice,synth_cells,11663
 frt_slice,timed_endpoints,14794
 frt_slice,wire_length_um,133173
 frt_slice_950,bench_cycles,3340
+frt_slice_950,bench_deadline_descriptors_per_cycle,0.9844
+frt_slice_950,bench_deadline_expiry_max_cycles,19716
+frt_slice_950,bench_deadline_first_forced_idle_cycles,16280
+frt_slice_950,bench_deadline_flush_forced_idle_cycles,0
+frt_slice_950,bench_deadline_forced_idle_cycles,240
+frt_slice_950,bench_deadline_forced_idle_spacing_max,64
+frt_slice_950,bench_deadline_forced_idle_spacing_min,64
+frt_slice_950,bench_deadline_held_first_forced_idle_cycles,16306
+frt_slice_950,bench_deadline_held_forced_idle_cycles,26
+frt_slice_950,bench_deadline_second_forced_idle_cycles,0
+frt_slice_950,bench_deadline_sparse_forced_idle_cycles,0
 frt_slice_950,bench_descriptors_per_cycle,1
 frt_slice_950,bench_latency_max_cycles,8
+frt_slice_950,bench_one_slice_descriptors_per_cycle,1
+frt_slice_950,bench_one_slice_forced_idle_cycles,0
 frt_slice_950,cell_area_um2,2213.71
 frt_slice_950,core_area_um2,10517.5
 frt_slice_950,die_area_um2,10544.7
@@ -30,8 +56,21 @@ frt_slice_950,synth_cells,11663
 frt_slice_950,timed_endpoints,14794
 frt_slice_950,wire_length_um,133225
 frt_slice_eco,bench_cycles,3340
+frt_slice_eco,bench_deadline_descriptors_per_cycle,0.9844
+frt_slice_eco,bench_deadline_expiry_max_cycles,19716
+frt_slice_eco,bench_deadline_first_forced_idle_cycles,16280
+frt_slice_eco,bench_deadline_flush_forced_idle_cycles,0
+frt_slice_eco,bench_deadline_forced_idle_cycles,240
+frt_slice_eco,bench_deadline_forced_idle_spacing_max,64
+frt_slice_eco,bench_deadline_forced_idle_spacing_min,64
+frt_slice_eco,bench_deadline_held_first_forced_idle_cycles,16306
+frt_slice_eco,bench_deadline_held_forced_idle_cycles,26
+frt_slice_eco,bench_deadline_second_forced_idle_cycles,0
+frt_slice_eco,bench_deadline_sparse_forced_idle_cycles,0
 frt_slice_eco,bench_descriptors_per_cycle,1
 frt_slice_eco,bench_latency_max_cycles,8
+frt_slice_eco,bench_one_slice_descriptors_per_cycle,1
+frt_slice_eco,bench_one_slice_forced_idle_cycles,0
 frt_slice_eco,cell_area_um2,2211.49
 frt_slice_eco,core_area_um2,10517.5
 frt_slice_eco,die_area_um2,10544.7
@@ -45,8 +84,21 @@ frt_slice_eco,synth_cells,11663
 frt_slice_eco,timed_endpoints,14794
 frt_slice_eco,wire_length_um,133173
 frt_top,bench_cycles,3340
+frt_top,bench_deadline_descriptors_per_cycle,0.9844
+frt_top,bench_deadline_expiry_max_cycles,19716
+frt_top,bench_deadline_first_forced_idle_cycles,16280
+frt_top,bench_deadline_flush_forced_idle_cycles,0
+frt_top,bench_deadline_forced_idle_cycles,240
+frt_top,bench_deadline_forced_idle_spacing_max,64
+frt_top,bench_deadline_forced_idle_spacing_min,64
+frt_top,bench_deadline_held_first_forced_idle_cycles,16306
+frt_top,bench_deadline_held_forced_idle_cycles,26
+frt_top,bench_deadline_second_forced_idle_cycles,0
+frt_top,bench_deadline_sparse_forced_idle_cycles,0
 frt_top,bench_descriptors_per_cycle,1
 frt_top,bench_latency_max_cycles,8
+frt_top,bench_one_slice_descriptors_per_cycle,1
+frt_top,bench_one_slice_forced_idle_cycles,0
 frt_top,cell_area_um2,3761.23
 frt_top,core_area_um2,118858
 frt_top,die_area_um2,118892
@@ -61,8 +113,21 @@ frt_top,synth_cells,15929
 frt_top,timed_endpoints,25344
 frt_top,wire_length_um,366989
 frt_top_950,bench_cycles,3340
+frt_top_950,bench_deadline_descriptors_per_cycle,0.9844
+frt_top_950,bench_deadline_expiry_max_cycles,19716
+frt_top_950,bench_deadline_first_forced_idle_cycles,16280
+frt_top_950,bench_deadline_flush_forced_idle_cycles,0
+frt_top_950,bench_deadline_forced_idle_cycles,240
+frt_top_950,bench_deadline_forced_idle_spacing_max,64
+frt_top_950,bench_deadline_forced_idle_spacing_min,64
+frt_top_950,bench_deadline_held_first_forced_idle_cycles,16306
+frt_top_950,bench_deadline_held_forced_idle_cycles,26
+frt_top_950,bench_deadline_second_forced_idle_cycles,0
+frt_top_950,bench_deadline_sparse_forced_idle_cycles,0
 frt_top_950,bench_descriptors_per_cycle,1
 frt_top_950,bench_latency_max_cycles,8
+frt_top_950,bench_one_slice_descriptors_per_cycle,1
+frt_top_950,bench_one_slice_forced_idle_cycles,0
 frt_top_950,cell_area_um2,3761.23
 frt_top_950,core_area_um2,118858
 frt_top_950,die_area_um2,118892
@@ -77,8 +142,21 @@ frt_top_950,synth_cells,15929
 frt_top_950,timed_endpoints,25344
 frt_top_950,wire_length_um,366989
 frt_top_eco,bench_cycles,3340
+frt_top_eco,bench_deadline_descriptors_per_cycle,0.9844
+frt_top_eco,bench_deadline_expiry_max_cycles,19716
+frt_top_eco,bench_deadline_first_forced_idle_cycles,16280
+frt_top_eco,bench_deadline_flush_forced_idle_cycles,0
+frt_top_eco,bench_deadline_forced_idle_cycles,240
+frt_top_eco,bench_deadline_forced_idle_spacing_max,64
+frt_top_eco,bench_deadline_forced_idle_spacing_min,64
+frt_top_eco,bench_deadline_held_first_forced_idle_cycles,16306
+frt_top_eco,bench_deadline_held_forced_idle_cycles,26
+frt_top_eco,bench_deadline_second_forced_idle_cycles,0
+frt_top_eco,bench_deadline_sparse_forced_idle_cycles,0
 frt_top_eco,bench_descriptors_per_cycle,1
 frt_top_eco,bench_latency_max_cycles,8
+frt_top_eco,bench_one_slice_descriptors_per_cycle,1
+frt_top_eco,bench_one_slice_forced_idle_cycles,0
 frt_top_eco,cell_area_um2,3761.23
 frt_top_eco,core_area_um2,118858
 frt_top_eco,die_area_um2,118892
