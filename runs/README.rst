@@ -667,7 +667,11 @@ top                          0       0       0       0     0            as befor
 ============================ ======= ======= ======= ===== ============ =========
 
 checks/eco_touched.py counts 169 of the base's 14,677 slice cells touched
-(1.15%, 147 added and 22 removed) and none at the top. The slice now holds
+(1.15%, 147 added and 22 removed) and none at the top. Sign-off's frozen
+check counts the same cells and 256 nets rerouted, where the script counts
+the 207 nets whose wires it destroyed. The other 49 are likely nets beside
+them that the detailed router moved while it cleared its markers; that was
+not checked net by net. The slice now holds
 14,802 cells. The base had no spare cells, so the change needed base layers
 (cells, fill and wires); the next functional change will too.
 
@@ -681,7 +685,9 @@ a cell and the frozen rows of signoff/pending stay. At 950 MHz the revised
 slice starts at -42.6 ps with 98 ends failing (TNS -621.6 ps, against 81 ends
 and -480.5 ps on the released base, the extra ends in the same lookup and
 queue cones), and round 1 changes 261 cells (all resized or swapped to SLVT,
-41 grown and placed again in free sites, none moved) to +15.0 ps setup and
+41 grown and legalized again in free sites, 10 of which the legalizer
+shifted, by sign-off's frozen count, which checks/eco_touched.py counts as
+resized alone) to +15.0 ps setup and
 +11.4 ps hold, SLVT 2.6%, 1.76% of the revised slice's 14,802 cells. The
 950 MHz top again meets as routed (+54.3 ps, +10.1 ps) and changes no cell.
 
@@ -690,7 +696,7 @@ level revision round WNS (ps) TNS (ps) hold (ps) resized moved share SLVT
 ===== ======== ===== ======== ======== ========= ======= ===== ===== ====
 slice 900 MHz  1     +15.9    0        +11.4     0       0     0%    0.9%
 top   900 MHz  1     +112.8   0        +10.1     0       0     0%    0.9%
-slice 950 MHz  1     +15.0    0        +11.4     261     0     1.76% 2.6%
+slice 950 MHz  1     +15.0    0        +11.4     261     10    1.76% 2.6%
 top   950 MHz  1     +54.3    0        +10.1     0       0     0%    0.9%
 ===== ======== ===== ======== ======== ========= ======= ===== ===== ====
 
