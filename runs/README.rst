@@ -700,6 +700,79 @@ slice 950 MHz  1     +15.0    0        +11.4     261     10    1.76% 2.6%
 top   950 MHz  1     +54.3    0        +10.1     0       0     0%    0.9%
 ===== ======== ===== ======== ======== ========= ======= ===== ===== ====
 
+Release 1.2
+-----------
+
+Release 1.2 is commit e14eae3. ``make signoff THREADS=6`` from a clean
+checkout of it rebuilt release 1.1's base and found its 18 listed files
+(synthesized netlists, DEF, netlists, SPEF, GDS and views of both levels)
+equal to release 1.1's by SHA-1, made the functional ECO and the two
+revisions, and ran the sign-off runs, own checks, proofs and hand-off views
+two at a time. Every layout file of this build (59 files: netlists, DEF,
+SPEF, GDS and views of the base, the revised base and both revisions) equals
+the working build's of the runs above by SHA-1.
+
+A first release run, of commit 268eb0a, failed sign-off's record check in
+frt_slice_eco (runs/signoff/frt_slice_eco-run6.txt): the runs one_slice and
+deadline print FIGURE lines that runs/signoff.csv had no rows for. It was
+stopped, the rows were written with ``signoff run --only bench --record``
+for each configuration (the other figures were within 2% of their rows),
+and e14eae3 holds them.
+
+========= ======== ============ ========== ========= ======= ======== =====================================
+level     revision verdict      setup (ps) hold (ps) IR drop power    excerpt
+========= ======== ============ ========== ========= ======= ======== =====================================
+frt_slice 870 MHz  SIGNOFF PASS +71.0      +10.7     1.18%   96.4 mW  frt_slice-run9.txt
+frt_top   870 MHz  SIGNOFF PASS +133.5     +9.5      0.87%   779 mW   frt_top-run8.txt
+frt_slice 900 MHz  SIGNOFF OPEN +32.7      +10.7     1.22%   98.4 mW  frt_slice_eco-run7.txt (frozen, tool)
+frt_top   900 MHz  not finished                                       none
+frt_slice 950 MHz  SIGNOFF PASS +26.5      +10.7     1.29%   101.8 mW frt_slice_950-run4.txt (working
+                                                                      build, the same verdict and figures
+                                                                      as the release run's)
+frt_top   950 MHz  not run                                            none
+========= ======== ============ ========== ========= ======= ======== =====================================
+
+The revised slice passed every check, frozen included (4 of 4 items:
+ports, pins, pin order and outline; 147 cells added, 22 removed, none
+resized or moved, 256 nets rerouted), with mutants at 96.7% and 90% and
+the runs one_slice (1.0000 descriptors a cycle, 0 forced idle cycles) and
+deadline in its bench. The unchanged top passed every check against the
+revised slice's views, its levels check reading the slice's PASS, with
+mutants at 96.7% and 100%. The 900 MHz slice is OPEN on frozen alone, as in
+release 1.1. The 950 MHz slice reads +26.5 ps setup at 1.0526 ns (+28.6 ps
+on release 1.1's base). The 900 MHz top's run had reached DRC, and the
+950 MHz top's had not started, when this record was written; the record
+check passed in every finished run.
+
+``signoff run --release`` ran on a second clean checkout of e14eae3 whose
+build held the release run's layouts: frt_slice and frt_slice_950 SIGNOFF
+PASS, frt_slice_eco SIGNOFF FAIL on frozen alone
+(``runs/signoff/*-release-e14eae3.txt``). The tops' --release runs were
+started after them and stopped unfinished, to leave the machine to the
+release run; they are open.
+
+The own checks ran in the working build, whose layouts equal the release
+run's, with the release run's top constraints (the 950 MHz top's from a
+working-build sign-off run stopped after its timing checks). All pass:
+
+======== ==================== ================ ========== ============ ============ =====================
+revision flat timing          scan shift       reset sim  utilization  SLVT         cells touched
+======== ==================== ================ ========== ============ ============ =====================
+870 MHz  +54.2 ps, +10.1 ps   1,571 to 1,572   pass       53.71%       0.9%, 0.9%   169 slice (1.15%),
+                              slice, 9 to                                           0 top (functional)
+                              1,913 top
+900 MHz  +15.9 ps, +10.1 ps   the same         pass       53.71%       0.9%, 0.9%   0 and 0
+950 MHz  +15.0 ps, +10.1 ps   the same         pass       53.73%       2.6%, 0.9%   261 slice (1.76%), 0
+======== ==================== ================ ========== ============ ============ =====================
+
+The clock trees are within 0.5 ps of release 1.1's at both levels (slice
+skew 18.5 ps at SS with the new sinks, top insertion 449.5 ps at SS). The
+equivalence checker proved the revised slice (make equiv-feco-slice) and
+the four rounds' netlists (equiv-eco-slice, equiv-eco-top, equiv-950-slice,
+equiv-950-top) EQUIVALENT in the working build, and make handoff wrote the
+three revisions' views there.
+
+
 Open items
 ----------
 
@@ -710,6 +783,8 @@ Open items
 - The slice's route stage still repairs design rules after timing. It
   inserts few buffers there, and its order was left as it was.
 - The decaps add leakage that no power figure has counted yet.
+- The functional ECO needed base layers, because the routed slice had no
+  spare cells; the next functional change will need them too.
 - DRC reads a draw of windows at each level. The further draws of the
   section above add to what is seen, but a marker in a window that no draw
   took is not seen.
