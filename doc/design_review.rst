@@ -202,6 +202,6 @@ slot. The specification now counts 64 cycles for each TIMEOUT or TINY write
 in the bounds. The reader also left out the phase of the timers across slices
 (every slice leaves reset at the same edge, so their timers run in step) and
 the timing of the new logic, which the functional ECO's reports give
-(Paju-FRT run records, Functional ECO). After the review, the timing of the
+(Layout runs, Functional ECO: sweep deadline). After the review, the timing of the
 first placement of the new logic led to one more change: the counted visit is
 registered before it meets the debt.
