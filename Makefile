@@ -180,8 +180,11 @@ $(FECO_SLICE)/finish.gds: $(FECO_SLICE)/finish.odb flow/gds.py
 	$(call STREAM,$(FECO_SLICE)/finish.def,$@)
 	ln -f $@ $(FECO_SLICE)/final.gds
 
-# the top's own files, linked, and its views and GDS with the revised slice
-$(FECO_TOP)/finish.odb: $(TOP)/finish.odb $(TOP)/finish.spef
+# the top's own files, linked, and its views and GDS with the revised slice;
+# the links carry the dates of the top's files, so the top's SPEF, which the
+# same recipe writes after finish.odb, is left out: else they were remade at
+# every make
+$(FECO_TOP)/finish.odb: $(TOP)/finish.odb
 	mkdir -p $(@D)/reports
 	for file in finish.def finish.v finish.spef finish.odb; do ln -f $(TOP)/$$file $(@D)/$$file; done
 
