@@ -708,9 +708,15 @@ checkout of it rebuilt release 1.1's base and found its 18 listed files
 (synthesized netlists, DEF, netlists, SPEF, GDS and views of both levels)
 equal to release 1.1's by SHA-1, made the functional ECO and the two
 revisions, and ran the sign-off runs, own checks, proofs and hand-off views
-two at a time. Every layout file of this build (59 files: netlists, DEF,
-SPEF, GDS and views of the base, the revised base and both revisions) equals
-the working build's of the runs above by SHA-1.
+two at a time. It was stopped in the 900 MHz top's sign-off, at DRC. That
+run and the 950 MHz top's were then run in the same checkout and build by
+the same command at five threads (``signoff run -j 5``), followed by the own
+checks of the three revisions (``make signoff-checks``,
+``check-feco-touched``, ``signoff-checks-eco``, ``signoff-checks-950``) and
+``make handoff``, which the stop had cut off. Every layout file of this
+build (59 files: netlists, DEF, SPEF, GDS and views of the base, the revised
+base and both revisions) equals the working build's of the runs above by
+SHA-1.
 
 A first release run, of commit 268eb0a, failed sign-off's record check in
 frt_slice_eco (runs/signoff/frt_slice_eco-run6.txt): the runs one_slice and
@@ -725,11 +731,12 @@ level     revision verdict      setup (ps) hold (ps) IR drop power    excerpt
 frt_slice 870 MHz  SIGNOFF PASS +71.0      +10.7     1.18%   96.4 mW  frt_slice-run9.txt
 frt_top   870 MHz  SIGNOFF PASS +133.5     +9.5      0.87%   779 mW   frt_top-run8.txt
 frt_slice 900 MHz  SIGNOFF OPEN +32.7      +10.7     1.22%   98.4 mW  frt_slice_eco-run7.txt (frozen, tool)
-frt_top   900 MHz  not finished                                       none
+frt_top   900 MHz  SIGNOFF OPEN +114.4     +9.5      0.88%   796 mW   frt_top_eco-run6.txt (frozen, tool;
+                                                                      levels)
 frt_slice 950 MHz  SIGNOFF PASS +26.5      +10.7     1.29%   101.8 mW frt_slice_950-run4.txt (working
                                                                       build, the same verdict and figures
                                                                       as the release run's)
-frt_top   950 MHz  not run                                            none
+frt_top   950 MHz  SIGNOFF OPEN +71.4      +9.5      0.91%   824 mW   frt_top_950-run3.txt (frozen, tool)
 ========= ======== ============ ========== ========= ======= ======== =====================================
 
 The revised slice passed every check, frozen included (4 of 4 items:
@@ -740,20 +747,23 @@ deadline in its bench. The unchanged top passed every check against the
 revised slice's views, its levels check reading the slice's PASS, with
 mutants at 96.7% and 100%. The 900 MHz slice is OPEN on frozen alone, as in
 release 1.1. The 950 MHz slice reads +26.5 ps setup at 1.0526 ns (+28.6 ps
-on release 1.1's base). The 900 MHz top's run had reached DRC, and the
-950 MHz top's had not started, when this record was written; the record
-check passed in every finished run.
+on release 1.1's base). The 900 MHz and 950 MHz tops passed every check
+but frozen, whose start equals their final layout (their rows in
+signoff/pending), and the 900 MHz top's levels check, which reads its
+slice's OPEN; their figures equal release 1.1's. The record check passed
+in all six runs.
 
 ``signoff run --release`` ran on a second clean checkout of e14eae3 whose
-build held the release run's layouts: frt_slice and frt_slice_950 SIGNOFF
-PASS, frt_slice_eco SIGNOFF FAIL on frozen alone
-(``runs/signoff/*-release-e14eae3.txt``). The tops' --release runs were
-started after them and stopped unfinished, to leave the machine to the
-release run; they are open.
+build held the release run's layouts, the slices before the tops: frt_slice,
+frt_top and frt_slice_950 SIGNOFF PASS, frt_slice_eco SIGNOFF FAIL on frozen
+alone, frt_top_eco SIGNOFF FAIL on frozen and on levels (which reads the
+900 MHz slice's FAIL), and frt_top_950 SIGNOFF FAIL on frozen alone
+(``runs/signoff/*-release-e14eae3.txt``). A --release run counts no pending
+row, so the tool: rows of the frozen check stand as failures there.
 
-The own checks ran in the working build, whose layouts equal the release
-run's, with the release run's top constraints (the 950 MHz top's from a
-working-build sign-off run stopped after its timing checks). All pass:
+The own checks ran in the release run's build, with the constraints of its
+top sign-offs, and in the working build, whose layouts equal the release
+run's, with the same figures. All pass:
 
 ======== ==================== ================ ========== ============ ============ =====================
 revision flat timing          scan shift       reset sim  utilization  SLVT         cells touched
@@ -769,7 +779,7 @@ The clock trees are within 0.5 ps of release 1.1's at both levels (slice
 skew 18.5 ps at SS with the new sinks, top insertion 449.5 ps at SS). The
 equivalence checker proved the revised slice (make equiv-feco-slice) and
 the four rounds' netlists (equiv-eco-slice, equiv-eco-top, equiv-950-slice,
-equiv-950-top) EQUIVALENT in the working build, and make handoff wrote the
+equiv-950-top) EQUIVALENT in the release run, and make handoff wrote the
 three revisions' views there.
 
 
