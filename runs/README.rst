@@ -584,6 +584,35 @@ change for DRC. The status lines of the ten draws are in
 runs/signoff/drc-draws.txt. The top's draws took 46 to 108 minutes each and
 the slice's 20 to 64, depending on the load beside them.
 
+The revised slices of release 1.2, whose functional ECO and 950 MHz round
+routed some nets again, got draws of their own, with the same command on
+the working build (whose layouts equal release 1.2's release run's by
+SHA-1), at commit be43dd7: seeds 1 to 3 of frt_slice at five threads, then
+seeds 4 to 6 of frt_slice and 1 to 3 of frt_slice_950 at two threads, six
+at a time.
+
+============= ==== ============= ============ =============================
+configuration seed windows       verdict      markers in stock-block rules
+============= ==== ============= ============ =============================
+frt_slice     1    36 of 117     PASS (3/3)   17,287 in 11 rules
+frt_slice     2    36 of 117     PASS (3/3)   17,021 in 11 rules
+frt_slice     3    36 of 117     PASS (3/3)   17,313 in 11 rules
+frt_slice     4    36 of 117     PASS (3/3)   17,635 in 11 rules
+frt_slice     5    36 of 117     PASS (3/3)   17,569 in 11 rules
+frt_slice     6    36 of 117     PASS (3/3)   16,512 in 11 rules
+frt_slice_950 1    36 of 117     PASS (3/3)   17,276 in 11 rules
+frt_slice_950 2    36 of 117     PASS (3/3)   17,053 in 11 rules
+frt_slice_950 3    36 of 117     PASS (3/3)   17,307 in 11 rules
+============= ==== ============= ============ =============================
+
+No draw found a marker in a judged rule. The counts in the stock-block
+rules differ from the base's draws of the same seed by 22 to 203; they
+were not read. As above, which
+windows the draws share is not reported, and a window that no draw took is
+not checked. The status lines are in runs/signoff/drc-draws-revised.txt.
+The draws took 7 minutes each at five threads, three at a time, and 16 to
+17 minutes at two threads, six at a time.
+
 Functional ECO: sweep deadline
 ------------------------------
 
