@@ -607,9 +607,8 @@ frt_slice_950 3    36 of 117     PASS (3/3)   17,307 in 11 rules
 
 No draw found a marker in a judged rule. The counts in the stock-block
 rules differ from the base's draws of the same seed by 22 to 203; they
-were not read. As above, which
-windows the draws share is not reported, and a window that no draw took is
-not checked. The status lines are in runs/signoff/drc-draws-revised.txt.
+were not read. As above, which windows the draws share is not reported,
+and a window that no draw took is not checked. The status lines are in runs/signoff/drc-draws-revised.txt.
 The draws took 7 minutes each at five threads, three at a time, and 16 to
 17 minutes at two threads, six at a time.
 
@@ -779,7 +778,9 @@ release 1.1. The 950 MHz slice reads +26.5 ps setup at 1.0526 ns (+28.6 ps
 on release 1.1's base). The 900 MHz and 950 MHz tops passed every check
 but frozen, whose start equals their final layout (their rows in
 signoff/pending), and the 900 MHz top's levels check, which reads its
-slice's OPEN; their figures equal release 1.1's. The record check passed
+slice's OPEN. Their setup, hold and IR drop equal release 1.1's, and their
+power is within 0.2 mW of it (795.6 and 823.8 mW against 795.4 and
+823.6 mW), each slice counting with its own run. The record check passed
 in all six runs.
 
 ``signoff run --release`` ran on a second clean checkout of e14eae3 whose
