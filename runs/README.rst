@@ -589,7 +589,8 @@ routed some nets again, got draws of their own, with the same command on
 the working build (whose layouts equal release 1.2's release run's by
 SHA-1), at commit be43dd7: seeds 1 to 3 of frt_slice at five threads, then
 seeds 4 to 6 of frt_slice and 1 to 3 of frt_slice_950 at two threads, six
-at a time.
+at a time. Then, at commit fec2e9d, seeds 1 and 2 of frt_top, whose GDS
+holds the revised slice, at seven threads, two at a time.
 
 ============= ==== ============= ============ =============================
 configuration seed windows       verdict      markers in stock-block rules
@@ -603,14 +604,17 @@ frt_slice     6    36 of 117     PASS (3/3)   16,512 in 11 rules
 frt_slice_950 1    36 of 117     PASS (3/3)   17,276 in 11 rules
 frt_slice_950 2    36 of 117     PASS (3/3)   17,053 in 11 rules
 frt_slice_950 3    36 of 117     PASS (3/3)   17,307 in 11 rules
+frt_top       1    247 of 1,232  PASS (3/3)   160,852 in 13 rules
+frt_top       2    247 of 1,232  PASS (3/3)   161,713 in 13 rules
 ============= ==== ============= ============ =============================
 
 No draw found a marker in a judged rule. The counts in the stock-block
-rules differ from the base's draws of the same seed by 22 to 203; they
+rules differ from the base's draws of the same seed by 6 to 203; they
 were not read. As above, which windows the draws share is not reported,
 and a window that no draw took is not checked. The status lines are in runs/signoff/drc-draws-revised.txt.
-The draws took 7 minutes each at five threads, three at a time, and 16 to
-17 minutes at two threads, six at a time.
+The slice's draws took 7 minutes each at five threads, three at a time, and
+16 to 17 minutes at two threads, six at a time; the top's took 39 minutes
+each.
 
 Functional ECO: sweep deadline
 ------------------------------
