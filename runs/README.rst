@@ -611,7 +611,9 @@ frt_top       2    247 of 1,232  PASS (3/3)   161,713 in 13 rules
 No draw found a marker in a judged rule. The counts in the stock-block
 rules differ from the base's draws of the same seed by 6 to 203; they
 were not read. As above, which windows the draws share is not reported,
-and a window that no draw took is not checked. The status lines are in runs/signoff/drc-draws-revised.txt.
+and a window that no draw took is not checked. The status lines are in
+runs/signoff/drc-draws-revised.txt, cut from the draws' logs by
+``runs/excerpt.py --sections``.
 The slice's draws took 7 minutes each at five threads, three at a time, and
 16 to 17 minutes at two threads, six at a time; the top's took 39 minutes
 each.
