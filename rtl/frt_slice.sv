@@ -209,6 +209,7 @@ module frt_slice
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     frt_sram u_key_hi (
       .clk(clk),
+      .scan_en(scan_en),
       .read_enable(read_enable),
       .read_address(read_address),
       .read_data(key_hi_data[w]),
@@ -219,6 +220,7 @@ module frt_slice
 
     frt_sram u_key_lo (
       .clk(clk),
+      .scan_en(scan_en),
       .read_enable(read_enable),
       .read_address(read_address),
       .read_data(key_lo_data[w]),
@@ -229,6 +231,7 @@ module frt_slice
 
     frt_sram u_state_hi (
       .clk(clk),
+      .scan_en(scan_en),
       .read_enable(read_enable),
       .read_address(read_address),
       .read_data(state_hi_data[w]),
@@ -239,6 +242,7 @@ module frt_slice
 
     frt_sram u_state_lo (
       .clk(clk),
+      .scan_en(scan_en),
       .read_enable(read_enable),
       .read_address(read_address),
       .read_data(state_lo_data[w]),
