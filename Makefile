@@ -24,10 +24,6 @@ KIT_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef \
 
 # design
 RTL := rtl/frt_pkg.sv $(filter-out rtl/frt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-# The base layout, which the functional ECO starts from, is built from the
-# released sweeper and slice, so that it stays release 1.1's byte for byte.
-RELEASED_UNITS := rtl/frt_slice.sv rtl/frt_sweeper.sv
-RTL_BASE := $(foreach file,$(RTL),$(if $(filter $(RELEASED_UNITS),$(file)),$(patsubst rtl/%,rtl/base/%,$(file)),$(file)))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
 # Synthesis aims at the 900 MHz revision, because its ECO may add no register.
@@ -39,17 +35,17 @@ TOP := build/frt_top
 LAYOUT = FRT_BUILD=$(1) FRT_THREADS=$(FLOW_THREADS) FRT_ROUTER_SETTINGS=$(ROUTER_SETTINGS) $(ROUTER) $(2) > $(1)/$(basename $(notdir $(2))).log 2>&1 \
   || { tail -30 $(1)/$(basename $(notdir $(2))).log; exit 1; }
 
-.PHONY: check-docs feco equiv-feco-slice check-feco-touched check-base-unchanged eco eco-950 equiv-950-slice equiv-950-top equiv-eco-slice equiv-eco-top views-top handoff gates-slice all sim synth-slice synth-top floorplan-slice place-slice cts-slice route-slice finish-slice views-slice \
+.PHONY: check-docs equiv-base-slice eco eco-950 equiv-950-slice equiv-950-top equiv-eco-slice equiv-eco-top views-top handoff gates-slice all sim synth-slice synth-top floorplan-slice place-slice cts-slice route-slice finish-slice views-slice \
   floorplan-top place-top cts-top route-top finish-top equiv-slice bench-slice bench-top early-slice early-top check-floorplan cell-counts ci signoff clean
 
 all: place-slice synth-top
 
 # synthesis
 
-$(SLICE)/synth.v $(TOP)/synth.v: build/%/synth.v: $(RTL_BASE) constraints/%.func.sdc tools/synth.tcl tools/tools.mk
+$(SLICE)/synth.v $(TOP)/synth.v: build/%/synth.v: $(RTL) constraints/%.func.sdc tools/synth.tcl tools/tools.mk
 	rm -rf build/$*/stages
 	mkdir -p build/$*/reports
-	$(call synthesize,$*,build/$*,$(RTL_BASE)) > build/$*/synth.log 2>&1 || { tail -30 build/$*/synth.log; exit 1; }
+	$(call synthesize,$*,build/$*,$(RTL)) > build/$*/synth.log 2>&1 || { tail -30 build/$*/synth.log; exit 1; }
 	$(call synth_summary,build/$*/synth.log)
 
 synth-slice: $(SLICE)/synth.v
@@ -147,75 +143,6 @@ $(TOP)/finish.gds: $(TOP)/finish.odb $(SLICE)/finish.gds flow/gds.py
 finish-slice: $(SLICE)/finish.gds
 finish-top: $(TOP)/finish.gds
 
-# Functional ECO
-# The sweep deadline enters the routed base by a functional ECO: the old
-# forced-idle cells go, the new logic, cut from a synthesis of the revised
-# slice, goes into free sites beside the cells that it joins, its registers
-# join the scan chains, and the changed nets are routed again. The top keeps
-# the base's layout and is timed against the revised slice's views.
-FECO := build/feco
-FECO_SLICE := $(FECO)/frt_slice
-FECO_TOP := $(FECO)/frt_top
-
-$(FECO_SLICE)/synth.v: $(RTL) constraints/frt_slice.func.sdc tools/synth.tcl tools/tools.mk
-	rm -rf $(@D)/stages
-	mkdir -p $(@D)/reports
-	$(call synthesize,frt_slice,$(@D),$(RTL)) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
-	$(call synth_summary,$(@D)/synth.log)
-
-# the sweeper's registers that the change adds, and idle_request, whose next state changes
-FECO_REGISTERS := u_sweeper.debt_timer[ u_sweeper.debt[ u_sweeper.counted$$ u_sweeper.idle_request$$
-$(FECO_SLICE)/patch.tcl: $(FECO_SLICE)/synth.v eco/patch.py
-	python3 eco/patch.py $< $(foreach register,$(FECO_REGISTERS),'$(register)') > $@
-
-$(FECO_SLICE)/finish.odb: $(SLICE)/finish.odb $(SLICE)/finish.spef $(FECO_SLICE)/patch.tcl eco/base.tcl eco/functional.tcl \
-  eco/feco_image.tcl
-	mkdir -p $(@D)/reports && FRT_LEVEL=slice FRT_BASE=$(SLICE) FRT_PATCH=$(FECO_SLICE)/patch.tcl FRT_CLK_PERIOD=1149.4 \
-	  $(call LAYOUT,$(FECO_SLICE),eco/functional.tcl)
-
-$(FECO_SLICE)/views/frt_slice.lef: $(FECO_SLICE)/finish.odb flow/slice/views.tcl
-	$(call LAYOUT,$(FECO_SLICE),flow/slice/views.tcl)
-
-$(FECO_SLICE)/finish.gds: $(FECO_SLICE)/finish.odb flow/gds.py
-	$(call STREAM,$(FECO_SLICE)/finish.def,$@)
-	ln -f $@ $(FECO_SLICE)/final.gds
-
-# the top's own files, linked, and its views and GDS with the revised slice;
-# the links carry the dates of the top's files, so the top's SPEF, which the
-# same recipe writes after finish.odb, is left out: else they were remade at
-# every make
-$(FECO_TOP)/finish.odb: $(TOP)/finish.odb
-	mkdir -p $(@D)/reports
-	for file in finish.def finish.v finish.spef finish.odb; do ln -f $(TOP)/$$file $(@D)/$$file; done
-
-$(FECO_TOP)/views/frt_top.lef: $(FECO_TOP)/finish.odb $(FECO_SLICE)/views/frt_slice.lef flow/top/views.tcl
-	FRT_SLICE_VIEWS=$(FECO_SLICE)/views $(call LAYOUT,$(FECO_TOP),flow/top/views.tcl)
-
-$(FECO_TOP)/finish.gds: $(FECO_TOP)/finish.odb $(FECO_SLICE)/finish.gds flow/gds.py
-	$(call STREAM,$(FECO_TOP)/finish.def,$@,$(FECO_SLICE)/views/frt_slice.lef,$(FECO_SLICE)/finish.gds)
-	ln -f $@ $(FECO_TOP)/final.gds
-
-feco: $(FECO_SLICE)/finish.gds $(FECO_SLICE)/views/frt_slice.lef $(FECO_TOP)/finish.gds $(FECO_TOP)/views/frt_top.lef
-
-# the revised slice against the changed RTL, and the cells and nets that the
-# change touched against the base
-equiv-feco-slice: export EQUIV_JOB = $(call equiv_job,frt_slice)
-equiv-feco-slice: $(FECO_SLICE)/finish.odb
-	$(call EQUIV_START,$(FECO_SLICE)/equiv,$(FECO_SLICE)/stages,frt_slice,$(RTL))
-	$(SCAN_OUT_OFF) $(FECO_SLICE)/finish.v > $(FECO_SLICE)/equiv/in/netlist.v
-	$(call EQUIV_FINISH,$(FECO_SLICE)/equiv)
-
-# The functional ECO starts from release 1.1's layout, whose files are listed
-# by SHA-1 in runs/release-1.1-base.sha1 (sha1sum of release 1.1's build).
-BASE_FILES := $(foreach level,frt_slice frt_top,$(foreach file,synth.v finish.def finish.v finish.spef finish.gds \
-  views/$(level).lef views/$(level)_ss.lib views/$(level)_tt.lib views/$(level)_ff.lib,build/$(level)/$(file)))
-check-base-unchanged: $(BASE_FILES)
-	sha1sum --strict -c runs/release-1.1-base.sha1
-
-check-feco-touched:
-	python3 checks/eco_touched.py frt_slice=$(SLICE)/finish.def,$(FECO_SLICE)/finish.def \
-	  frt_top=$(TOP)/finish.def,$(FECO_TOP)/finish.def
-
 # Revisions
 # Each round times the routed base at the revision's period and writes the
 # revision's database. The top's round, views and GDS take the revision's
@@ -227,8 +154,8 @@ check-feco-touched:
 # which reads the sign-off of frt_top_NAME). The first of ROUND_SCRIPTS runs
 # the round and the others are the files it reads.
 define REVISION
-$(2)/frt_slice/finish.odb: $$(FECO_SLICE)/finish.odb $$(FECO_SLICE)/finish.spef eco/base.tcl $(4)
-	mkdir -p $$(@D)/reports && FRT_LEVEL=slice FRT_BASE=$$(FECO_SLICE) FRT_CLK_PERIOD=$(3) \
+$(2)/frt_slice/finish.odb: $$(SLICE)/finish.odb $$(SLICE)/finish.spef eco/base.tcl $(4)
+	mkdir -p $$(@D)/reports && FRT_LEVEL=slice FRT_BASE=$$(SLICE) FRT_CLK_PERIOD=$(3) \
 	  $$(call LAYOUT,$$(@D),$(firstword $(4)))
 
 $(2)/frt_slice/views/frt_slice.lef: $(2)/frt_slice/finish.odb flow/slice/views.tcl
@@ -253,7 +180,7 @@ $(5): $(2)/frt_slice/finish.gds $(2)/frt_top/finish.gds
 
 equiv-$(1)-slice: export EQUIV_JOB = $$(call equiv_job,frt_slice)
 equiv-$(1)-slice: $(2)/frt_slice/finish.odb
-	$$(call EQUIV_START,$(2)/frt_slice/equiv,$$(FECO_SLICE)/stages,frt_slice,$$(RTL))
+	$$(call EQUIV_START,$(2)/frt_slice/equiv,$$(SLICE)/stages,frt_slice,$$(RTL))
 	$$(SCAN_OUT_OFF) $(2)/frt_slice/finish.v > $(2)/frt_slice/equiv/in/netlist.v
 	$$(call EQUIV_FINISH,$(2)/frt_slice/equiv)
 
@@ -269,7 +196,7 @@ equiv-$(1)-top: $(2)/frt_top/finish.odb
 
 # the cells that the rounds touched, against the specification's 5% at each level
 check-$(1)-touched:
-	python3 checks/eco_touched.py frt_slice=$$(FECO_SLICE)/finish.def,$(2)/frt_slice/finish.def \
+	python3 checks/eco_touched.py frt_slice=$$(SLICE)/finish.def,$(2)/frt_slice/finish.def \
 	  frt_top=$$(TOP)/finish.def,$(2)/frt_top/finish.def
 
 signoff-checks-$(1):
@@ -312,12 +239,12 @@ HANDOFF_LEVEL = mkdir -p $(1) && \
     { $(if $(4),echo 'set ::frt_clk_period $(4)';) cat constraints/$(3).$$mode.sdc; } > $(1)/$(3).$$mode.sdc; \
   done
 
-handoff: $(FECO_SLICE)/finish.gds $(FECO_SLICE)/views/frt_slice.lef $(FECO_TOP)/finish.gds $(FECO_TOP)/views/frt_top.lef \
+handoff: $(SLICE)/finish.gds $(SLICE)/views/frt_slice.lef $(TOP)/finish.gds $(TOP)/views/frt_top.lef \
   $(SLICE_ECO)/finish.gds $(SLICE_ECO)/views/frt_slice.lef $(TOP_ECO)/finish.gds $(TOP_ECO)/views/frt_top.lef \
   $(SLICE_950)/finish.gds $(SLICE_950)/views/frt_slice.lef $(TOP_950)/finish.gds $(TOP_950)/views/frt_top.lef
 	rm -rf $(HANDOFF)
-	$(call HANDOFF_LEVEL,$(HANDOFF)/870mhz/frt_slice,$(FECO_SLICE),frt_slice,)
-	$(call HANDOFF_LEVEL,$(HANDOFF)/870mhz/frt_top,$(FECO_TOP),frt_top,)
+	$(call HANDOFF_LEVEL,$(HANDOFF)/870mhz/frt_slice,$(SLICE),frt_slice,)
+	$(call HANDOFF_LEVEL,$(HANDOFF)/870mhz/frt_top,$(TOP),frt_top,)
 	$(call HANDOFF_LEVEL,$(HANDOFF)/900mhz/frt_slice,$(SLICE_ECO),frt_slice,$(ECO_PERIOD_PS))
 	$(call HANDOFF_LEVEL,$(HANDOFF)/900mhz/frt_top,$(TOP_ECO),frt_top,$(ECO_PERIOD_PS))
 	$(call HANDOFF_LEVEL,$(HANDOFF)/950mhz/frt_slice,$(SLICE_950),frt_slice,$(SPEED_PERIOD_PS))
@@ -342,9 +269,16 @@ EQUIV_FINISH = printf '%s\n' "$$EQUIV_JOB" > $(1)/job.yaml && \
 # the slice's placed netlist
 equiv-slice: export EQUIV_JOB = $(call equiv_job,frt_slice)
 equiv-slice: $(SLICE)/place.odb
-	$(call EQUIV_START,$(SLICE)/equiv,$(SLICE)/stages,frt_slice,$(RTL_BASE))
+	$(call EQUIV_START,$(SLICE)/equiv,$(SLICE)/stages,frt_slice,$(RTL))
 	$(SCAN_OUT_OFF) $(SLICE)/place.v > $(SLICE)/equiv/in/netlist.v
 	$(call EQUIV_FINISH,$(SLICE)/equiv)
+
+# the slice's final netlist
+equiv-base-slice: export EQUIV_JOB = $(call equiv_job,frt_slice)
+equiv-base-slice: $(SLICE)/finish.odb
+	$(call EQUIV_START,$(SLICE)/equiv_final,$(SLICE)/stages,frt_slice,$(RTL))
+	$(SCAN_OUT_OFF) $(SLICE)/finish.v > $(SLICE)/equiv_final/in/netlist.v
+	$(call EQUIV_FINISH,$(SLICE)/equiv_final)
 
 # One testbench run in the simulator, such as make sim TEST=hazards SEED=2
 TEST ?= workload
@@ -397,8 +331,8 @@ SIGNOFF_CHECKS := check-flat-timing check-scan-shift check-reset-sim check-utili
 .PHONY: signoff-checks $(SIGNOFF_CHECKS)
 
 # A revision's checks name its folders, its period and the top's sign-off.
-CHECK_SLICE ?= $(FECO_SLICE)
-CHECK_TOP ?= $(FECO_TOP)
+CHECK_SLICE ?= $(SLICE)
+CHECK_TOP ?= $(TOP)
 TOP_SIGNOFF ?= build/signoff/frt_top
 PERIOD_OVERRIDE = $(if $(FRT_CLK_PERIOD),FRT_CLK_PERIOD=$(FRT_CLK_PERIOD))
 
@@ -443,26 +377,22 @@ signoff-run-frt_top_eco: signoff-run-frt_slice_eco
 signoff-run-frt_top_950: signoff-run-frt_slice_950
 
 own-checks-base: signoff-run-frt_top
-	@failed=0; \
-	$(MAKE) --no-print-directory signoff-checks || failed=1; \
-	$(MAKE) --no-print-directory check-feco-touched || failed=1; \
-	exit $$failed
+	$(MAKE) --no-print-directory signoff-checks
 own-checks-eco: signoff-run-frt_top_eco own-checks-base
 	$(MAKE) --no-print-directory signoff-checks-eco
 own-checks-950: signoff-run-frt_top_950 own-checks-eco
 	$(MAKE) --no-print-directory signoff-checks-950
 
-signoff-all: own-checks-base own-checks-eco own-checks-950 equiv-feco-slice equiv-eco-slice equiv-eco-top \
+signoff-all: own-checks-base own-checks-eco own-checks-950 equiv-base-slice equiv-eco-slice equiv-eco-top \
   equiv-950-slice equiv-950-top handoff
 
 # The base and both revisions from scratch: the layouts and rounds one after
 # the other, then the sign-off runs, own checks, proofs and hand-off views two
 # at a time, each sign-off run with THREADS threads.
 signoff:
-	rm -rf $(SLICE) $(TOP) $(FECO) $(ECO) $(ECO_950) $(HANDOFF)
-	$(MAKE) finish-slice finish-top
-	$(MAKE) check-base-unchanged
-	$(MAKE) feco eco eco-950
+	rm -rf $(SLICE) $(TOP) $(ECO) $(ECO_950) $(HANDOFF)
+	$(MAKE) finish-slice finish-top views-top
+	$(MAKE) eco eco-950
 	$(MAKE) -k -j2 --output-sync=target signoff-all
 
 clean:

@@ -1,16 +1,10 @@
 include = "signoff/frt_slice.limits.toml"
 design = "designs/frt_slice.json"
 
-# the revised base: the functional ECO of the sweep deadline on the routed slice
 [files]
-synth = "build/feco/frt_slice/synth.v"
-def = "build/feco/frt_slice/finish.def"
-gds = "build/feco/frt_slice/finish.gds"
-
-[frozen]
-start = "build/frt_slice/finish.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the functional ECO removes the old forced-idle cells and adds the new logic in free sites without moving a cell of the base; its ports, pins, pin order and outline stay for the top"
+synth = "build/frt_slice/synth.v"
+def = "build/frt_slice/finish.def"
+gds = "build/frt_slice/finish.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -3,12 +3,12 @@ design = "designs/frt_slice.json"
 
 # 950 MHz revision: the timing ECO rounds on the routed base
 [files]
-synth = "build/feco/frt_slice/synth.v"
+synth = "build/frt_slice/synth.v"
 def = "build/eco_950/frt_slice/finish.def"
 gds = "build/eco_950/frt_slice/finish.gds"
 
 [frozen]
-start = "build/feco/frt_slice/finish.def"
+start = "build/frt_slice/finish.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "a timing ECO on the routed base may resize, swap Vt, buffer and move cells, and changes nothing else"
 

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/frt_top/synth.v"
-def = "build/feco/frt_top/finish.def"
-gds = "build/feco/frt_top/finish.gds"
+def = "build/frt_top/finish.def"
+gds = "build/frt_top/finish.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -12,9 +12,9 @@ model = ["model/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "frt_slice"
-lef = "build/feco/frt_slice/views/frt_slice.lef"
-gds = "build/feco/frt_slice/finish.gds"
-lib = { slow = "build/feco/frt_slice/views/frt_slice_ss.lib", typical = "build/feco/frt_slice/views/frt_slice_tt.lib", fast = "build/feco/frt_slice/views/frt_slice_ff.lib" }
+lef = "build/frt_slice/views/frt_slice.lef"
+gds = "build/frt_slice/finish.gds"
+lib = { slow = "build/frt_slice/views/frt_slice_ss.lib", typical = "build/frt_slice/views/frt_slice_tt.lib", fast = "build/frt_slice/views/frt_slice_ff.lib" }
 report = "build/signoff/frt_slice/report.json"
 
 [[mode]]

@@ -8,7 +8,7 @@ def = "build/eco_950/frt_top/finish.def"
 gds = "build/eco_950/frt_top/finish.gds"
 
 [frozen]
-start = "build/feco/frt_top/finish.def"
+start = "build/frt_top/finish.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "a timing ECO on the routed base may resize, swap Vt, buffer and move cells, and changes nothing else"
 

@@ -21,14 +21,20 @@ detailed_placement
 
 # macros off the register tree
 # The tree builder would balance the macros' clock pins with the registers.
-# They are taken off the clock net here and get a branch of their own below.
+# Each macro's read clock pin and the clock pin of the gate in front of its
+# write clock are taken off the clock net here and get a branch of their own
+# below.
 set clock_net [[$block findBTerm clk] getNet]
-set macro_clock_pins {rclk wclk}
 set macros [frt_instances_of $macro_master]
+set write_gates {}
 foreach inst $macros {
-  foreach pin $macro_clock_pins {
-    [$inst findITerm $pin] disconnect
+  set gate [[frt_driver [[$inst findITerm wclk] getNet]] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "the write clock of [$inst getName] is driven by [$gate getName], not a clock gate"
   }
+  dict set write_gates [$inst getName] $gate
+  [$inst findITerm rclk] disconnect
+  [$gate findITerm CLK] disconnect
 }
 
 # register tree
@@ -39,10 +45,11 @@ report_cts -out_file $reports/cts_tree.rpt
 # Each column of macros gets a buffer on the net behind the tree's first
 # buffer, which drives one buffer beside each macro's clock pins. The branch
 # has two stages after the trunk where the register tree has three or four, so
-# the macros are clocked about 60 ps ahead of the registers at SS (35 at FF).
-# That pays the macros' 50 ps hold and gives the same time to the read path.
-# Each macro loads its buffer with 50 fF of clock pins, and the kit's wires are
-# too resistive for one buffer to reach several macros.
+# the macros' read clocks are about 60 ps ahead of the registers at SS (35 at
+# FF). That gives the same time to the read path. The write clock comes from
+# the same buffer through the macro's clock gate, which sits beside it, so
+# the write pins keep most of that lead against the macros' 50 ps hold. The
+# kit's wires are too resistive for one buffer to reach several macros.
 set column_buffer_cell BUFx16f_ASAP7_75t_R
 set macro_buffer_cell BUFx16f_ASAP7_75t_R
 set loads [$clock_net getITerms]
@@ -88,12 +95,15 @@ dict for {role members} $columns {
     set name [regsub -all {[^A-Za-z0-9]+} [regsub {\.u_macro$} [$inst getName] {}] _]
     set leaf [clock_buffer ${name}_clock $macro_buffer_cell $column_net]
     set net [[$leaf findITerm Y] getNet]
-    foreach pin $macro_clock_pins {
-      [$inst findITerm $pin] connect $net
-    }
+    set gate [dict get $write_gates [$inst getName]]
+    [$inst findITerm rclk] connect $net
+    [$gate findITerm CLK] connect $net
+    $gate setDoNotTouch 1
     lassign [beside_clock_pins $inst] x y
     $leaf setLocation [um $x] [um $y]
     $leaf setPlacementStatus PLACED
+    $gate setLocation [um $x] [um [expr {$y - 0.27}]]
+    $gate setPlacementStatus PLACED
     lappend ys $y
   }
   set y [lindex [frt_stats $ys] 1]
