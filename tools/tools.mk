@@ -49,8 +49,11 @@ equivalence = (cd "$$(realpath $(1))" && $(EQUIV) --config job.yaml > run.log 2>
 # $(call synth_summary,LOG): the size, slack and self-check lines of a synthesis log
 synth_summary = grep -E 'FLOW-040|PROOF-001' $(1)
 
+# a testbench run, to be followed by the file list (-f), the tops (--top) and plusargs
+BENCH_SIMULATOR = $(SIMULATOR) --threads $(THREADS)
+
 # $(call simulate,FILE_LIST,TOP,PLUSARGS): one testbench run
-simulate = $(SIMULATOR) --threads $(THREADS) -f $(1) --top $(2) $(3)
+simulate = $(BENCH_SIMULATOR) -f $(1) --top $(2) $(3)
 
 # a netlist run with the kit's cell models, to be followed by -f FILE_LIST --top TOP
 GATE_SIMULATOR = $(SIMULATOR) --threads $(THREADS) -nospecify
