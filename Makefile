@@ -354,6 +354,11 @@ check-slvt:
 check-clock-trees:
 	ROUTER="$(ROUTER)" SLICE=$(CHECK_SLICE) TOP=$(CHECK_TOP) $(PERIOD_OVERRIDE) checks/clock_tree.sh
 
+# every macro's write clock edges against its write enable, in the workload run of the RTL
+.PHONY: check-macro-clocks
+check-macro-clocks:
+	BENCH_SIMULATOR="$(BENCH_SIMULATOR)" python3 checks/macro_clocks.py
+
 signoff-checks:
 	@failed=0; \
 	for check in $(SIGNOFF_CHECKS); do \
