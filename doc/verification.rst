@@ -125,6 +125,61 @@ assertion may or may not bring its tick, and one that ends during a core
 reset brings none. A read of EPOCH_NOW taken outside every window narrows the
 set to the value read.
 
+Register file clocks
+~~~~~~~~~~~~~~~~~~~~
+
+Each macro's write clock (wclk) is gated by its write enable through the
+kit's clock gate (frt_clock_gate, with scan_en as the test enable), and its
+read clock (rclk) is tied to clk. The monitor checks/macro_clocks.sv is
+compiled beside the testbench as a second top and reaches the 96 macros by
+hierarchical reference. From time 0 of the workload run (seed 1), so that the
+table clear after the reset is included, it counts for each macro the clk
+cycles, the cycles in which wen_in and ren_in are high at the rising clk edge,
+the rising edges of wclk and rclk, and two faults:
+
+=============== ============================================= =================
+count           condition                                     effect
+=============== ============================================= =================
+open gate       a wclk edge while wen_in is not high          power only
+closed gate     a cycle with wen_in high and no wclk edge     a lost write
+=============== ============================================= =================
+
+The write enables are unknown for the first cycles of the reset (one for the
+key macros, six for the state macros), and the gated clock then rises to X.
+Such a cycle is counted as unknown rather than as an edge, and an unknown
+enable or write clock while rst_n is high is a failure. ``make
+check-macro-clocks`` prints a row for each macro, the sums of slice 0 and of
+all slices, and one PASS or FAIL line. It fails on an open or closed gate, on
+a run that does not end with BENCH PASS, on a cycle count that differs from
+the bench's FIGURE cycles, and on a missing count.
+
+The check was run at commit f8ed1c6, whose RTL is that of commit 043485e, and
+on a copy of commit 7d20bc3 (wclk tied to clk) with the check's files copied
+in. Both runs take 3,336 cycles and see the same enables, 13,754 write cycles
+over the 96 macros:
+
+=================== ============ ========= =========== =======
+RTL                 wclk edges   open      closed      verdict
+=================== ============ ========= =========== =======
+7d20bc3, ungated    320,256      306,502   0           FAIL
+043485e, gated      13,754       0         0           PASS
+=================== ============ ========= =========== =======
+
+Every macro reads in 3,167 cycles (94.93%), and the write duties are these:
+
+============ ============ ============ ============ ============
+macro        slice 0,     slice 0,     slice 0,     all slices,
+             way 0        way 1        way 2        mean
+============ ============ ============ ============ ============
+key_hi, lo   2.28%        0.03%        0.00%        0.95%
+state_hi, lo 12.44%       3.90%        3.84%        7.64%
+============ ============ ============ ============ ============
+
+The 128 writes of the table clear alone give a state macro 3.84%. Over all
+macros the write duty is 3.75% in slice 0 and 4.29% in all slices, so the
+gate removes about 96% of the write clock's edges in this run. scan_en is
+held at 0, so the gates' test enable is not exercised.
+
 Port rules
 ~~~~~~~~~~
 
