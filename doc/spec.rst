@@ -27,7 +27,8 @@ top                     frt_top                         input register, hash, di
                                                         completion chain, output registers, eight slices
 hardened slice          frt_slice (u_slice_0 to 7,      a 128-set table of WAYS = 3 ways, lookup and merge
                         west to east)                   pipeline, sweeper, completion queue
-memory                  fakeregfile_128x64              the kit's 1R1W register file, behind frt_sram
+memory                  fakeregfile_128x64              the kit's 1R1W register file, behind frt_sram,
+                                                        which gates its write clock
 ======================= =============================== ====================================================
 
 Each way of a slice has four macros at the same address (the set): key_hi,
@@ -290,9 +291,25 @@ shift     10 ns      both clock pins in shift mode, scan_en held at 1
 
 clk and ref_clk are asynchronous. The only crossings are the timebase level
 and the two resets, each through a two-register synchronizer behind the
-wrapper frt_sync. Inside a slice the macros' clock pins are tapped about 60 ps
-ahead of the registers, which pays the macros' 50 ps hold and gives the read
-path the same time.
+wrapper frt_sync. Inside a slice the macros' read clocks are tapped about
+80 ps ahead of the registers at SS, which gives the read path that time.
+
+Each macro's write clock is the same tap through a clock gate of its own,
+enabled by the write enable that the macro takes (s3_write of its way for the
+state words, s3_write_key for the key words). A macro's write clock then
+toggles only in the cycles that write it, which the workload puts at 0% to
+15% of cycles, while each edge costs the macro as much as a read clock edge.
+The gate is placed beside the macro's clock pins, and its delay comes out of
+the lead, which must still cover the macros' 50 ps hold at the write pins.
+One gate a macro, not one a pair of words, keeps the gated net a few microns
+long, because the two halves of a word sit in different columns. The enable
+is a register in S3, so the gate's own setup and hold are timed at its clock
+pin like any other path. scan_en opens every gate in shift mode, and the
+clear after reset and a flush, which write every set, open the state words'
+gates for their whole length. The read clocks are not gated. The sweeper
+reads in every cycle that no descriptor uses, so the read enable is high in
+about 95% of the workload's cycles, and a gate in front of rclk would add its
+delay to the key compare off the macro outputs, the slice's longest path.
 
 Both resets are synchronized in their own domains, and the logic behind them
 uses synchronous resets, because the kit's scan flops have no asynchronous
@@ -421,7 +438,15 @@ logic and adds its own gates and 14 registers (8 more than it removes) in
 free sites, on the scan chains, without moving a cell of the base. The
 revised slice is the base of both timing revisions, whose rounds still add
 no register. The top's RTL and layout are unchanged. The base had no spare
-cells, so the ECO needs base layers.
+cells, so the ECO needed base layers.
+
+The second change gates the macros' write clocks (Clocks, resets and test).
+Its reason is the power report: the macros' clock pins drew most of the
+slice's 96.4 mW at 870 MHz in release 1.2, with the write clock toggling in
+every cycle. No port changes cycle for cycle. Both levels are laid out again
+from the current RTL as stepping 2, with release 1.2's outline, pins, pin
+order, macro placement, channels and grid, and with spare cells for later
+metal-only changes. The timing revisions start from this base.
 
 ============ ========================== ============== =========================================
 level        die                        area           derivation
@@ -443,7 +468,10 @@ bands the top can route horizontally only on M4 and M6, which sets the band
 heights. The IR-drop limit of 3% per rail is shared as 2.0% in a slice and
 1.0% at the top, with the specification's 3 mW a macro added to what the
 macro's Liberty states (about 4.7 mW at 870 MHz), so the slice's grid is sized
-for about 7.7 mW a macro.
+for about 7.7 mW a macro. The write gates cut the macros' mean draw to about
+5.5 mW on the workload, but the grid keeps its size, because the clear after
+reset and a flush write the state words of every way in every cycle for 128
+cycles, and scan shift opens every gate.
 
 Timing
 ------
