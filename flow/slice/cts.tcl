@@ -45,11 +45,13 @@ report_cts -out_file $reports/cts_tree.rpt
 # Each column of macros gets a buffer on the net behind the tree's first
 # buffer, which drives one buffer beside each macro's clock pins. The branch
 # has two stages after the trunk where the register tree has three or four, so
-# the macros' read clocks are about 60 ps ahead of the registers at SS (35 at
-# FF). That gives the same time to the read path. The write clock comes from
-# the same buffer through the macro's clock gate, which sits beside it, so
-# the write pins keep most of that lead against the macros' 50 ps hold. The
-# kit's wires are too resistive for one buffer to reach several macros.
+# the macros are clocked about 80 ps ahead of the registers at SS (45 at FF).
+# That pays the macros' 50 ps hold and gives the same time to the read path.
+# A macro's write clock comes from its gate, which takes the place of the
+# leaf buffer for that pin: it hangs on the column's net and is sized to the
+# buffer's delay, so the write clock keeps the read clock's lead. The kit's
+# wires are too resistive for one buffer to reach several macros.
+set write_gate_cell ICGx8DC_ASAP7_75t_R
 set column_buffer_cell BUFx16f_ASAP7_75t_R
 set macro_buffer_cell BUFx16f_ASAP7_75t_R
 set loads [$clock_net getITerms]
@@ -97,7 +99,8 @@ dict for {role members} $columns {
     set net [[$leaf findITerm Y] getNet]
     set gate [dict get $write_gates [$inst getName]]
     [$inst findITerm rclk] connect $net
-    [$gate findITerm CLK] connect $net
+    [$gate findITerm CLK] connect $column_net
+    $gate swapMaster [$db findMaster $write_gate_cell]
     $gate setDoNotTouch 1
     lassign [beside_clock_pins $inst] x y
     $leaf setLocation [um $x] [um $y]
