@@ -402,3 +402,22 @@ signoff:
 
 clean:
 	rm -rf $(SLICE) $(TOP)
+
+# pin lists of the frozen outline
+# The lists were written from release 1.2's layouts, named on the command line
+# as PIN_SLICE_DEF and PIN_TOP_DEF.
+PIN_SITE_LEF := $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+PIN_SLICE_DEF ?= $(FECO_SLICE)/finish.def
+PIN_TOP_DEF ?= $(TOP)/finish.def
+CHECK_PINS_SLICE ?= $(SLICE)/finish.def
+CHECK_PINS_TOP ?= $(TOP)/finish.def
+.PHONY: pin-lists check-pins
+
+pin-lists:
+	mkdir -p runs/pins
+	python3 checks/pin_list.py --lef $(PIN_SITE_LEF) write $(PIN_SLICE_DEF) runs/pins/frt_slice.pins
+	python3 checks/pin_list.py --lef $(PIN_SITE_LEF) write $(PIN_TOP_DEF) runs/pins/frt_top.pins
+
+check-pins:
+	python3 checks/pin_list.py --lef $(PIN_SITE_LEF) check runs/pins/frt_slice.pins=$(CHECK_PINS_SLICE) \
+	  runs/pins/frt_top.pins=$(CHECK_PINS_TOP)
