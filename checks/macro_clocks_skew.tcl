@@ -139,6 +139,7 @@ foreach name $macros {
 set report [open $reports/macro_clocks.rpt w]
 proc line {text} {
   global report
+  set text [string trimright $text]
   puts $report $text
   puts $text
 }
@@ -186,7 +187,7 @@ line "all macros (ps)         count     min    mean     max"
 foreach {key label} {rclk "" wclk "" write_launch "" read_launch "" capture "" \
   write_skew "wclk - write launch" read_skew "rclk - read launch" capture_skew "capture - rclk"} {
   set values [pooled $key]
-  line [string trimright [format "summary %-13s %5d %s  %s" $key [llength $values] [triple $values] $label]]
+  line [format "summary %-13s %5d %s  %s" $key [llength $values] [triple $values] $label]
 }
 foreach key {write_setup write_hold read_setup read_hold out_setup out_hold} {
   set values [lsearch -all -inline -not [pooled $key] {}]
