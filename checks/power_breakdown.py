@@ -156,8 +156,9 @@ def main():
         print(f"FAIL power breakdown: no activity for {', '.join(missing)}")
         return 1
     verdict = "PASS" if abs(off_pct) <= TOLERANCE_PCT else "FAIL"
+    bound = "within" if verdict == "PASS" else "beyond"
     print(f"{verdict} power breakdown: {total:.3f} mW against report.json's {signed_off:.3f} mW ({off_pct:+.3f}%, "
-          f"within {TOLERANCE_PCT}% to pass), macro clock pins {rclk + wclk:.3f} mW (rclk {rclk:.3f}, wclk {wclk:.3f})")
+          f"{bound} {TOLERANCE_PCT}%), macro clock pins {rclk + wclk:.3f} mW (rclk {rclk:.3f}, wclk {wclk:.3f})")
     return 0 if verdict == "PASS" else 1
 
 
