@@ -84,7 +84,8 @@ def main():
         run = subprocess.run(command + [f"{args.listing}={path}"], capture_output=True, text=True)
         print(f"{case}: {first} by {step} dbu" if case == "moved" else f"{case}:")
         print(run.stdout.rstrip())
-        if run.returncode == 0 or not run.stdout.rstrip().splitlines()[-1].startswith("FAIL"):
+        lines = run.stdout.strip().splitlines()
+        if run.returncode == 0 or not lines or not lines[-1].startswith("FAIL pins:"):
             wrong.append(f"{case} passed")
         os.remove(path)
     run = subprocess.run(command + [f"{args.listing}={args.def_file}"], capture_output=True, text=True)
