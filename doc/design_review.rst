@@ -205,3 +205,45 @@ the timing of the new logic, which the functional ECO's reports give
 (Layout runs, Functional ECO: sweep deadline). After the review, the timing of the
 first placement of the new logic led to one more change: the counted visit is
 registered before it meets the debt.
+
+Review of the write clock gates
+-------------------------------
+
+The change that gates each macro's write clock with its write enable
+(Paju-FRT specification, Clocks, resets and test, and RTL freeze) was
+reviewed by a reader who had only the requirements, the specification and
+the interface. The reader worked the write pins' hold, scan shift, the clear
+after reset and flush, the gates' enable timing at SS and FF, and the grid
+through the plan as it stood when the gate still hung on the macro's leaf
+buffer.
+
+==== ================================================= ======== =================================================== ============================
+id   failing case                                      severity fix                                                 covered by
+==== ================================================= ======== =================================================== ============================
+H1   The gate's delay comes out of the lead that pays  serious  The gate hangs on the column buffer's net, a stage  sign-off slack (hold at SS
+     the macros' 50 ps hold at the write pins. At FF            ahead of the read clock's leaf buffer, and the flow and FF, both modes); macro
+     the lead is about 45 ps, so hold fails without             sizes it to the kit's strongest clock gate, whose   clock report (Layout runs,
+     repair, and a repair on 72 pins a macro would not          delay matches that buffer's. The write and read     Stepping 2)
+     fit an ECO round                                           clocks of a macro arrive within 3 ps at SS and FF
+H2   The RTL, the clock tree and the scan chains       serious  Stepping 2 is a new base, stated in the RTL freeze  release run of stepping 2
+     change after the netlist freeze, so a clean make           section. Releases 1.x are built from their own
+     no longer rebuilds release 1.2, and the revisions          commits, and both timing revisions restart from the
+     lose their base                                            new base, whose DEF their frozen check reads
+H3   A mutant that ties a gate's enable to 1 changes   minor    The macro clock check counts every write clock edge make check-macro-clocks
+     no port, so no testbench run can catch it                  against the write enables in the workload run
+H4   An equivalence check of release 1.2 against       minor    The gated and ungated wrappers are proved equal at  make check-write-gate; sign-
+     stepping 2 with the macros as boxes fails on               the macro with its write model, and the locked      off bench on the gated RTL
+     every write clock pin, so "no port changes" has            testbench passes unchanged on the gated RTL
+     no proof
+H5   Shift writes scanned data into the tables, and a  minor    The interface asks for a reset after shift. The     sign-off gatesim (random
+     valid word left there without a reset would later          clear after reset rewrites every state word         start states, then reset)
+     give an expired notice for a key never opened (as
+     before the change)
+H6   The grid is sized for 7.7 mW a macro at 870 MHz,  minor    None. Release 1.2's ungated slice, whose macros     sign-off IR drop of each
+     but the same case is 7.9 and 8.1 mW at 900 and             drew their full clock power in every cycle, met the revision
+     950 MHz, and no margin is stated                           2.0% share at 950 MHz with 1.28%
+H7   The outline table's bands (14.0 and 14.4 um) and  minor    The table now gives the rounded north band of 14.22 floorplan check in CI
+     the slices' 125.82 um add up to 154.22 um, not             um. The slices need not sit on the top's rows,
+     the die's 154.44 um, and neither band is a whole           because a slice's rows and rails are its own
+     number of rows
+==== ================================================= ======== =================================================== ============================

@@ -382,4 +382,7 @@ Test
 scan_en selects shift. In shift mode both clocks run at 100 MHz. Chains 0 to
 15 run through the clk domain (chain 2s and 2s+1 pass through slice s), and
 chain 16 through the ref_clk domain. In functional mode scan_en must be 0 and
-scan_out is unspecified.
+scan_out is unspecified. Shift also writes the register files, because
+scan_en opens their write clocks, so rst_n and ref_rst_n must be asserted
+for their minimum lengths after shift and before any descriptor. The clear
+after reset then rewrites every state word.

@@ -458,8 +458,12 @@ frt_slice    83.808 x 125.82 um         10,545 um2     466 rows for three abutte
                                                        period
 frt_top      769.824 x 154.44 um        118,892 um2    eight slices on a 95.04 um pitch (11.232
                                                        um channels), end margins of about 10 um,
-                                                       a north band of 14.0 um and a south band
-                                                       of 14.4 um around the slices' 125.82 um
+                                                       a south band of 14.4 um and a north band
+                                                       of 14.0 um around the slices' 125.82 um,
+                                                       which rounding the die up to whole rows
+                                                       makes 14.22 um. A slice has its own rows
+                                                       and rails, so it need not sit on the
+                                                       top's rows
 ============ ========================== ============== =========================================
 
 The slice routes on M1 to M6 with its supply pins on M6. The top routes on M1
