@@ -69,7 +69,7 @@ cell-counts: $(SLICE)/synth.v $(TOP)/synth.v
 # Each stage restarts from the database of the one before.
 
 $(SLICE)/floorplan.odb: $(SLICE)/synth.v flow/common.tcl flow/slice/settings.tcl flow/slice/floorplan.tcl $(CONSTRAINTS) \
-  $(ROUTER_SETTINGS)
+  $(ROUTER_SETTINGS) runs/pins/frt_slice.pins
 	$(call LAYOUT,$(SLICE),flow/slice/floorplan.tcl)
 
 $(SLICE)/place.odb: $(SLICE)/floorplan.odb flow/slice/place.tcl
@@ -88,7 +88,7 @@ $(SLICE)/views/frt_slice.lef: $(SLICE)/place.odb flow/slice/views.tcl
 	$(call LAYOUT,$(SLICE),flow/slice/views.tcl)
 
 $(TOP)/floorplan.odb: $(TOP)/synth.v $(SLICE)/views/frt_slice.lef flow/common.tcl flow/top/settings.tcl \
-  flow/top/floorplan.tcl $(CONSTRAINTS) $(ROUTER_SETTINGS)
+  flow/top/floorplan.tcl $(CONSTRAINTS) $(ROUTER_SETTINGS) runs/pins/frt_top.pins
 	$(call LAYOUT,$(TOP),flow/top/floorplan.tcl)
 
 $(TOP)/place.odb: $(TOP)/floorplan.odb flow/top/place.tcl
@@ -327,7 +327,8 @@ ci: check-docs bench-slice bench-top place-slice gates-slice equiv-slice synth-t
 
 # own checks of the final layouts, beside sign-off
 # Each prints one PASS or FAIL line; signoff-checks runs them all and fails if any did.
-SIGNOFF_CHECKS := check-flat-timing check-scan-shift check-reset-sim check-utilization check-slvt check-clock-trees
+SIGNOFF_CHECKS := check-flat-timing check-scan-shift check-reset-sim check-utilization check-slvt check-clock-trees \
+  check-macro-clock-skew check-pins
 .PHONY: signoff-checks $(SIGNOFF_CHECKS)
 
 # A revision's checks name its folders, its period and the top's sign-off.
@@ -353,6 +354,11 @@ check-slvt:
 
 check-clock-trees:
 	ROUTER="$(ROUTER)" SLICE=$(CHECK_SLICE) TOP=$(CHECK_TOP) $(PERIOD_OVERRIDE) checks/clock_tree.sh
+
+# the macros' read and write clocks against the registers that launch into and capture from them, at SS and FF
+.PHONY: check-macro-clock-skew
+check-macro-clock-skew:
+	ROUTER="$(ROUTER)" SLICE=$(CHECK_SLICE) $(PERIOD_OVERRIDE) checks/macro_clocks_skew.sh
 
 # every macro's write clock edges against its write enable, in the workload run of the RTL
 .PHONY: check-macro-clocks
@@ -407,13 +413,12 @@ clean:
 # The lists were written from release 1.2's layouts, named on the command line
 # as PIN_SLICE_DEF and PIN_TOP_DEF.
 PIN_SITE_LEF := $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef
-PIN_SLICE_DEF ?= $(FECO_SLICE)/finish.def
-PIN_TOP_DEF ?= $(TOP)/finish.def
-CHECK_PINS_SLICE ?= $(SLICE)/finish.def
-CHECK_PINS_TOP ?= $(TOP)/finish.def
+CHECK_PINS_SLICE ?= $(CHECK_SLICE)/finish.def
+CHECK_PINS_TOP ?= $(CHECK_TOP)/finish.def
 .PHONY: pin-lists check-pins
 
 pin-lists:
+	@test -n "$(PIN_SLICE_DEF)" -a -n "$(PIN_TOP_DEF)" || { echo "name release 1.2's DEFs as PIN_SLICE_DEF and PIN_TOP_DEF"; exit 1; }
 	mkdir -p runs/pins
 	python3 checks/pin_list.py --lef $(PIN_SITE_LEF) write $(PIN_SLICE_DEF) runs/pins/frt_slice.pins
 	python3 checks/pin_list.py --lef $(PIN_SITE_LEF) write $(PIN_TOP_DEF) runs/pins/frt_top.pins

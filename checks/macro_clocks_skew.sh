@@ -4,7 +4,7 @@
 set -uo pipefail
 
 slice=${SLICE:-build/frt_slice}
-work=${WORK:-build/checks/macro_clocks}
+work=${WORK:-build/checks/macro_clock_skew}
 rm -rf "$work"
 mkdir -p "$work"
 

@@ -91,6 +91,53 @@ proc dbu_um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# The frozen outline and signal pins, from a pin list that checks/pin_list.py
+# wrote from the released layout. Supply pins are left to the grid.
+proc frt_listed_outline {path} {
+  set channel [open $path]
+  set outline {}
+  while {[gets $channel line] >= 0} {
+    if {[lindex $line 0] in {die core}} {
+      dict set outline [lindex $line 0] [lrange $line 1 4]
+    }
+  }
+  close $channel
+  if {![dict exists $outline die] || ![dict exists $outline core]} {
+    error "no die and core in $path"
+  }
+  return $outline
+}
+
+proc frt_place_listed_pins {path} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set channel [open $path]
+  set placed 0
+  while {[gets $channel line] >= 0} {
+    if {[string match #* $line] || [llength $line] != 14 || [lindex $line 4] ne "SIGNAL"} {
+      continue
+    }
+    lassign $line edge order name direction use status x y orient layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $path is no port of the design"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [um [expr {$x + $x1}]] [um [expr {$y + $y1}]] \
+      [um [expr {$x + $x2}]] [um [expr {$y + $y2}]]
+    # odb calls DEF's FIXED FIRM
+    $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+    incr placed
+  }
+  close $channel
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
+      error "port [$bterm getName] has no pin in $path"
+    }
+  }
+  return $placed
+}
+
 proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }

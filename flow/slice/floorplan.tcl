@@ -14,36 +14,25 @@ set macro_height [dbu_um [[$db findMaster $macro_master] getHeight]]
 set site_width [dbu_um [[frt_site $site] getWidth]]
 set row_height [dbu_um [[frt_site $site] getHeight]]
 
-set cell_area 0.0
-set scan_growth 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[dbu_um [$master getWidth]] * [dbu_um [$master getHeight]]}]
-  if {[$master getName] ne $macro_master} {
-    set cell_area [expr {$cell_area + $area}]
-  }
-  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive vt]} {
-    set scan [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-    set scan_growth [expr {$scan_growth + [dbu_um [expr {[$scan getWidth] - [$master getWidth]}]] * $row_height}]
-  }
+# The outline is frozen with release 1.2's layout, whose pin list gives it.
+# Its width was set for 54% utilization and to put the east column of macros
+# on its track offset.
+set outline [frt_listed_outline $pin_list]
+set die_width [lindex [dict get $outline die] 2]
+set core_height [lindex [dict get $outline die] 3]
+set core_width [expr {$die_width - 2 * $side_margin}]
+if {abs([lindex [dict get $outline core] 0] - $side_margin) > 0.0005 || abs($core_height - $core_rows * $row_height) > 0.0005} {
+  error "the outline of $pin_list does not match the side margin and row count"
 }
-set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
-set core_height [expr {$core_rows * $row_height}]
-set share [expr {$target_utilization - $tap_allowance - $repair_allowance}]
-set core_width [expr {($cell_area + $scan_growth + $macro_area) / $share / $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 proc track_offset {x} {
   global track_period
   set offset [expr {fmod($x, $track_period)}]
   return [expr {$offset > $track_period - 0.0005 ? 0.0 : $offset}]
 }
-while {abs([track_offset [expr {$side_margin + $core_width - $macro_width}]] - $unmirrored_offset) > 0.0005} {
-  set core_width [expr {$core_width + $site_width}]
+if {abs([track_offset [expr {$side_margin + $core_width - $macro_width}]] - $unmirrored_offset) > 0.0005} {
+  error "the east column of macros would be off its track offset"
 }
-puts [format "core: %.3f x %.3f um for %.0f um2 of cells, %.0f of scan growth and %.0f of macros" \
-  $core_width $core_height $cell_area $scan_growth $macro_area]
 
-set die_width [expr {$core_width + 2 * $side_margin}]
 initialize_floorplan -die_area [list 0 0 $die_width $core_height] \
   -core_area [list $side_margin 0 [expr {$side_margin + $core_width}] $core_height] -site $site
 source $platform/openRoad/make_tracks.tcl
@@ -139,28 +128,7 @@ add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
 
 # pins
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  return $names
-}
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] $core_height] \
-  -force_to_die_boundary
-set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact [port_names $north_ports] clk] -region top:*
-set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:*
-set_io_pin_constraint -pin_names [port_names $west_ports] -region left:0.5-[expr {$column_bottom - $end_keepout}]
-
-# place_pins keeps its spacing among the pins it places, not to clk.
-set clock_x [dbu_um [lindex [frt_centre [[ord::get_db_block] findBTerm clk]] 0]]
-set clock_reach [expr {($pin_spacing_tracks - 0.5) * [dbu_um [[[ord::get_db_tech] findLayer $pin_layer_vertical] getPitch]]}]
-set clock_band [format top:%.3f-%.3f [expr {$clock_x - $clock_reach}] [expr {$clock_x + $clock_reach}]]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0 \
-  -min_distance $pin_spacing_tracks -min_distance_in_tracks -exclude $clock_band \
-  {*}[frt_strap_end_exclusions $pin_layer_vertical $strap_end_clearance]
+puts "pins placed from $pin_list: [frt_place_listed_pins $pin_list]"
 
 # scan flops
 if {[frt_scan_swap $scan_enable] > 0} {

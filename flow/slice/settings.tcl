@@ -7,15 +7,14 @@ if {[info exists ::env(FRT_SDC)]} {
 # floorplan
 # Three abutted macros (100.8 um) and end bands of about 12.5 um give 466
 # rows, so that eight slices, their channels and the top's bands make an
-# outline of about 5:1. The width follows from the netlist at the target
-# utilization, counted after the scan swap, with allowances for taps and
-# repair buffers.
+# outline of about 5:1. The width was set from the netlist at the target
+# utilization, and is frozen with the released outline and pins, which the
+# pin list holds.
 set planned_size {84 126}
 set site asap7sc7p5t
 set core_rows 466
 set target_utilization 0.54
-set tap_allowance 0.012
-set repair_allowance 0.02
+set pin_list runs/pins/frt_slice.pins
 
 # One column for each macro role, west to east, each holding the three ways
 # from north to south. The key halves face the tag compare between them and

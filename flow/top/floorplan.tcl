@@ -21,6 +21,11 @@ lassign [frt_top_outline $slice_width $slice_height $outline_settings] die_width
 puts [format "die: %.3f x %.3f um, slices %.3f x %.3f on a pitch of %.3f (channels %.3f)" \
   $die_width $die_height $slice_width $slice_height $pitch [expr {$pitch - $slice_width}]]
 
+set listed_die [dict get [frt_listed_outline $pin_list] die]
+if {abs([lindex $listed_die 2] - $die_width) > 0.0005 || abs([lindex $listed_die 3] - $die_height) > 0.0005} {
+  error "the outline differs from the frozen one in $pin_list: $listed_die"
+}
+
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $side_margin 0 [expr {$die_width - $side_margin}] $die_height] -site $site
 source $platform/openRoad/make_tracks.tcl
@@ -75,24 +80,7 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $slice_cut_pitch
 pdngen
 
 # pins
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  return $names
-}
-set centre [expr {$die_width / 2}]
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $centre $die_height] -force_to_die_boundary
-set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact [port_names $north_ports] clk] \
-  -region top:[expr {$centre - $north_span / 2}]-[expr {$centre + $north_span / 2}]
-set_io_pin_constraint -pin_names [port_names $south_ports] \
-  -region bottom:[expr {$centre - $south_span / 2}]-[expr {$centre + $south_span / 2}]
-set_io_pin_constraint -pin_names [port_names $west_ports] -region left:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0 \
-  {*}[frt_strap_end_exclusions $pin_layer_vertical $strap_end_clearance]
+puts "pins placed from $pin_list: [frt_place_listed_pins $pin_list]"
 
 # scan flops
 if {[frt_scan_swap $scan_enable] > 0} {

@@ -25,11 +25,11 @@ set side_margin 0.108
 set slice_keepout {0.216 0.54}
 
 # pins
+# The pins are frozen with the released layout, whose pin list holds them.
+set pin_list runs/pins/frt_top.pins
 set north_ports {desc_* clk rst_n}
 set south_ports {verdict_* cpl_*}
 set west_ports {ref_clk ref_rst_n scan_*}
-set north_span 40.0
-set south_span 40.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set strap_end_clearance 0.3
