@@ -13,8 +13,11 @@ estimate_parasitics -global_routing
 frt_report_timing route_groute
 
 # repair on the global routes
+# Detailed routing took up to 6.4 ps of hold from the input paths after this
+# repair, and the timing ECO rounds need 10 ps on their base, so the hold
+# margin here is 20 ps.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 20
 frt_repair_design -slew_margin 10
 detailed_placement
 check_placement -verbose
