@@ -533,6 +533,208 @@ proc frt_repair_design {args} {
   set_case_analysis 0 $port
 }
 
+# spare cells
+
+# x centres (um) of the spans across the die that no block covers, such as
+# the channels between macro columns or between slices
+proc frt_gap_centres {blocks min_width} {
+  set die [[ord::get_db_block] getDieArea]
+  set spans [lsort -integer -index 0 [lmap inst $blocks {
+    list [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  }]]
+  set centres {}
+  set x [$die xMin]
+  foreach span [concat $spans [list [list [$die xMax] [$die xMax]]]] {
+    lassign $span x1 x2
+    if {$x1 - $x >= [um $min_width]} {
+      lappend centres [dbu_um [expr {($x + $x1) / 2}]]
+    }
+    set x [expr {max($x, $x2)}]
+  }
+  return $centres
+}
+
+proc frt_logic_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && ![string match spare_* [$inst getName]]} {
+      lappend cells [list $inst {*}[frt_centre $inst]]
+    }
+  }
+  return $cells
+}
+
+proc frt_nearest_island {x y islands} {
+  set best ""
+  dict for {name point} $islands {
+    lassign $point px py
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# Island points on the lattice of xs by ys (um), each moved into the nearest
+# row, named c<column>r<row> and given in DBU. A point that is the nearest
+# one for fewer than min_cells logic cells is dropped, the emptiest first,
+# so that empty channels get no island.
+proc frt_spare_islands {xs ys min_cells} {
+  set rows [lmap row [[ord::get_db_block] getRows] {$row getBBox}]
+  set islands {}
+  foreach x $xs column [lsearch -all $xs *] {
+    foreach y $ys row [lsearch -all $ys *] {
+      set best ""
+      foreach box $rows {
+        if {[$box dx] < [um 4]} {
+          continue
+        }
+        set px [expr {min(max([um $x], [$box xMin] + [um 2]), [$box xMax] - [um 2])}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distance [expr {abs($px - [um $x]) + abs($py - [um $y])}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [list $px $py]
+          set best_distance $distance
+        }
+      }
+      dict set islands c${column}r$row $best
+    }
+  }
+
+  set served {}
+  set members {}
+  foreach cell [frt_logic_cells] {
+    set island [lindex [frt_nearest_island {*}[lrange $cell 1 2] $islands] 0]
+    dict incr served $island
+    dict lappend members $island $cell
+  }
+  while {[dict size $islands] > 1} {
+    set emptiest ""
+    foreach island [dict keys $islands] {
+      set count [expr {[dict exists $served $island] ? [dict get $served $island] : 0}]
+      if {$emptiest eq "" || $count < $least} {
+        set emptiest $island
+        set least $count
+      }
+    }
+    if {$least >= $min_cells} {
+      break
+    }
+    dict unset islands $emptiest
+    dict unset served $emptiest
+    if {[dict exists $members $emptiest]} {
+      foreach cell [dict get $members $emptiest] {
+        set island [lindex [frt_nearest_island {*}[lrange $cell 1 2] $islands] 0]
+        dict incr served $island
+        dict lappend members $island $cell
+      }
+      dict unset members $emptiest
+    }
+    puts "frt_spare_islands: $emptiest dropped, nearest for $least logic cells"
+  }
+  return $islands
+}
+
+# Each island gets the cells of mix (master and count, RVT) and one TIELO and
+# one TIEHI, named spare_<island>_<master>_<n>. Every input is tied and every
+# output left open, the clock of a flop too. Inputs of the masters in
+# tie_high go high, so that a NAND or AND with one input rewired serves as an
+# inverter or buffer; all other inputs go low. The cells are legalized near
+# their island with every other cell locked, then fixed and marked
+# do-not-touch with their tie nets, so that no later repair, resize or buffer
+# removal changes them.
+proc frt_insert_spares {islands mix tie_high} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set spares {}
+  dict for {island point} $islands {
+    set cells {}
+    foreach {master count} [concat {TIELOx1 1 TIEHIx1 1} $mix] {
+      for {set n 0} {$n < $count} {incr n} {
+        set inst [odb::dbInst_create $block [$db findMaster ${master}_ASAP7_75t_R] spare_${island}_${master}_$n]
+        $inst setLocation {*}$point
+        $inst setPlacementStatus PLACED
+        lappend cells $inst
+      }
+    }
+    set low [odb::dbNet_create $block spare_${island}_low]
+    set high [odb::dbNet_create $block spare_${island}_high]
+    [[lindex $cells 0] findITerm L] connect $low
+    [[lindex $cells 1] findITerm H] connect $high
+    foreach inst [lrange $cells 2 end] {
+      set level [expr {[lsearch -exact $tie_high [regsub {_ASAP7_75t_R$} [[$inst getMaster] getName] {}]] >= 0 ? $high : $low}]
+      foreach iterm [$inst getITerms] {
+        set pin [$iterm getMTerm]
+        if {[$pin getIoType] eq "INPUT" && [$pin getSigType] ni {POWER GROUND}} {
+          $iterm connect $level
+        }
+      }
+    }
+    $low setDoNotTouch 1
+    $high setDoNotTouch 1
+    lappend spares {*}$cells
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $spares {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+  }
+  puts "frt_insert_spares: [llength $spares] cells in [dict size $islands] islands"
+  return $spares
+}
+
+# The islands, the share of the level's standard cells, and the Manhattan
+# distance from the logic cells to their nearest islands, the largest and
+# the 95th percentile.
+proc frt_report_spares {islands spares} {
+  global reports
+  set cells [frt_logic_cells]
+  set worst {"" -1}
+  set served {}
+  set distances {}
+  foreach cell $cells {
+    lassign $cell inst x y
+    lassign [frt_nearest_island $x $y $islands] island distance
+    dict incr served $island
+    lappend distances $distance
+    if {$distance > [lindex $worst 1]} {
+      set worst [list $inst $distance $island $x $y]
+    }
+  }
+  set most [lindex [lsort -integer $distances] [expr {int(0.95 * ([llength $distances] - 1))}]]
+  set report [open $reports/place_spares.rpt w]
+  puts $report "island  x_um     y_um     cells_served"
+  dict for {island point} $islands {
+    puts $report [format "%-7s %8.3f %8.3f %6d" $island [dbu_um [lindex $point 0]] [dbu_um [lindex $point 1]] \
+      [expr {[dict exists $served $island] ? [dict get $served $island] : 0}]]
+  }
+  lassign $worst inst distance island x y
+  set lines [list \
+    [format "spares %d in %d islands, %.2f%% of %d logic cells" [llength $spares] [dict size $islands] \
+      [expr {100.0 * [llength $spares] / [llength $cells]}] [llength $cells]] \
+    [format "worst reach %.1f um, from %s at (%.1f, %.1f) to island %s" [dbu_um $distance] [$inst getName] \
+      [dbu_um $x] [dbu_um $y] $island] \
+    [format "95%% of the logic cells within %.1f um of an island" [dbu_um $most]]]
+  foreach line $lines {
+    puts $report $line
+    puts $line
+  }
+  close $report
+}
+
 # reports
 
 proc frt_utilization {} {

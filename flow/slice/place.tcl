@@ -30,6 +30,17 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 frt_repair_design
 detailed_placement
+
+# spares
+# Island columns stand in the channels between the macro columns, and the
+# rows are evenly spaced over the core.
+set core [[ord::get_db_block] getCoreArea]
+set spare_ys {}
+for {set row 0} {$row < $spare_rows} {incr row} {
+  lappend spare_ys [dbu_um [expr {[$core yMin] + ($row + 0.5) * [$core dy] / $spare_rows}]]
+}
+set islands [frt_spare_islands [frt_gap_centres [frt_instances_of $macro_master] $spare_min_gap] $spare_ys $spare_min_cells]
+frt_report_spares $islands [frt_insert_spares $islands $spare_mix $spare_tie_high]
 check_placement -verbose
 global_connect
 

@@ -85,6 +85,20 @@ set scan_buffer BUFx2_ASAP7_75t_R
 # placement
 set place_density 0.60
 
+# spares
+# About 1% of the level's cells, in islands of 15 for metal-only changes.
+# The kit has no mux, so AO22 with a spare inverter on the select stands in.
+set spare_mix {
+  INVx2 2 BUFx2 1 BUFx8 1 NAND2x1 1 NOR2x1 1 AOI21x1 1 OAI21x1 1 AO22x1 1
+  AND2x2 1 OR2x2 1 XOR2x1 1 SDFHx1 1
+}
+set spare_tie_high {NAND2x1 AND2x2}
+set spare_rows 5
+# Every lattice point keeps its island. The north row serves few cells at
+# placement, but the input port buffers join it with the clock tree.
+set spare_min_cells 0
+set spare_min_gap 5.0
+
 # fill
 set fill_cells {
   DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R

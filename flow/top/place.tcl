@@ -74,6 +74,16 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 frt_repair_design
 detailed_placement
+
+# spares
+# Island columns stand in the channels between the slices and in the end
+# margins, with one row in each band and one at the slices' mid-height.
+set die [$block getDieArea]
+set slice_box [[$block findInst u_slice_0] getBBox]
+set spare_ys [lmap y [list [expr {([$die yMin] + [$slice_box yMin]) / 2}] [expr {([$slice_box yMin] + [$slice_box yMax]) / 2}] \
+  [expr {([$slice_box yMax] + [$die yMax]) / 2}]] {dbu_um $y}]
+set islands [frt_spare_islands [frt_gap_centres [frt_instances_of $slice_master] $spare_min_gap] $spare_ys $spare_min_cells]
+frt_report_spares $islands [frt_insert_spares $islands $spare_mix $spare_tie_high]
 check_placement -verbose
 global_connect
 
@@ -88,8 +98,6 @@ frt_save_stage place
 # busiest cuts of the bands
 # Each net counts once at every 5 um cut that its horizontal guides in a band
 # cross, against the band's tracks on M4 and M6.
-set die [$block getDieArea]
-set slice_box [[$block findInst u_slice_0] getBBox]
 set bands [dict create south [list [$die yMin] [$slice_box yMin]] north [list [$slice_box yMax] [$die yMax]]]
 set step [um 5]
 set crossings [dict create]
