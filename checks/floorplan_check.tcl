@@ -295,7 +295,8 @@ proc run_checks {} {
   check top_layer [expr {$high eq {}}] "[llength $high] shapes above M6"
 
   # scan chains
-  set scan_flops [frt_instances_of SDFH*]
+  # Spare flops stay off the chains until a metal-only change uses them.
+  set scan_flops [lsearch -all -inline -not -glob [lmap inst [frt_instances_of SDFH*] {$inst getName}] spare_*]
   set on_chain {}
   set lengths {}
   foreach chain $scan_chains {

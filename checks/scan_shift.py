@@ -88,8 +88,9 @@ def chains_of(module, blocks, block_chains):
     for scan_in, scan_out in zip(module.port_bits("scan_in"), module.port_bits("scan_out")):
         chains[scan_in] = trace(module, scan_in, scan_out, blocks, block_chains)
 
-    # full scan: each of the level's own flops on exactly one chain
-    own = {name for name, (master, _) in module.instances.items() if master.startswith(("SDF", "DFF"))}
+    # full scan: each of the level's own flops on exactly one chain, spare flops aside
+    own = {name for name, (master, _) in module.instances.items()
+           if master.startswith(("SDF", "DFF")) and not name.startswith("spare_")}
     stitched = [flop for flops, _ in chains.values() for flop in flops if "/" not in flop]
     if len(stitched) != len(set(stitched)) or set(stitched) != own:
         raise ChainError(f"{module.name}: {len(own)} flops, {len(set(stitched))} on chains, "
