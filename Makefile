@@ -227,12 +227,13 @@ SLICE_950 := $(ECO_950)/frt_slice
 TOP_950 := $(ECO_950)/frt_top
 
 # hand-off views of both levels, the base and both revisions: GDS, abstract, timing
-# views by corner, netlist, parasitics by corner and constraints by mode
+# views by corner, netlist, spare cells, parasitics by corner and constraints by mode
 # One set of extraction rules serves every corner, so each corner's SPEF is
 # the same extraction. A revision's constraints set its period first.
 HANDOFF := build/handoff
 HANDOFF_LEVEL = mkdir -p $(1) && \
   cp $(2)/finish.gds $(1)/$(3).gds && cp $(2)/finish.v $(1)/$(3).v && \
+  python3 flow/spare_list.py $(2)/finish.def > $(1)/$(3)_spares.txt && \
   cp $(2)/views/$(3).lef $(2)/views/$(3)_*.lib $(1)/ && \
   for corner in ss tt ff; do cp $(2)/finish.spef $(1)/$(3)_$$corner.spef; done && \
   for mode in func shift; do \
