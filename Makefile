@@ -389,7 +389,10 @@ signoff-run-frt_top_eco: signoff-run-frt_slice_eco
 signoff-run-frt_top_950: signoff-run-frt_slice_950
 
 own-checks-base: signoff-run-frt_top
-	$(MAKE) --no-print-directory signoff-checks
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-checks || failed=1; \
+	$(MAKE) --no-print-directory check-macro-clocks || failed=1; \
+	exit $$failed
 own-checks-eco: signoff-run-frt_top_eco own-checks-base
 	$(MAKE) --no-print-directory signoff-checks-eco
 own-checks-950: signoff-run-frt_top_950 own-checks-eco
