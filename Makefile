@@ -361,6 +361,13 @@ check-clock-trees:
 check-macro-clock-skew:
 	ROUTER="$(ROUTER)" SLICE=$(CHECK_SLICE) $(PERIOD_OVERRIDE) checks/macro_clocks_skew.sh
 
+# the slice's sign-off power split into macro clock pins, other macro pins, the
+# macro allowance, registers, clock tree, logic and leakage
+POWER_RUN ?= build/signoff/frt_slice
+.PHONY: power-breakdown
+power-breakdown:
+	python3 checks/power_breakdown.py $(POWER_RUN)
+
 # every macro's write clock edges against its write enable, in the workload run of the RTL
 .PHONY: check-macro-clocks
 check-macro-clocks:
