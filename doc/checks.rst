@@ -43,7 +43,8 @@ target                 measures                                   passes when   
 ``check-flat-timing``  setup and hold WNS of both levels linked   no slack is negative                 50 s
                        flat, func and shift modes, SS and FF
 ``check-scan-shift``   length and polarity of the top's 17 chains traced and simulated chains agree,    20 s
-                       and the slice's 2, traced and simulated    every flop is on one chain
+                       and the slice's 2, traced and simulated    every flop but the spares is on one
+                                                                  chain
 ``check-reset-sim``    control outputs and idle data after both   no unknown control output, data      5 s
                        resets at their minimum lengths            zero while its valid is low
 ``check-utilization``  slice utilization from its final DEF       54% within 1.5 points                3 s
@@ -118,7 +119,7 @@ The chains are first traced in each final netlist. Each starts at
 continues from the same chain's ``scan_out`` pin, with the slice's traced
 length and polarity. SDFH has only QN, so every flop inverts, as does every
 inverter on the way. The trace also requires every flop of the level to lie
-on exactly one chain.
+on exactly one chain, the spare flops (spare_*) aside.
 
 The simulator then runs each level in shift mode, with scan_en at 1, both
 clocks from one 10 ns clock, the resets inactive and the other inputs at 0.
@@ -189,8 +190,8 @@ and the flow's settings to the floorplan: utilization, height, the four
 macro columns (roles, way order, orientation, abutment, track offsets, pins
 facing the logic, keep-outs, the middle pair's gap with no row in it), the
 pins by edge and their spacing, taps, routing layers, supply pins and the
-scan chains. It also computes the top's outline from the slice's die and the
-top's settings, with the same procedure as the top's floorplan
+scan chains, which must hold every scan flop but the spares. It also
+computes the top's outline from the slice's die and the top's settings, with the same procedure as the top's floorplan
 (``frt_top_outline``), and holds its aspect ratio between 4.75 and 5.25 and
 every channel and end margin at 12 um or less.
 

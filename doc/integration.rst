@@ -118,6 +118,67 @@ through a share of the top's clk registers and then one chain of a slice (9
 to 1,908 flops each), and chain 16 holds the 9 ref_clk registers. The chains
 invert, because the kit's scan flops have only an inverted output. scan_en is
 0 in functional mode, which also opens every clock gate's test enable.
+The spare flops of the next section are on no chain.
+
+Spare cells
+-----------
+
+Both levels hold spare cells for changes on the metal and via layers alone,
+about 1% of each level's standard cells: 150 in the slice and 270 at the
+top. They stand in islands of 15 RVT cells:
+
+=========== ===== ===============================================================
+master      count use
+=========== ===== ===============================================================
+INVx2       2     inverter, or the select inverter of a mux
+BUFx2       1     buffer
+BUFx8       1     buffer for a long or heavily loaded net
+NAND2x1     1     inputs tied high, so that one input rewired makes an inverter
+NOR2x1      1
+AOI21x1     1
+OAI21x1     1
+AO22x1      1     a 2:1 mux with an inverter on the select, since the kit has no
+                  mux cell
+AND2x2      1     inputs tied high, so that one input rewired makes a buffer
+OR2x2       1
+XOR2x1      1
+SDFHx1      1     scan flop, on no chain
+TIELOx1     1     holds every other input low, the flop's clock among them
+TIEHIx1     1     holds the NAND2 and AND2 inputs high
+=========== ===== ===============================================================
+
+Every input is tied and every output is left open. The cells are named
+spare_ISLAND_MASTER_N (spare_c1r3_NAND2x1_0) and the tie nets
+spare_ISLAND_low and spare_ISLAND_high. The place stage inserts them after
+placement and repair, legalizes them beside their island's point, fixes
+them and marks them and their tie nets do-not-touch, so the clock trees,
+repairs, routing and the rounds of both revisions leave them where they
+were placed. A change that uses a spare cell moves its inputs from the tie
+net to the nets it needs and connects its output.
+
+The island points stand on a lattice. In the slice its columns are the
+centres of the two standard-cell channels between the macro columns
+(x = 21.1 um and 63.2 um) and its five rows are evenly spaced over the core
+(y = 12.6 um to 113.3 um). At the top its columns are the centres of the
+seven channels between the slices and of the two end margins, and its rows
+are the middles of the two bands and the slices' mid-height. A point that is
+the nearest one for fewer than 20 logic cells at placement gets no island,
+which leaves 18 of the top's 27. The channels other than the middle one
+hold only a few repeaters.
+
+========= ======= ====== ============================ ======================
+level     islands spares largest distance to an       95% of the logic cells
+                         island                       within
+========= ======= ====== ============================ ======================
+frt_slice 10      150    27.1 um                      19.8 um
+frt_top   18      270    76.4 um                      47.1 um
+========= ======= ====== ============================ ======================
+
+Distances are Manhattan, from a logic cell's centre to its nearest island
+point, at placement (reports/place_spares.rpt). In the slice the largest is
+at the north edge. At the top the islands in each band are one slice pitch
+(95.5 um) apart, and the largest distances are those of lone repeaters in
+the empty channels and at the north band's west end.
 
 Supply
 ------
@@ -142,6 +203,8 @@ LEVEL.gds                      the layout, with the register file as an empty ce
 LEVEL.lef                      the abstract, with the cuts of vias within 2 um of the edges
 LEVEL_ss.lib, _tt.lib, _ff.lib the timing views, each written in a session of its own corner
 LEVEL.v                        the final netlist
+LEVEL_spares.txt               the spare cells, from the final DEF (flow/spare_list.py): name,
+                               master, lower-left corner in um, orientation and island
 LEVEL_ss.spef, _tt, _ff        the parasitics; one set of extraction rules serves every
                                corner, so the three files are the same extraction
 LEVEL.func.sdc, .shift.sdc     the constraints of each mode; a revision's first line sets its
