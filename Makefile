@@ -409,13 +409,14 @@ signoff-all: own-checks-base own-checks-eco own-checks-950 equiv-base-slice equi
   equiv-950-slice equiv-950-top handoff
 
 # The base and both revisions from scratch: the layouts and rounds one after
-# the other, then the sign-off runs, own checks, proofs and hand-off views two
-# at a time, each sign-off run with THREADS threads.
+# the other, then the sign-off runs, own checks, proofs and hand-off views
+# three at a time, each sign-off run with THREADS threads, so that the three
+# revisions' runs go side by side.
 signoff:
 	rm -rf $(SLICE) $(TOP) $(ECO) $(ECO_950) $(HANDOFF)
 	$(MAKE) finish-slice finish-top views-top
 	$(MAKE) eco eco-950
-	$(MAKE) -k -j2 --output-sync=target signoff-all
+	$(MAKE) -k -j3 --output-sync=target signoff-all
 
 clean:
 	rm -rf $(SLICE) $(TOP)
