@@ -17,15 +17,13 @@ revision's top sign-off, and then ``check-eco-touched``.
 Sign-off's own frozen check counts the cells touched too, but it refuses a
 start that equals the final layout, which a round without changes gives.
 
-The base's own checks read the revised slice and the top (build/feco), and
-``make signoff`` follows them with ``check-feco-touched``, which counts the
-functional ECO's changes against the base's DEF (the 5% bar that it
-prints is the timing rounds' and does not bind a functional change), and runs
-``check-base-unchanged`` once the base is built, which compares the base's
-netlists, DEF, SPEF, GDS and views with release 1.1's by SHA-1
-(runs/release-1.1-base.sha1). ``make equiv-feco-slice`` proves the revised
-slice's final netlist equivalent to the changed RTL with the equivalence
-checker.
+Three checks stand beside the layout checks. ``make check-pins`` holds
+both levels' outline and pins to the pin lists written from release 1.2's
+layouts (runs/pins), ``make check-macro-clocks`` counts the macros' clock
+edges against their enables in the workload run of the RTL, and ``make
+check-write-gate`` proves the gated macro wrapper equal to the ungated one.
+``make power-breakdown`` splits a slice sign-off run's power into its parts,
+for the record, and judges only that the parts add up.
 
 Every check reads the final files of both levels as they stand in build/
 (``finish.v``, ``finish.def``, ``finish.spef``, ``finish.odb`` and the slice's
@@ -37,26 +35,35 @@ include in tools/ defines.
 Checks
 ------
 
-====================== ========================================== ==================================== ========
-target                 measures                                   passes when                          run time
-====================== ========================================== ==================================== ========
-``check-flat-timing``  setup and hold WNS of both levels linked   no slack is negative                 50 s
-                       flat, func and shift modes, SS and FF
-``check-scan-shift``   length and polarity of the top's 17 chains traced and simulated chains agree,    20 s
-                       and the slice's 2, traced and simulated    every flop but the spares is on one
-                                                                  chain
-``check-reset-sim``    control outputs and idle data after both   no unknown control output, data      5 s
-                       resets at their minimum lengths            zero while its valid is low
-``check-utilization``  slice utilization from its final DEF       54% within 1.5 points                3 s
-``check-slvt``         SLVT share of each level's final netlist   at most 25% at each level            2 s
-``check-clock-trees``  clock skew and insertion delay of each     the figures can be measured          30 s
-                       level at SS and FF
-``check-eco-touched``  cells added, removed, resized and moved by  at most 5% at each level, outline,   5 s
-                       the 900 MHz rounds, against the base's DEF  pins, macros and slices unchanged
-``check-950-touched``  the same for the 950 MHz rounds             as above                             5 s
-``check-feco-touched`` the functional ECO's changes against       outline, pins and slices unchanged   5 s
-                       release 1.1's base
-====================== ========================================== ==================================== ========
+========================== ========================================== ==================================== ========
+target                     measures                                   passes when                          run time
+========================== ========================================== ==================================== ========
+``check-flat-timing``      setup and hold WNS of both levels linked   no slack is negative                 50 s
+                           flat, func and shift modes, SS and FF
+``check-scan-shift``       length and polarity of the top's 17 chains traced and simulated chains agree,   20 s
+                           and the slice's 2, traced and simulated    every flop but the spares is on one
+                                                                      chain
+``check-reset-sim``        control outputs and idle data after both   no unknown control output, data zero 5 s
+                           resets at their minimum lengths            while its valid is low
+``check-utilization``      slice utilization from its final DEF       54% within 1.5 points                3 s
+``check-slvt``             SLVT share of each level's final netlist   at most 25% at each level            2 s
+``check-clock-trees``      clock skew and insertion delay of each     the figures can be measured          30 s
+                           level at SS and FF
+``check-macro-clock-skew`` each macro's rclk and wclk arrival against the figures can be measured and no   40 s
+                           the registers that launch into and capture slack is negative
+                           from it, and the worst slacks at its pins,
+                           at SS and FF
+``check-pins``             die, core and every pin of both levels'    no difference                        5 s
+                           final DEFs against runs/pins
+``check-eco-touched``      cells added, removed, resized and moved by at most 5% at each level, outline,   5 s
+                           the 900 MHz rounds, against the base's DEF pins, macros and slices unchanged
+``check-950-touched``      the same for the 950 MHz rounds            as above                             5 s
+``check-macro-clocks``     wclk and rclk edges of all 96 macros       every wclk edge in a cycle with      90 s
+                           against their enables in the workload run  wen_in high, and one in every such
+                           of the RTL                                 cycle
+``check-write-gate``       the gated frt_sram against the ungated     proved unbounded                     PENDING
+                           one, with the macro's write model
+========================== ========================================== ==================================== ========
 
 The whole set takes about 80 seconds with four threads.
 
@@ -271,6 +278,19 @@ clock trees         ``SLICE=bad/frt_slice checks/clock_tree.sh``,     ``FAIL clo
                     with every clock pin of the slice left open       build/checks/clocks/frt_slice_ss/reports/finish_clocks.rpt``
 document check      ``make check-docs`` on the documents of commit    ``FAIL doc/design_review.rst``, also integration, interface
                     4127a82, four of which held a malformed table     and spec (``Malformed table. Text in column margin``)
+pins                ``checks/pin_list_test.py`` on copies of release  ``FAIL pins: frt_slice 1 difference from
+                    1.2's DEFs with the first north pin moved by one  runs/pins/frt_slice.pins`` (the moved pin and the die
+                    M5 track, the die widened by a site, and two      each), 3 differences for the swap; the same at the top
+                    north pins swapped                                (runs/pins/release-1.2-test.txt)
+macro clocks        ``make check-macro-clocks`` on a copy of commit   ``FAIL macro clocks: 96 macros over 3336 cycles, 320256
+                    7d20bc3, whose write clocks are tied to clk       wclk edges for 13754 write cycles; 306502 open-gate edges
+                                                                      in 96 macros``
+macro clock skew    ``checks/macro_clocks_skew.sh`` with ``SLICE``    ``FAIL macro clocks: SS stopped, see .../frt_slice_ss.log``
+                    naming a copy of the slice whose SPEF holds only
+                    its first 2,000 bytes
+power breakdown     ``checks/power_breakdown.py`` on a copy of        the sum 0.990% below report.json's figure, beyond the 0.5%
+                    release 1.2's slice run with power_mw raised by   allowed, and a FAIL line
+                    1%
 =================== ================================================= ===========================================================
 
 ``bad/`` stands for build/checks/bad.

@@ -11,6 +11,24 @@ the slice and left the top unchanged (Layout runs, Revision at 900 MHz and
 Revision at 950 MHz). The ports, fields and ordering rules are in the
 Paju-FRT interface.
 
+Changes in release 2.0
+----------------------
+
+Release 2.0 is stepping 2, a new layout of both levels from RTL in which each
+register file's write clock is gated by its write enable. It keeps release
+1.2's outline, pins, pin order, macro placement, channels and supply grid,
+so it integrates as release 1.2 does, and nothing at the ports changes cycle
+for cycle. What changes is power: on the workload at 870 MHz a slice draws
+69.4 mW, against 96.4 mW in release 1.2, and the tracker 563 mW, against
+779 mW (Estimates). The timing views differ in their figures only.
+
+Each level now holds spare cells for metal-only changes (150 in the slice,
+270 at the top; Spare cells), tied through tie cells with their outputs
+open. The hand-off views list them
+(LEVEL_spares.txt). Shift writes the register files, so both resets must
+be asserted for their minimum lengths after scan shift and before traffic
+(Paju-FRT interface, Test).
+
 Changes in release 1.2
 ----------------------
 
@@ -170,15 +188,17 @@ hold only a few repeaters.
 level     islands spares largest distance to an       95% of the logic cells
                          island                       within
 ========= ======= ====== ============================ ======================
-frt_slice 10      150    27.1 um                      19.8 um
-frt_top   18      270    76.4 um                      47.1 um
+frt_slice 10      150    27.7 um                      19.8 um
+frt_top   18      270    74.8 um                      47.4 um
 ========= ======= ====== ============================ ======================
 
 Distances are Manhattan, from a logic cell's centre to its nearest island
-point, at placement (reports/place_spares.rpt). In the slice the largest is
-at the north edge. At the top the islands in each band are one slice pitch
-(95.5 um) apart, and the largest distances are those of lone repeaters in
-the empty channels and at the north band's west end.
+point, at placement (reports/place_spares.rpt), in the layouts of release
+2.0. In the slice the largest is in the south end band, below the middle
+pair of macro columns. At
+the top the islands in each band are one slice pitch (95.04 um) apart, and
+the largest distances are those of lone repeaters in the channels at
+mid-height, whose lattice points were dropped.
 
 Supply
 ------

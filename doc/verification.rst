@@ -153,7 +153,7 @@ all slices, and one PASS or FAIL line. It fails on an open or closed gate, on
 a run that does not end with BENCH PASS, on a cycle count that differs from
 the bench's FIGURE cycles, and on a missing count.
 
-The check was run at commit f8ed1c6, whose RTL is that of commit 043485e, and
+The check was run at commit b6d74dc, whose RTL is that of commit 043485e, and
 on a copy of commit 7d20bc3 (wclk tied to clk) with the check's files copied
 in. Both runs take 3,336 cycles and see the same enables, 13,754 write cycles
 over the 96 macros:
@@ -681,6 +681,15 @@ top      adab78a 29 of 30 (96.7%)   20 of 20 (100%)    6
 
 The bars are 85% at the slice and 70% at the top. At adab78a the slice's
 mutants took 5 min 18 s and the top's 7 min 49 s.
+
+The write clock gates (commit 043485e) add frt_sram's gate to the draw. The
+slice's sign-off run of the gated RTL caught 29 of 30 and 18 of 20, with the
+same survivors 0, 94 and 102. Its draw holds no mutant that
+ties a write gate's enable to 1. Such a
+mutant changes no port, because the macro still writes only with wen_in
+high, so no testbench run can catch it, and make check-macro-clocks
+(Register file clocks) does: every wclk edge of the ungated RTL without a
+write is counted, 306,502 in the workload run, and the check fails.
 
 Each survivor and what answers it:
 
