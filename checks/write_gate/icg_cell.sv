@@ -1,0 +1,20 @@
+// the kit's clock gate as its cell model gives it: a latch open while CLK is
+// low holds ENA or SE, and GCLK is CLK and the latch
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
