@@ -373,6 +373,11 @@ power-breakdown:
 check-macro-clocks:
 	BENCH_SIMULATOR="$(BENCH_SIMULATOR)" python3 checks/macro_clocks.py
 
+# the gated write clock against the ungated wrapper, proved on the RTL
+.PHONY: check-write-gate
+check-write-gate:
+	python3 checks/write_gate/prove.py --threads $(THREADS)
+
 signoff-checks:
 	@failed=0; \
 	for check in $(SIGNOFF_CHECKS); do \
