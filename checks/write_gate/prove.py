@@ -132,11 +132,11 @@ def main():
     if differs:
         frame = min(frame for _, frame in differs)
         listed = "" if len(differs) == LANES else f" ({', '.join(str(lane) for lane, _ in differs)})"
-        fail(f"{len(differs)} of {LANES} lanes differ{listed}, the first at step {frame}; "
+        fail(f"{len(differs)} of {LANES} lanes differ{listed}, in traces from {frame + 1} steps; "
              f"{len(undecided)} undecided; {seconds:.0f} s, see {work}/lanes")
     if undecided:
-        fail(f"{len(undecided)} of {LANES} lanes undecided ({', '.join(map(str, undecided))}); "
-             f"{seconds:.0f} s, see {work}/lanes")
+        listed = "" if len(undecided) == LANES else f" ({', '.join(map(str, undecided))})"
+        fail(f"{len(undecided)} of {LANES} lanes undecided{listed}; {seconds:.0f} s, see {work}/lanes")
     print(f"PASS write gate: gated and ungated frt_sram agree in read data and all 128 words, "
           f"{LANES} of {LANES} lanes proved by PDR for every step; {seconds:.0f} s")
 
