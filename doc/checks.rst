@@ -306,3 +306,109 @@ Not covered
   traffic. It covers the top with the slices inside, not the slice alone.
 - The cell models are the kit's typical RVT models, renamed for the other
   threshold voltages, and timing is not simulated.
+
+Write clock gate proof
+----------------------
+
+Since commit 043485e, frt_sram gates each register file's write clock (wclk)
+with write_enable through the kit's clock gate ICGx1_ASAP7_75t_R, with
+scan_en as its test enable. The read clock runs free. ``make
+check-write-gate`` proves that the gated wrapper behaves at the register file
+as the ungated wrapper of commit 7d20bc3 did. For every sequence of clk,
+scan_en, read_enable, read_address, write_enable, write_address and
+write_data, from any start state in which both wrappers hold the same 128
+words and the same read data with clk low, the two give the same read_data
+and hold the same words at every step. The check reads the RTL and the locked
+model only, needs no layout, and takes about 45 seconds with four threads.
+
+Model
+~~~~~
+
+The miter (``checks/write_gate/miter.sv``) drives both wrappers from the same
+inputs. The gated wrapper is ``rtl/frt_sram.sv`` as it stands, renamed
+frt_sram_gated when the proof runs, with ``rtl/frt_clock_gate.sv``. The
+ungated wrapper is a copy of commit 7d20bc3's, named frt_sram_ungated.
+
+The register file model also holds the testbench's bookkeeping, a package of
+shared variables that each instance writes from its path name, and this
+cannot be elaborated for a proof. The runner therefore keeps only the model's
+port list, its memory and its two processes (the read on rclk with ren_in,
+the write on wclk with wen_in and wmask_in), copied line for line from
+``model/fakeregfile_128x64.sv``. It gives FAIL when the model holds other than
+one memory and two such processes, or when a dropped line drives the memory
+or rdata_out. The memory thus behaves exactly as in the locked model. The
+bookkeeping only reads the memory.
+
+The clock gate is modelled as the kit's cell model gives it
+(``checks/write_gate/icg_cell.sv``): a latch that is open while CLK is low
+holds ENA or SE, and GCLK is CLK and the latch. Yosys builds one model in
+which every clock edge and the latch are logic on a global step. clk and
+every other input may change at any step, in the low phase as in the high
+phase. Its rewriting of latch-based clock gates into flops is turned off.
+
+Proof
+~~~~~
+
+Bit b of the read data and of all 128 words of both wrappers make lane b. No
+lane depends on another, so each of the 64 lanes is proved on its own
+sequential cone (about 520 of the model's 33,000 registers) by ABC's PDR,
+which proves the property for every step and not to a bound. A lane must agree
+at every step of a run in which it agreed at the first step with clk low.
+The start state is otherwise free, the latch included. A lane that PDR does
+not decide within 300 seconds counts as undecided, and the check passes only
+when all 64 lanes are proved. A failing lane is reported with the length of
+the trace that PDR found, which need not be the shortest. On the whole model without lanes, SymbiYosys's
+k-induction and PDR had not finished after 15 minutes.
+
+The equivalence checker cannot give this proof (tools/README.rst). With the
+register file as a macro it compares the macro's pins, where wclk differs by
+design. With the memory model built into registers in both designs it proves
+read_data equal under free registers, where each start of the gated wrapper
+is matched by some start of the ungated one, and leaves the words unpaired.
+Paired register by register, as the memory contents need, it gives no
+answer, because the clock gate's latch has no partner.
+
+Results
+~~~~~~~
+
+Each gate was run with ``python3 checks/write_gate/prove.py --cell GATE
+--work build/checks/write_gate_NAME``, and the kit's gate with ``make
+check-write-gate``. The bad gates are kept in build/checks/bad.
+
+=================================== ====== ============================================ =====
+clock gate                          result line                                         time
+=================================== ====== ============================================ =====
+the kit's cell, latch (make)        PASS   ``64 of 64 lanes proved by PDR for every     47 s
+                                           step``
+enable inverted, !ENA or SE latched FAIL   ``64 of 64 lanes differ, in traces from 2    32 s
+                                           steps; 0 undecided``
+falling-edge flop for the latch     FAIL   ``64 of 64 lanes differ, in traces from 2    33 s
+                                           steps; 0 undecided``
+the same flop, starting at 1        FAIL   ``64 of 64 lanes differ, in traces from 4    35 s
+                                           steps; 0 undecided``
+rising-edge flop for the latch      PASS   ``64 of 64 lanes proved by PDR for every     43 s
+                                           step``
+kit's cell, ``--lane-timeout 1``    FAIL   ``64 of 64 lanes undecided``                 44 s
+=================================== ====== ============================================ =====
+
+The falling-edge flop also fails when it starts at 1, so its failure does not
+rest on its free start value. The last row shows that a lane left undecided
+fails the check.
+
+Not covered
+~~~~~~~~~~~
+
+- Glitches and timing. The model has no delays, and a gate whose output would
+  glitch passes. A rising-edge flop in place of the latch gives the same
+  gated clock here, although in silicon its output changes just after CLK
+  rises and can cut or add a pulse. The setup and hold of ENA and SE at the
+  gate and the skew between clk and the gated clock are left to sign-off's
+  timing.
+- Scan shift. Writes with scan_en at 1 are covered, since scan_en is a free
+  input, but not the shift mode's timing on the gated clock, nor unknown
+  values, because the model is two-state.
+- The register file itself. The proof holds for the project's model of it,
+  which writes only on a rising edge of wclk with wen_in high, not for the
+  kit's macro.
+- The slice. How frt_slice connects scan_en and the enables to its twelve
+  wrappers is not part of the proof.
