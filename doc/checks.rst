@@ -401,7 +401,8 @@ Not covered
 - Glitches and timing. The model has no delays, and a gate whose output would
   glitch passes. A rising-edge flop in place of the latch gives the same
   gated clock here, although in silicon its output changes just after CLK
-  rises and can cut or add a pulse. The setup and hold of ENA and SE at the
+  rises and can cut or add a pulse. The equivalence checker gave no answer on
+  such a flop (tools/README.rst). The setup and hold of ENA and SE at the
   gate and the skew between clk and the gated clock are left to sign-off's
   timing.
 - Scan shift. Writes with scan_en at 1 are covered, since scan_en is a free
