@@ -404,6 +404,7 @@ own-checks-base: signoff-run-frt_top
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-checks || failed=1; \
 	$(MAKE) --no-print-directory check-macro-clocks || failed=1; \
+	$(MAKE) --no-print-directory check-write-gate || failed=1; \
 	exit $$failed
 own-checks-eco: signoff-run-frt_top_eco own-checks-base
 	$(MAKE) --no-print-directory signoff-checks-eco

@@ -61,7 +61,7 @@ target                     measures                                   passes whe
 ``check-macro-clocks``     wclk and rclk edges of all 96 macros       every wclk edge in a cycle with      90 s
                            against their enables in the workload run  wen_in high, and one in every such
                            of the RTL                                 cycle
-``check-write-gate``       the gated frt_sram against the ungated     proved unbounded                     PENDING
+``check-write-gate``       the gated frt_sram against the ungated     proved unbounded                     50 s
                            one, with the macro's write model
 ========================== ========================================== ==================================== ========
 
@@ -291,6 +291,9 @@ macro clock skew    ``checks/macro_clocks_skew.sh`` with ``SLICE``    ``FAIL mac
 power breakdown     ``checks/power_breakdown.py`` on a copy of        the sum 0.990% below report.json's figure, beyond the 0.5%
                     release 1.2's slice run with power_mw raised by   allowed, and a FAIL line
                     1%
+write gate          ``checks/write_gate/prove.py --cell`` with the    ``FAIL write gate: 64 of 64 lanes differ, in traces from 2
+                    clock gate's enable inverted, and again with a    steps; 0 undecided`` for each
+                    falling-edge flop in place of its latch
 =================== ================================================= ===========================================================
 
 ``bad/`` stands for build/checks/bad.
