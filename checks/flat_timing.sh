@@ -58,13 +58,21 @@ for mode in func shift; do
     read -r _ _ _ _ setup _ hold <<< "$line"
 
     # A missing or misread SPEF leaves thousands of drivers without parasitics.
-    unannotated=$(grep -oE '^Found [0-9]+ unannotated drivers' "$work/reports/${mode}_${corner,,}_annotation.rpt" | awk '{print $2}')
+    # The spare cells' outputs are left open, so they have no wires and are
+    # counted apart.
+    annotation=$work/reports/${mode}_${corner,,}_annotation.rpt
+    unannotated=$(grep -oE '^Found [0-9]+ unannotated drivers' "$annotation" | awk '{print $2}')
     [[ -n $unannotated ]] || fail "no annotation count for $mode $corner"
-    (( unannotated <= 1000 )) || fail "$unannotated drivers without parasitics in $mode $corner"
+    drivers=$(awk '/^Found [0-9]+ unannotated drivers/ { listing = 1; next } /^Found/ { listing = 0 } listing' "$annotation")
+    listed=$(grep -cE '^ +[^ ]+$' <<< "$drivers")
+    (( listed == unannotated )) || fail "$listed drivers listed, $unannotated counted in $annotation"
+    spares=$(grep -cE '^ +([^ ]+/)?spare_[^ /]+/[^ /]+$' <<< "$drivers")
+    (( unannotated - spares <= 1000 )) \
+      || fail "$((unannotated - spares)) drivers without parasitics in $mode $corner, besides $spares spare outputs"
 
     endpoints=$(grep -E '^worst setup at ' "$log") || fail "no worst endpoints in $log"
     boundary=$(grep -E '^hold inside the slices ' "$log") || fail "no slice hold line in $log"
-    echo "$mode $corner: setup $setup ps, hold $hold ps, $unannotated drivers without wires; $endpoints; $boundary"
+    echo "$mode $corner: setup $setup ps, hold $hold ps, $unannotated drivers without wires ($spares spare outputs); $endpoints; $boundary"
     if [[ -z $worst_setup ]] || awk -v a="$setup" -v b="$worst_setup" 'BEGIN { exit !(a < b) }'; then
       worst_setup=$setup
     fi

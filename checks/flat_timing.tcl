@@ -30,7 +30,7 @@ if {$slices != 8} {
   error "found $slices slices, expected 8"
 }
 read_spef $top_spef
-report_parasitic_annotation > $reports/${mode}_[string tolower $corner]_annotation.rpt
+report_parasitic_annotation -report_unannotated > $reports/${mode}_[string tolower $corner]_annotation.rpt
 
 # port budgets from the top's own registers
 # Linked flat, at_mean_arrival would also count the slices' registers, which
