@@ -65,7 +65,7 @@ target                     measures                                   passes whe
                            one, with the macro's write model
 ========================== ========================================== ==================================== ========
 
-The whole set takes about 80 seconds with four threads.
+The set of layout checks takes about two minutes with four threads.
 
 ``make check-docs``, which is part of ``make ci``, parses every document
 (README, doc/, runs/ and tools/) as reStructuredText with the system's
@@ -205,31 +205,36 @@ every channel and end margin at 12 um or less.
 Results
 -------
 
-In the release run of commit 0e6e540 (make signoff from a clean checkout),
-after the sign-off of both levels:
+In the release run of release 2.0 (make signoff from a clean checkout of
+82fd4e9, with the own checks run at c589cda in the same build), on the base:
 
 ===================== ====== ==================================================================
 check                 result figure
 ===================== ====== ==================================================================
-flat timing           PASS   setup 54.2 ps (func, SS), hold 10.1 ps (FF, both modes); hold
-                             inside the slices 11.4 ps at FF (10.7 ps in the slice's own
-                             sign-off), across their boundary 39.1 ps, at the outputs 30.5 ps
-scan shift            PASS   slice 2 chains of 1,567 flops; top 17 chains of 9 to 1,908 flops
+flat timing           PASS   setup 88.7 ps (func, SS), hold 1.9 ps (FF, both modes, scan_in[16]
+                             into the timebase synchronizer); hold inside the slices 16.0 ps at
+                             FF, across their boundary 32.9 ps, at the outputs 33.4 ps; 1,682
+                             drivers without wires, 1,274 of them spare outputs
+scan shift            PASS   slice 2 chains of 1,571 and 1,572 flops; top 17 chains of 9 to
+                             1,913 flops
 reset simulation      PASS   desc_ready rose after edge 155; no unknown control output and no
                              data without valid from edge 4 to 219
-floorplan             PASS   45 checks; top 4.98:1, channels 11.232 um, ends 10.368 um (in CI)
-slice utilization     PASS   53.58%
-SLVT share            PASS   slice 0.9% (134 of 14,677), top 0.9% (224 of 25,251)
-clock trees           PASS   slice skew 18.4 ps (SS) and 15.2 ps (FF), insertion 244.1 and
-                             142.8 ps; top clk skew 37.4 and 26.5 ps, insertion 449.5 and
-                             245.6 ps; top ref_clk skew 0.2 and 0.2 ps, insertion 73.5 and
-                             38.0 ps
+slice utilization     PASS   54.77%
+SLVT share            PASS   slice 0.6% (96 of 16,012), top 1.2% (283 of 23,097)
+clock trees           PASS   slice skew 23.7 ps (SS) and 17.9 ps (FF), insertion 233.2 and
+                             138.4 ps; top clk skew 31.1 and 25.5 ps, insertion 431.8 and 240.9
+                             ps
+macro clock skew      PASS   SS: wclk - write launch -73.5 ps, capture - rclk +75.8 ps; FF:
+                             -42.3 and +40.4 ps; worst write pin hold +25.2 ps at FF
+pins                  PASS   349 and 374 pins and both outlines as listed
+macro clocks          PASS   13,754 wclk edges for 13,754 write cycles, no open or closed gate
+write gate            PASS   64 of 64 lanes proved, 42 s
 ===================== ====== ==================================================================
 
-Hold inside the slices reads better flat (11.4 ps) than in the slice's own
-sign-off (10.7 ps) on this layout, and the slice's hold repair keeps a
-margin of 12 ps for the few ps by which it read worse flat on earlier
-layouts.
+The 900 MHz revision gives flat setup +50.4 ps and the 950 MHz revision
++14.8 ps, with the same hold. Their other figures are the base's, but for
+SLVT (1.0% in the 950 MHz slice), the macros' setup slacks and the cells
+touched (0 and 72).
 
 Failures on bad inputs
 ----------------------
