@@ -6,9 +6,9 @@ placements of the hardened slice frt_slice. It sits between the packet parser
 on its north edge and the policy engine on its south edge. Three revisions
 are delivered from the same layout: the base at 870 MHz, the revision at
 900 MHz, made from the base by a timing ECO that changed no cell, and the
-950 MHz speed grade, whose ECO round resized or swapped to SLVT 252 cells of
-the slice and left the top unchanged (Layout runs, Revision at 900 MHz and
-Revision at 950 MHz). The ports, fields and ordering rules are in the
+950 MHz speed grade, whose ECO round resized or swapped to SLVT 72 cells of
+the slice in release 2.0 and left the top unchanged (Layout runs, Stepping
+2). The ports, fields and ordering rules are in the
 Paju-FRT interface.
 
 Changes in release 2.0
@@ -205,10 +205,11 @@ Supply
 
 The supplies are VDD and VSS. The top's supply pins are its M7 straps (285
 pin shapes a rail), which cross the slices' M6 pins. The static IR-drop limit
-of 3% a rail is shared as 2.0% in a slice and 1.0% at the top. The release
-run read 1.18% in the slice and 0.87% at the top, with the specification's
-3 mW a macro added to the macro's own Liberty power, and the 950 MHz
-revision's runs read 1.28% and 0.91%.
+of 3% a rail is shared as 2.0% in a slice and 1.0% at the top. Release
+2.0's release run read 0.62% in the slice and 0.62% at the top, with the
+specification's 3 mW a macro added to the macro's own Liberty power, and
+its 950 MHz revision's runs read 0.67% and 0.67%. Release 1.2, whose write
+clocks ran in every cycle, read 1.18% and 0.87%.
 
 Views
 -----
@@ -238,5 +239,5 @@ Estimates
 The register file fakeregfile_128x64 has a typical Liberty view only and no
 layout. Paths through it carry twice the cells' derate (10%), and every
 figure that rests on it is an estimate: the macros' timing at SS and FF, the
-power (96.3 mW a slice, 779 mW in all, from the workload run at 870 MHz, and
-101.8 mW and 824 mW at 950 MHz) and the IR drop.
+power (69.4 mW a slice, 563.5 mW in all, from the workload run at 870 MHz,
+and 72.4 mW and 588.0 mW at 950 MHz, in release 2.0) and the IR drop.
