@@ -291,16 +291,19 @@ shift     10 ns      both clock pins in shift mode, scan_en held at 1
 
 clk and ref_clk are asynchronous. The only crossings are the timebase level
 and the two resets, each through a two-register synchronizer behind the
-wrapper frt_sync. Inside a slice the macros' read clocks are tapped about
-80 ps ahead of the registers at SS, which gives the read path that time.
+wrapper frt_sync. Inside a slice the macros' clocks are tapped about 75 ps
+ahead of the registers at SS (40 ps at FF), which pays the macros' 50 ps
+hold and gives the read path that time.
 
-Each macro's write clock is the same tap through a clock gate of its own,
-enabled by the write enable that the macro takes (s3_write of its way for the
-state words, s3_write_key for the key words). A macro's write clock then
+Each macro's write clock comes through a clock gate of its own, enabled by
+the write enable that the macro takes (s3_write of its way for the state
+words, s3_write_key for the key words). A macro's write clock then
 toggles only in the cycles that write it, which the workload puts at 0% to
 15% of cycles, while each edge costs the macro as much as a read clock edge.
-The gate is placed beside the macro's clock pins, and its delay comes out of
-the lead, which must still cover the macros' 50 ps hold at the write pins.
+The gate takes the place of the macro's leaf clock buffer for wclk: it is
+placed beside the macro's clock pins, hangs on the column's branch one stage
+ahead of the read clock's buffer, and is sized to that buffer's delay, so
+the write clock keeps the read clock's lead and its hold at the write pins.
 One gate a macro, not one a pair of words, keeps the gated net a few microns
 long, because the two halves of a word sit in different columns. The enable
 is a register in S3, so the gate's own setup and hold are timed at its clock
@@ -309,7 +312,8 @@ clear after reset and a flush, which write every set, open the state words'
 gates for their whole length. The read clocks are not gated. The sweeper
 reads in every cycle that no descriptor uses, so the read enable is high in
 about 95% of the workload's cycles, and a gate in front of rclk would add its
-delay to the key compare off the macro outputs, the slice's longest path.
+delay to the key compare off the macro outputs, one of the slice's longest
+paths.
 
 Both resets are synchronized in their own domains, and the logic behind them
 uses synchronous resets, because the kit's scan flops have no asynchronous
