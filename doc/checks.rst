@@ -86,8 +86,11 @@ the slices have a typical view only, so the flat run gives them the same
 derate of 10% that the slice's own constraints do.
 
 A good run leaves about 400 drivers without parasitics: carry outputs that
-drive nothing and tie cells, which have no wire. More than 1,000 means that a
-SPEF was not read, and the check fails.
+drive nothing and tie cells, which have no wire. The outputs of the spare
+cells (1,274 in stepping 2) have no wire either, and are counted apart by
+their names (spare_*). More than 1,000 others means that a SPEF was not
+read, and the check fails, as it does when the listed drivers do not add up
+to the count that the timer prints.
 
 The port budgets count from the register whose clock arrives nearest the
 mean clock arrival of the registers (Paju-FRT specification, Port budgets),
@@ -249,6 +252,9 @@ check               command                                           failing li
 flat timing         ``SLICE_SPEF=bad/header_only.spef``               ``FAIL flat timing: func SS stopped, see
                     ``checks/flat_timing.sh``, with only the first    build/checks/flat/func_ss.log`` (STA-1670, syntax error at
                     15 lines of the slice's SPEF                      the end of the file)
+flat timing         ``SLICE_SPEF=bad/half.spef                        ``FAIL flat timing: 92392 drivers without parasitics in
+                    checks/flat_timing.sh``, with the slice's SPEF    func SS, besides 1434 spare outputs``
+                    cut before its 5,000th net
 flat timing         ``TOP_SIGNOFF=/nonexistent``                      ``FAIL flat timing: missing
                     ``checks/flat_timing.sh``                         /nonexistent/timing/func/SS/effective.sdc``
 flat timing         ``TOP=bad/frt_top checks/flat_timing.sh``, both   ``FAIL flat timing: worst setup 92.8 ps, worst hold -135.4
