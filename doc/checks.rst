@@ -353,8 +353,8 @@ one memory and two such processes, or when a dropped line drives the memory
 or rdata_out. The memory thus behaves exactly as in the locked model. The
 bookkeeping only reads the memory.
 
-The clock gate is modelled as the kit's cell model gives it
-(``checks/write_gate/icg_cell.sv``): a latch that is open while CLK is low
+The clock gate is the testbench's model of the kit's cell
+(``tb/cells/ICGx1_ASAP7_75t_R.sv``): a latch that is open while CLK is low
 holds ENA or SE, and GCLK is CLK and the latch. Yosys builds one model in
 which every clock edge and the latch are logic on a global step. clk and
 every other input may change at any step, in the low phase as in the high

@@ -95,7 +95,7 @@ def prove_lane(work, lane, timeout):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--cell", type=pathlib.Path, default=HERE / "icg_cell.sv",
+    parser.add_argument("--cell", type=pathlib.Path, default=ROOT / "tb/cells/ICGx1_ASAP7_75t_R.sv",
                         help="model of ICGx1_ASAP7_75t_R")
     parser.add_argument("--work", type=pathlib.Path, default=ROOT / "build/checks/write_gate")
     parser.add_argument("--threads", type=int, default=4)
