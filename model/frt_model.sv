@@ -1202,9 +1202,10 @@ package frt_model_pkg;
                        data[157], data[165:158]);
     endfunction
 
+    // a datagram is at most 65,535 octets with its header, which is at least 20 (RFC 791)
     function bit malformed_alone(int offset, int length, bit more);
       int end_bytes = 8 * offset + length;
-      return length == 0 || (more && (length % 8) != 0) || end_bytes > 65535;
+      return length == 0 || (more && (length % 8) != 0) || end_bytes > 65515;
     endfunction
 
     function bit tiny(frt_pending item, int offset, int length, bit more, int protocol);

@@ -785,12 +785,12 @@ module frt_tb;
     finish_run();
   endtask
 
-  // every fragment of a largest datagram: 8-byte UDP fragments at offsets 0 to 8190, which TINY's
-  // reset value (8 bytes for protocols other than TCP) does not call tiny, and a last one of 7
-  // bytes at offset 8191 that ends at byte 65,535
+  // every fragment of a largest datagram: 8-byte UDP fragments at offsets 0 to 8188, which TINY's
+  // reset value (8 bytes for protocols other than TCP) does not call tiny, and a last one of 3
+  // bytes at offset 8189 that ends at byte 65,515
   function automatic void push_largest(logic [127:0] key);
-    for (int unit = 0; unit < 8191; unit++) push_fragment(key, unit, 8, 1, UDP, unit == 0 ? CODE_NEW_ENTRY : CODE_STORED);
-    push_fragment(key, 8191, 7, 0, UDP, CODE_COMPLETE);
+    for (int unit = 0; unit < 8189; unit++) push_fragment(key, unit, 8, 1, UDP, unit == 0 ? CODE_NEW_ENTRY : CODE_STORED);
+    push_fragment(key, 8189, 3, 0, UDP, CODE_COMPLETE);
   endfunction
 
   // refusals at edges first to last
@@ -915,6 +915,8 @@ module frt_tb;
     if (stream_unit >= stream_pieces) begin
       stream_key = key_in(slice, sets[stream_count % 4]);
       stream_pieces = random.range(2000, 8192);
+      // the last piece ends by octet 65,515
+      if (stream_pieces > 8189) stream_pieces = 8189;
       stream_unit = 0;
       stream_count++;
     end
@@ -1300,14 +1302,19 @@ module frt_tb;
     push_fragment(random.bits128(), 0, 100, 0, UDP, CODE_WHOLE);
     push_fragment(random.bits128(), 0, 8, 0, TCP, CODE_WHOLE);
     push_fragment(random.bits128(), 0, 1, 0, ICMP, CODE_WHOLE);
-    push_fragment(random.bits128(), 0, 65535, 0, UDP, CODE_WHOLE);
+    push_fragment(random.bits128(), 0, 65515, 0, UDP, CODE_WHOLE);
     push_fragment(random.bits128(), 5, 16, 1, UDP, CODE_NEW_ENTRY);
     push_fragment(random.bits128(), 5, 3, 0, UDP, CODE_NEW_ENTRY);
-    push_fragment(random.bits128(), 8190, 15, 0, UDP, CODE_NEW_ENTRY);
+    push_fragment(random.bits128(), 8189, 3, 0, UDP, CODE_NEW_ENTRY);
+    // payload past octet 65,515
+    push_fragment(random.bits128(), 0, 65516, 0, UDP, CODE_MALFORMED_MISS);
+    push_fragment(random.bits128(), 8189, 4, 0, UDP, CODE_MALFORMED_MISS);
+    push_fragment(random.bits128(), 8190, 15, 0, UDP, CODE_MALFORMED_MISS);
+    push_fragment(random.bits128(), 8189, 16, 1, UDP, CODE_MALFORMED_MISS);
     settle();
 
     // malformed hits on [4,6)
-    for (int variant = 0; variant < 9; variant++) begin
+    for (int variant = 0; variant < 10; variant++) begin
       key = random.bits128();
       push_fragment(key, 4, 16, 1, UDP, CODE_NEW_ENTRY);
       case (variant)
@@ -1319,6 +1326,7 @@ module frt_tb;
         5: push_fragment(key, 0, 8, 0, UDP, CODE_MALFORMED);
         6: push_fragment(key, 0, 0, 1, TCP, CODE_MALFORMED);
         7: push_fragment(key, 8191, 65535, 1, UDP, CODE_MALFORMED);
+        8: push_fragment(key, 8189, 4, 0, UDP, CODE_MALFORMED);
         default: push_fragment(key, 0, 39, 0, UDP, CODE_MALFORMED);
       endcase
     end
@@ -1423,7 +1431,7 @@ module frt_tb;
           if (limit <= 4 * slot + 1 || (b == 13 && slot != 3)) continue;
           key = key_in_slice(slice);
           for (int j = 0; j < slot; j++) push_fragment(key, 4 * j + 1, 8, 1, UDP, j == 0 ? CODE_NEW_ENTRY : CODE_STORED);
-          if (b == 13) push_fragment(key, 4 * slot + 1, 65535 - 8 * (4 * slot + 1), 0, UDP, CODE_STORED);
+          if (b == 13) push_fragment(key, 4 * slot + 1, 65515 - 8 * (4 * slot + 1), 0, UDP, CODE_STORED);
           else push_fragment(key, 4 * slot + 1, 8 * (limit - 4 * slot - 1), 1, UDP, slot == 0 ? CODE_NEW_ENTRY : CODE_STORED);
           last = limit;
           for (int k = slot + 1; k < 4; k++) begin
@@ -1476,8 +1484,11 @@ module frt_tb;
     push_fragment(key, 4, 8, 1, UDP, CODE_STORED);
     push_fragment(key, 6, 8, 1, UDP, CODE_COMPLETE);
     key = random.bits128();
-    push_fragment(key, 8190, 15, 0, UDP, CODE_NEW_ENTRY);
-    push_fragment(key, 0, 65520, 1, UDP, CODE_COMPLETE);
+    push_fragment(key, 8189, 3, 0, UDP, CODE_NEW_ENTRY);
+    push_fragment(key, 0, 65512, 1, UDP, CODE_COMPLETE);
+    key = random.bits128();
+    push_fragment(key, 0, 65512, 1, UDP, CODE_NEW_ENTRY);
+    push_fragment(key, 8189, 4, 0, UDP, CODE_MALFORMED);
     key = random.bits128();
     push_fragment(key, 0, 24, 1, UDP, CODE_NEW_ENTRY);
     push_fragment(key, 3, 1, 0, UDP, CODE_COMPLETE);
