@@ -319,7 +319,10 @@ module frt_slice_lookup
     s2_start <= s1_offset;
     s2_end <= units + {13'd0, !s1_more && tail};
     s2_more <= s1_more;
-    s2_malformed <= s1_length == '0 || (s1_more && tail) || units[END_BITS-1];
+    // a datagram is at most 65,535 octets with a header of at least 20 (RFC 791), so a payload
+    // may end by octet 65,515 = 8 * 8189 + 3
+    s2_malformed <= s1_length == '0 || (s1_more && tail) || units > 14'd8189
+                    || (units == 14'd8189 && s1_length[2:0] > 3'd3);
     s2_tiny <= (s1_offset == '0 && s1_more && s1_length < {8'd0, threshold}) || (tcp && s1_offset == 13'd1);
     s2_whole <= s1_offset == '0 && !s1_more;
     s2_same_set <= s1_set == s2_set;
