@@ -21,7 +21,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # functional mode
-# scan_en is 0 outside test, which also opens every clock gate's test enable
+# scan_en is 0 outside test: every clock gate's test enable is then inactive, and each gate
+# follows its own enable (only scan_en at 1 opens them all)
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads

@@ -20,7 +20,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # functional mode
-# scan_en is 0 outside test, which also opens every clock gate's test enable
+# scan_en is 0 outside test: every clock gate's test enable is then inactive, and each gate
+# follows its own enable (only scan_en at 1 opens them all)
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
