@@ -73,17 +73,46 @@ proc eco_stage_cells {paths_per_end} {
   return $cells
 }
 
+# The worst hold slack, in ps, of the paths that a change of the named cell
+# can move: those through its own pins and through the drivers of its inputs
+# (whose load it changes). Every corner loaded counts.
+proc eco_hold_near {name} {
+  set cell [get_cells $name]
+  set pins [get_pins -of_objects $cell]
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        lappend pins $driver
+      }
+    }
+  }
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # The search for one round. Every stage cell on the late paths is tried as
 # its SLVT twin and at its next drive in SLVT, and the change that gains the
 # most total negative slack is kept, a few cells a pass, so that cells are
 # spent where they gain most. The aimed slack is added to the setup
-# uncertainty while the search runs. A change that takes hold below the floor
-# is undone. Returns the changed cells with their former masters.
+# uncertainty while the search runs. Each change is judged by what it does to
+# hold (eco_hold_near): it is undone when the worst hold through the cell or
+# its drivers, or the design's worst hold, ends below the floor and below
+# where it stood before the change. A hold path that the change does not touch
+# (at the top, scan_in into the timebase synchronizer) then does not undo it.
+# Returns the changed cells with their former masters.
 proc eco_search {aim hold_floor budget changes_per_pass paths_per_end} {
   global eco_uncertainty
   set clock [get_clocks clk]
   set_clock_uncertainty -setup [expr {$eco_uncertainty + $aim}] $clock
   set changed {}
+  set eco_hold_undone 0
   for {set pass 1} {[sta::total_negative_slack -max] < 0} {incr pass} {
     set start [sta::total_negative_slack -max]
     set trials {}
@@ -109,9 +138,15 @@ proc eco_search {aim hold_floor budget changes_per_pass paths_per_end} {
         continue
       }
       dict set done $name 1
+      set near_before [eco_hold_near $name]
+      set worst_before [frt_ps [sta::worst_slack -min]]
       replace_cell $name $choice
-      if {[sta::worst_slack -min] < $hold_floor} {
+      set near_after [eco_hold_near $name]
+      set worst_after [frt_ps [sta::worst_slack -min]]
+      if {($near_after < $hold_floor && $near_after < $near_before) ||
+          ($worst_after < $hold_floor && $worst_after < $worst_before)} {
         replace_cell $name $master
+        incr eco_hold_undone
         continue
       }
       if {![dict exists $changed $name]} {
@@ -122,8 +157,9 @@ proc eco_search {aim hold_floor budget changes_per_pass paths_per_end} {
         break
       }
     }
-    puts [format "eco_search: pass %d, %d trials, %d changed, %d in all, TNS at the aim %.1f ps" \
-      $pass [llength $trials] $applied [dict size $changed] [frt_ps [sta::total_negative_slack -max]]]
+    puts [format "eco_search: pass %d, %d trials, %d changed, %d in all, %d undone for hold, TNS at the aim %.1f ps" \
+      $pass [llength $trials] $applied [dict size $changed] $eco_hold_undone \
+      [frt_ps [sta::total_negative_slack -max]]]
     if {$applied == 0 || [dict size $changed] >= $budget} {
       break
     }
