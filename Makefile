@@ -316,7 +316,7 @@ check-floorplan: $(SLICE)/place.odb
 
 # every document parses as reStructuredText without a warning
 DOCS_PYTHON := /usr/bin/python3
-DOCS := README.rst $(wildcard doc/*.rst) runs/README.rst tools/README.rst
+DOCS := README.rst $(wildcard doc/*.rst) runs/README.rst tools/README.rst eco/release_1.2/README.rst
 check-docs:
 	@failed=0; \
 	for doc in $(DOCS); do \
