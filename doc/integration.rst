@@ -42,7 +42,7 @@ control):
 
 - After ordinary traffic, a stream into one slice alone is accepted in every
   cycle for at least 16,128 cycles, which holds every fragment of a largest
-  datagram (8,192), and then with at most one refused cycle in every 64.
+  datagram (8,190), and then with at most one refused cycle in every 64.
 - A forced idle cycle is still one cycle of desc_ready low, two edges after
   the slice's request, and it still frees a cycle in every slice.
 - The parser must keep taking desc_ready as it comes, with no assumption
@@ -135,8 +135,8 @@ take the 100 MHz shift clock. The top has 17 chains: chains 0 to 15 run
 through a share of the top's clk registers and then one chain of a slice (9
 to 1,908 flops each), and chain 16 holds the 9 ref_clk registers. The chains
 invert, because the kit's scan flops have only an inverted output. scan_en is
-0 in functional mode, which also opens every clock gate's test enable.
-The spare flops of the next section are on no chain.
+0 in functional mode: every clock gate's test enable is then inactive and each
+gate follows its own enable; only scan_en at 1 opens them all. The spare flops of the next section are on no chain.
 
 Spare cells
 -----------

@@ -154,9 +154,12 @@ is e = 8o + n. Its interval is [o, f), with f = e / 8 when m = 1 and f = ceil(e
 / 8) when m = 0.
 
 A fragment is malformed when n = 0, when m = 1 and n is not a multiple of 8,
-or when e > 65,535. With an entry it is also malformed when m = 1 and the
-final end is known and f exceeds it, when m = 0 and the final end is known and
-f differs from it, and when m = 0 and f is less than the largest stored end.
+or when e > 65,515. A datagram is at most 65,535 octets including its header,
+which is at least 20 octets (RFC 791, section 3.1, Total Length), so no legal
+fragment's payload ends past octet 65,515. With an entry it is also malformed
+when m = 1 and the final end is known and f exceeds it, when m = 0 and the
+final end is known and f differs from it, and when m = 0 and f is less than
+the largest stored end.
 
 A fragment is tiny when o = 0, m = 1 and n is below the tiny threshold for
 its protocol (TINY.tcp for protocol 6, TINY.other for any other), and also when
@@ -222,17 +225,17 @@ are longer than that, and while cpl_ready is high an age is never seen to
 wrap. A write of a smaller divider stores 15. An entry is never freed before
 its age reaches the timeout.
 
-A slice whose debt stands below 255 - D asks for no forced idle cycle for
-D x 64 cycles, whatever it receives. Free cycles pay the debt off at one
-counted visit in every four free cycles or better, so about 1,020 free cycles
-clear a full debt, and a slice with four free cycles in every 64 never adds
-to it. Ordinary traffic spread over the slices gives each slice most cycles
-free, so its debt stays at two or less. A stream of back-to-back descriptors
-into one slice alone then meets no forced idle cycle for at least
-252 x 64 = 16,128 cycles, which holds every fragment of the largest datagram
-(8,192 fragments: 13-bit offsets in 8-byte units), and after that at most one
-forced idle cycle in every 64 cycles. A second largest datagram straight
-after the first therefore meets forced idle cycles in its last 256 fragments
+A slice whose debt stands below 255 - D asks for no forced idle cycle for D x
+64 cycles, whatever it receives. Free cycles pay the debt off at one counted
+visit in every four free cycles or better, so about 1,020 free cycles clear a
+full debt, and a slice with four free cycles in every 64 never adds to it.
+Ordinary traffic spread over the slices gives each slice most cycles free, so
+its debt stays at two or less. A stream of back-to-back descriptors into one
+slice alone then meets no forced idle cycle for at least 252 x 64 = 16,128
+cycles, which holds every fragment of the largest datagram (8,190 fragments: 8
+bytes at offsets 0 to 8188 and 3 bytes at offset 8189), and after that at most
+one forced idle cycle in every 64 cycles. A second largest datagram straight
+after the first therefore meets forced idle cycles in its last 252 fragments
 or so.
 
 Configuration registers
@@ -265,7 +268,8 @@ read includes every verdict presented up to and including the cycle that
 follows the packet's acceptance edge, and every notice transferred at or
 before that edge. CREDITS reads 12 for every slice when the
 tracker is idle and the completion stream has drained, which is how a
-testbench sees that no credit was lost.
+testbench sees that no credit was lost; while operations are in flight each
+field is at most 12 and otherwise free.
 
 The default secret is the first 137 bits of the byte string
 6d5a56da255b0ec24167253d43a38fb0d0ca2bcbae7b30b4, most significant bit first,
@@ -314,6 +318,8 @@ a key's notice and its next entry        a notice can follow the verdict that op
 notices of one slice                     in the order in which they were queued
 notices of different slices              free
 answers against notices                  free, except that a flush or rekey answer comes last
+answers                                  in acceptance order (so a flush or rekey answer also
+                                         follows every earlier answer)
 verdicts                                 in acceptance order, each exactly eight cycles later
 configuration write and descriptors      in acceptance order
 ======================================== ==========================================================
@@ -342,13 +348,16 @@ slice receives more than its share of completing datagrams. A stream of
 descriptors into one slice alone (one large datagram, say) is accepted at one
 descriptor a cycle for at least 16,128 cycles from any state that ordinary
 traffic leaves, which covers every fragment of a datagram cut into the most
-fragments that the format allows, and after that at 63 descriptors in 64
-cycles or better (Aging). The slice raises idle_request at the edge that
-leaves its debt at the bound after a visit has fallen due, the band's register
-passes it on at the next edge, and desc_ready falls at the edge after that.
+fragments that a legal datagram can have (8,190, Aging), and after that at 63
+descriptors in 64 cycles or better (Aging). The slice raises idle_request at
+the edge that leaves its debt at the bound after a visit has fallen due, the
+band's register passes it on at the next edge, and desc_ready falls at the
+edge after that.
 
-The completion stream keeps cpl_valid and cpl_data stable until the transfer.
-cpl_ready may change at any edge.
+desc_valid may fall again without a transfer. The completion stream keeps
+cpl_valid and cpl_data stable until the transfer. cpl_ready may change at any
+edge. While cpl_ready stays high, every notice and answer is transferred
+within 512 cycles of being queued.
 
 Resets
 ------
@@ -361,7 +370,8 @@ reset      minimum length        effect
 ========== ===================== ================================================================
 rst_n      16 cycles of clk      clears the core: pipelines, queues, credits, configuration
                                  registers, statistics and the epoch; then every slice clears
-                                 its table (about 140 cycles), and desc_ready rises after that
+                                 its table, and desc_ready rises at edge r+138 (r+139 when the
+                                 synchronizer takes one more edge)
 ref_rst_n  4 cycles of ref_clk   stops the timebase; the epoch holds its value and never makes
                                  a false tick; nothing else changes
 ========== ===================== ================================================================
@@ -371,10 +381,13 @@ after rst_n falls as edge 1 and the first after it rises as edge r. desc_ready
 falls at edge 3, so edge 3 is the last at which a descriptor can be accepted.
 The core's registers are reset at edges 4 to r+2, and edge r+3 is its first
 working edge. verdict_valid and cpl_valid are low from edge 4, and desc_ready
-stays low until the table clear ends. The synchronizer can take one more edge when rst_n changes within the
-setup window of an edge. Descriptors, verdicts and notices in flight at the
-reset are dropped, and the reset closes every open entry. The first epoch tick
-after ref_rst_n rises comes 64 ref_clk cycles later or more.
+stays low until the table clear ends. The synchronizer can take one more
+edge when rst_n changes within the setup window of an edge. Verdicts due in
+cycles 1 to 3 are still presented, and a notice offered before edge 4 is
+transferred as usual; everything else in flight at the reset is dropped, and
+the reset closes every open entry. The first epoch tick after ref_rst_n rises
+comes 65 to 67 ref_clk cycles later (the reset synchronizer, a full prescaler
+period and the level's synchronizer).
 
 Test
 ----

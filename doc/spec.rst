@@ -185,9 +185,9 @@ within (512 + 255 + 1) x 64 + 8 = 49,160 cycles. Eight epochs at the
 smallest EPOCH.divider (15) are 16 x 8 x 512 ns = 65.5 us: 57,016 cycles at
 870 MHz, 58,982 at 900 MHz and 62,259 at 950 MHz, all longer. From a debt
 of two or less, a slice that receives a descriptor in every cycle raises no
-request for 252 x 64 = 16,128 cycles, which holds the 8,192 fragments of the
+request for 252 x 64 = 16,128 cycles, which holds the 8,190 fragments of the
 largest datagram, and then at most one in 64 cycles. A second largest
-datagram straight after the first meets forced idle cycles in its last 256
+datagram straight after the first meets forced idle cycles in its last 252
 fragments or so. Free cycles pay the debt off at one counted visit in four
 free cycles or better, so about 1,020 free cycles clear a debt of 255, and a
 slice with four free cycles in every 64 never adds to it.

@@ -338,14 +338,14 @@ full_queue       13   right after power-up, in the west end slice (0):         t
                                                                                CREDITS idle
 one_slice        14   2,000 descriptors of the workload's traffic, then with   FIGURE one_slice_descriptors_per_cycle F4
                       no gap every fragment of a largest datagram into one     1.0000 and FIGURE
-                      slice (8,192 fragments: 8-byte UDP fragments at offsets  one_slice_forced_idle_cycles 0: every
-                      0 to 8190, 7 bytes at 8191) and eight datagrams of 400   descriptor of the one-slice stream
+                      slice (8,190 fragments: 8-byte UDP fragments at offsets  one_slice_forced_idle_cycles 0: every
+                      0 to 8188, 3 bytes at 8189) and eight datagrams of 400   descriptor of the one-slice stream
                       to 800 fragments in two other sets of the slice, four    accepted in the cycle it is offered
                       open at a time, each in order, all queued ahead of the
                       table clear, desc_valid and cpl_ready always high
 deadline         15   +slice=2; divider 15 and TIMEOUT 1 epoch; 44 entries in  the first forced idle cycle at least   F4, R12
                       20 other sets of the slice (12 sets full) and 4 in every 16,128 cycles into the saturation,
-                      other slice, then in-order datagrams of 2,000 to 8,192   then forced idle cycles exactly 64
+                      other slice, then in-order datagrams of 2,000 to 8,189   then forced idle cycles exactly 64
                       fragments into four sets of the slice, one in every      apart and every refusal one of them;
                       cycle, until every due entry is freed and 32 forced idle every expired notice within 49,416
                       cycles have come; one free cycle in 16 for 1,024 cycles; cycles of its entry falling due; no
@@ -445,14 +445,16 @@ one slice alone is accepted at that rate for at least 16,128 cycles from any
 state that ordinary traffic leaves (Paju-FRT interface, Flow control). The run
 one_slice queues 2,000 descriptors of the workload's traffic ahead of the
 table clear and, right behind them, every fragment of a largest datagram into
-one slice. The format allows 8,192 fragments (13-bit offsets in 8-byte
-units): 8-byte UDP fragments at offsets 0 to 8190, which TINY at its reset
-value (8 bytes for protocols other than TCP) does not call tiny, and a last
-fragment of 7 bytes at offset 8191, which ends at byte 65,535. Eight datagrams
+one slice. A legal datagram has at most 8,190 fragments, since no payload
+ends past octet 65,515 (Paju-FRT interface, Classification): 8-byte UDP
+fragments at offsets 0 to 8188, which TINY at its reset value (8 bytes for
+protocols other than TCP) does not call tiny, and a last fragment of 3 bytes
+at offset 8189, which ends at octet 65,515. Eight datagrams
 of 400 to 800 fragments in two other sets of the slice follow, four open at a
 time. Every fragment but a datagram's last hits its entry and queues nothing,
-so its credit comes back from S3. The stream holds 13,334 descriptors, within
-the 16,128 cycles.
+so its credit comes back from S3. The stream holds 13,199 descriptors in
+sign-off's bench (13,332 in the simulator, whose draws of the eight datagrams
+differ), within the 16,128 cycles.
 
 The rate is the number of descriptors accepted over the cycles from the
 first fragment of the largest datagram to the last acceptance. The run fails
@@ -464,15 +466,15 @@ model.
 Before the change of the sweeper's rule, the run was a listed miss: the
 slice forced an idle cycle after every 64 busy operations, and the testbench
 of commit 9262391 measured 0.9859 (69 descriptors in 70 cycles, the forced
-idle cycle every 70 cycles). On the current RTL the testbench of commit
-e655dc0 gives, and sign-off's bench at commit 735897a repeats:
+idle cycle every 70 cycles). Sign-off's bench at commit 387dad1 (bench-slice)
+gives:
 
 ::
 
    FIGURE one_slice_descriptors_per_cycle 1.0000
    FIGURE one_slice_forced_idle_cycles 0
-   slice 6 sets 81, 90 and 1: accepted 13334 descriptors over 13334 cycles, refused in 0
-   forced idle cycles 0, highest bound on a slice's debt 209
+   slice 6 sets 81, 90 and 1: accepted 13199 descriptors over 13199 cycles, refused in 0
+   forced idle cycles 0, highest bound on a slice's debt 206
 
 The workload run, whose traffic spreads over the slices, gives FIGURE
 descriptors_per_cycle 1.0000 at commit 735897a.
@@ -485,7 +487,7 @@ bound, and then checks that the deadline is kept. ``+slice`` names the slice
 (random when absent), and the bench list gives slice 2. EPOCH.divider is 15
 and TIMEOUT 1 epoch. After a settle, 44 entries are opened in 20 sets of the
 slice (12 of those sets full) and 4 in every other slice, and in-order
-datagrams of 2,000 to 8,192 fragments into four other sets of the slice follow
+datagrams of 2,000 to 8,189 fragments into four other sets of the slice follow
 in every cycle. Their codes are left to the model, because their own entries
 can fall due and be swept between fragments. The saturation goes on until
 every one of the 72 entries has its expired notice, 32 forced idle cycles have
@@ -547,7 +549,7 @@ so a slice whose timer starts off the grid of the others fails the forced
 idle rules, whichever slice it is.
 
 The testbench of commit adab78a gives, and sign-off's bench at that commit
-repeats:
+and at commit 387dad1 repeats:
 
 ::
 
