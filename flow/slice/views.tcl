@@ -94,7 +94,29 @@ proc add_edge_cuts {path def depth} {
   set start [string first "\nNETS " $text]
   set nets [string range $text $start [string first "\nEND NETS" $text $start]]
   set reach [expr {round($depth * $units)}]
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  # the signal pins' shapes: a cut on a pin is the slice's own via there, and
+  # as an obstruction it shorts with the top's net at the pin (V5 at
+  # verdict_tag[4])
+  set pins {}
+  set section ""
+  set use ""
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s} $line]} {
+      set section pin
+      set use ""
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+      set section obs
+    } elseif {$section eq "pin" && [regexp {^\s*USE\s+(\S+)} $line -> use]} {
+    } elseif {$section eq "pin" && $use eq "SIGNAL" &&
+              [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+      lappend pins [list $x1 $y1 $x2 $y2]
+    }
+  }
   set shapes {}
+  set on_pins 0
   foreach {- x y name} [regexp -all -inline {\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \) (VIA\w+)} $nets] {
     if {![dict exists $cuts $name] || $x eq "*" || $y eq "*"} {
       continue
@@ -103,13 +125,23 @@ proc add_edge_cuts {path def depth} {
       continue
     }
     lassign [dict get $cuts $name] layer cx1 cy1 cx2 cy2
-    dict lappend shapes $layer [format "      RECT %.4f %.4f %.4f %.4f ;" \
-      [expr {double($x + $cx1) / $units}] [expr {double($y + $cy1) / $units}] \
+    set box [list [expr {double($x + $cx1) / $units}] [expr {double($y + $cy1) / $units}] \
       [expr {double($x + $cx2) / $units}] [expr {double($y + $cy2) / $units}]]
+    lassign $box bx1 by1 bx2 by2
+    set on_pin 0
+    foreach pin $pins {
+      lassign $pin px1 py1 px2 py2
+      if {$bx1 < $px2 && $px1 < $bx2 && $by1 < $py2 && $py1 < $by2} {
+        set on_pin 1
+        break
+      }
+    }
+    if {$on_pin} {
+      incr on_pins
+      continue
+    }
+    dict lappend shapes $layer [format "      RECT %.4f %.4f %.4f %.4f ;" {*}$box]
   }
-  set file [open $path]
-  set lines [split [read $file] \n]
-  close $file
   set at [lsearch -regexp $lines {^\s*OBS\s*$}]
   if {$at < 0} {
     error "no OBS section in $path"
@@ -123,14 +155,102 @@ proc add_edge_cuts {path def depth} {
   set file [open $path w]
   puts -nonewline $file [join [linsert $lines [expr {$at + 1}] {*}$added] \n]
   close $file
-  puts "add_edge_cuts: $count cuts within $depth um of the edges"
+  puts "add_edge_cuts: $count cuts within $depth um of the edges, $on_pins on signal pins left out"
+}
+
+# Within the edge detail, the top may use only the layer of that edge's
+# pins, on which it sees the slice's shapes as drawn. Grown shapes merged
+# across the pins, and a wire ending on such a pin from outside broke the
+# end-of-line keep-out or the spacing to them (M4 at scan_in[0], M5 at
+# cpl_key[92] and verdict_tag[8], in every slice), so the router reached those
+# pins with vias instead; the abstract keeps its shapes as drawn. With drawn
+# shapes the layers next to the pins' layer leave gaps inside the edge, and
+# the top ran wires and vias there against the slice's cuts, which the router
+# does not honour as obstructions, and the top's grid put V6 arrays 6 nm
+# short of their spacing under the slice's east edge. Along every edge, each
+# metal layer of the abstract but the pins' own is closed over the whole edge
+# detail, except where a neighbouring edge has its pins on that layer.
+proc block_edge_bands {path depth} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set size [lsearch -inline -regexp $lines {^\s*SIZE\s}]
+  if {![regexp {SIZE\s+(\S+)\s+BY\s+(\S+)} $size -> width height]} {
+    error "no SIZE in $path"
+  }
+  set edges {}
+  set section ""
+  set use ""
+  set metal ""
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s} $line]} {
+      set section pin
+      set use ""
+      set metal ""
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+      set section obs
+    } elseif {$section eq "pin" && [regexp {^\s*USE\s+(\S+)} $line -> use]} {
+    } elseif {[regexp {^\s*LAYER\s+M(\d+)\s} $line -> metal]} {
+    } elseif {[regexp {^\s*LAYER\s} $line]} {
+      set metal ""
+    } elseif {$section eq "pin" && $use eq "SIGNAL" && $metal ne "" &&
+              [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+      if {$x1 == 0} {
+        dict set edges west $metal 1
+      } elseif {abs($x2 - $width) < 1e-6} {
+        dict set edges east $metal 1
+      } elseif {$y1 == 0} {
+        dict set edges south $metal 1
+      } elseif {abs($y2 - $height) < 1e-6} {
+        dict set edges north $metal 1
+      } else {
+        error "signal pin off the edge in $path: $line"
+      }
+    }
+  }
+  # every metal layer of the abstract's obstructions
+  set top_metal 0
+  foreach line $lines {
+    if {[regexp {^\s*LAYER\s+M(\d+)\s} $line -> metal] && $metal > $top_metal} {
+      set top_metal $metal
+    }
+  }
+  set added {}
+  foreach edge {west east south north} {
+    for {set layer 1} {$layer <= $top_metal} {incr layer} {
+      if {[dict exists $edges $edge $layer]} {
+        continue
+      }
+      # the band stops short of a neighbouring edge whose pins are on this layer
+      foreach other {west east south north} {
+        set pinned_$other [expr {[dict exists $edges $other $layer] ? $depth : 0}]
+      }
+      switch $edge {
+        west {set box [list 0 $pinned_south $depth [expr {$height - $pinned_north}]]}
+        east {set box [list [expr {$width - $depth}] $pinned_south $width [expr {$height - $pinned_north}]]}
+        south {set box [list $pinned_west 0 [expr {$width - $pinned_east}] $depth]}
+        north {set box [list $pinned_west [expr {$height - $depth}] [expr {$width - $pinned_east}] $height]}
+      }
+      lappend added "    LAYER M$layer ;" [format "      RECT %.3f %.3f %.3f %.3f ;" {*}$box]
+    }
+    set open [expr {[dict exists $edges $edge] ? "M[join [dict keys [dict get $edges $edge]] {, M}]" : "none"}]
+    puts "block_edge_bands: $edge edge closed on M1 to M$top_metal except the pins' layers ($open)"
+  }
+  set at [lsearch -regexp $lines {^\s*OBS\s*$}]
+  if {$at < 0} {
+    error "no OBS section in $path"
+  }
+  set file [open $path w]
+  puts -nonewline $file [join [linsert $lines [expr {$at + 1}] {*}$added] \n]
+  close $file
 }
 
 if {![info exists ::env(FRT_CORNER)]} {
   frt_load_stage $stage
-  write_abstract_lef -edge_detail 2.0 $views/$design.lef
+  write_abstract_lef -bloat_factor 0 -edge_detail 2.0 $views/$design.lef
   drop_own_pin_metal $views/$design.lef
   add_edge_cuts $views/$design.lef $build/$stage.def 2.0
+  block_edge_bands $views/$design.lef 2.0
   foreach corner {SS FF TT} {
     exec env FRT_CORNER=$corner FRT_STAGE=$stage [info nameofexecutable] -exit -no_init [info script] >@ stdout 2>@ stderr
   }
