@@ -1,8 +1,13 @@
 source [file dirname [info script]]/../flow/common.tcl
 source [file dirname [info script]]/../flow/$::env(FRT_LEVEL)/settings.tcl
 
-# the revised layout, with the cells that the rounds changed highlighted
-frt_read_lefs
+# the revised layout, with the cells that the rounds changed highlighted; the
+# top's DEF needs the slice's abstract
+if {$::env(FRT_LEVEL) eq "top"} {
+  frt_read_lefs [list $slice_views/$slice_master.lef]
+} else {
+  frt_read_lefs
+}
 read_def $build/finish.def
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [dbu_um [$die xMax]] [dbu_um [$die yMax]]]
