@@ -226,6 +226,24 @@ ECO_950 := build/eco_950
 SLICE_950 := $(ECO_950)/frt_slice
 TOP_950 := $(ECO_950)/frt_top
 
+# The 950 MHz round's search on a top base that misses its period: the
+# routed top timed at DEMO_PERIOD_PS against the 950 MHz slice's views, with
+# the hold floor at DEMO_HOLD_FLOOR_PS, above the base's worst hold, as it
+# stood when the worst hold was on a path that no trial touches. It shows
+# that trials are judged by the hold they change (eco_hold_near in
+# eco/timing.tcl), in build/eco_hold_demo. Not part of a release.
+DEMO_PERIOD_PS ?= 980
+DEMO_HOLD_FLOOR_PS ?= 15
+HOLD_DEMO := build/eco_hold_demo
+.PHONY: eco-hold-demo
+eco-hold-demo: $(SLICE_950)/views/frt_slice.lef $(TOP)/finish.odb
+	rm -rf $(HOLD_DEMO) && mkdir -p $(HOLD_DEMO)/frt_top/reports
+	FRT_LEVEL=top FRT_BASE=$(TOP) FRT_SLICE_VIEWS=$(SLICE_950)/views FRT_CLK_PERIOD=$(DEMO_PERIOD_PS) \
+	  FRT_HOLD_FLOOR=$(DEMO_HOLD_FLOOR_PS) \
+	  $(call LAYOUT,$(HOLD_DEMO)/frt_top,eco/speed_round.tcl)
+	grep -h 'eco_search' $(HOLD_DEMO)/frt_top/speed_round.log
+	cat $(HOLD_DEMO)/frt_top/reports/eco_start_summary.rpt $(HOLD_DEMO)/frt_top/reports/eco_round*.rpt
+
 # hand-off views of both levels, the base and both revisions: GDS, abstract, timing
 # views by corner, netlist, spare cells, parasitics by corner and constraints by mode
 # One set of extraction rules serves every corner, so each corner's SPEF is

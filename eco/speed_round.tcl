@@ -17,6 +17,10 @@ set eco_uncertainty 30
 set aim 15
 set setup_target 5
 set hold_floor 10
+# a demonstration may raise the floor above the base's worst hold
+if {[info exists ::env(FRT_HOLD_FLOOR)]} {
+  set hold_floor $::env(FRT_HOLD_FLOOR)
+}
 set round_limit 3
 set cells 0
 foreach inst [[ord::get_db_block] getInsts] {
