@@ -285,12 +285,14 @@ hazards          2    one key at distances 1 to 6 with idle, same-slice and    c
                       misses that write nothing followed 1 to 3 cycles later
                       by the same key and by another of its set, two and three
                       keys of one set interleaved
-classify         3    every code, hit and miss; each malformed case, tiny for  codes written by hand                  R6, C2
-                      TCP, other protocols and TCP offset 1, overlap, slot
-                      overflow, in every slice four slots with one ending at
-                      each power of two, a hit on each way of one set whose
-                      second slot starts at 256, complete in and out of order,
-                      a TINY write between descriptors
+classify         3    every code, hit and miss; each malformed case, payload   codes written by hand                  R6, C2
+                      past octet 65,515 among them (ends 65,516 and past, as a
+                      miss and closing an entry); tiny for TCP, other
+                      protocols and TCP offset 1, overlap, slot overflow, in
+                      every slice four slots with one ending at each power of
+                      two, a hit on each way of one set whose second slot
+                      starts at 256, complete in and out of order, a TINY
+                      write between descriptors
 aging            4    divider 15, keys one epoch apart made due one at a time  every key's entry swept, every entry   R1, R2, R12
                       by lowering TIMEOUT, a fragment 1 to 4 cycles behind the expired within the bound, sweep order
                       sweep (three rounds); cpl_ready low for three epochs
