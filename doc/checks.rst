@@ -208,36 +208,38 @@ every channel and end margin at 12 um or less.
 Results
 -------
 
-In the release run of release 2.0 (make signoff from a clean checkout of
-82fd4e9, with the own checks run at c589cda in the same build), on the base:
+In the release run of release 2.1 (make signoff from a clean checkout of
+7fb9ee4), on the base:
 
 ===================== ====== ==================================================================
 check                 result figure
 ===================== ====== ==================================================================
-flat timing           PASS   setup 88.7 ps (func, SS), hold 1.9 ps (FF, both modes, scan_in[16]
-                             into the timebase synchronizer); hold inside the slices 16.0 ps at
-                             FF, across their boundary 32.9 ps, at the outputs 33.4 ps; 1,682
-                             drivers without wires, 1,274 of them spare outputs
+flat timing           PASS   setup 65.0 ps (func, SS), hold 4.5 ps (FF, both modes,
+                             u_slice_2/u_lookup.history_key[44]'s scan input); hold inside the
+                             slices 4.5 ps at FF, across their boundary 40.7 ps, at the outputs
+                             42.5 ps; 1,661 drivers without wires, 1,261 of them spare outputs
 scan shift            PASS   slice 2 chains of 1,571 and 1,572 flops; top 17 chains of 9 to
                              1,913 flops
 reset simulation      PASS   desc_ready rose after edge 155; no unknown control output and no
                              data without valid from edge 4 to 219
-slice utilization     PASS   54.77%
-SLVT share            PASS   slice 0.6% (96 of 16,012), top 1.2% (283 of 23,097)
-clock trees           PASS   slice skew 23.7 ps (SS) and 17.9 ps (FF), insertion 233.2 and
-                             138.4 ps; top clk skew 31.1 and 25.5 ps, insertion 431.8 and 240.9
-                             ps
-macro clock skew      PASS   SS: wclk - write launch -73.5 ps, capture - rclk +75.8 ps; FF:
-                             -42.3 and +40.4 ps; worst write pin hold +25.2 ps at FF
+slice utilization     PASS   54.69%
+SLVT share            PASS   slice 1.0% (162 of 15,893), top 0.8% (201 of 25,713)
+clock trees           PASS   slice skew 26.4 ps (SS) and 19.7 ps (FF), insertion 231.7 and
+                             138.3 ps; top clk skew 55.6 and 57.4 ps, insertion 444.9 and 245.8
+                             ps; ref_clk skew 0.3 ps, insertion 75.9 and 39.2 ps
+macro clock skew      PASS   SS: wclk - write launch -71.8 ps, rclk - read launch -69.3 ps,
+                             capture - rclk +74.1 ps; FF: -42.3, -38.0 and +40.4 ps; worst
+                             macro hold +19.8 ps at FF
 pins                  PASS   349 and 374 pins and both outlines as listed
 macro clocks          PASS   13,754 wclk edges for 13,754 write cycles, no open or closed gate
-write gate            PASS   64 of 64 lanes proved, 42 s
+write gate            PASS   64 of 64 lanes proved, 34 s
 ===================== ====== ==================================================================
 
-The 900 MHz revision gives flat setup +50.4 ps and the 950 MHz revision
-+14.8 ps, with the same hold. Their other figures are the base's, but for
-SLVT (1.0% in the 950 MHz slice), the macros' setup slacks and the cells
-touched (0 and 72).
+The 900 MHz revision gives flat setup +26.7 ps and the 950 MHz revision
++16.0 ps, with the same hold. Their other figures are the base's, but for
+SLVT (1.8% in the 950 MHz slice), the macros' worst setup at SS (+88.3 ps
+and +81.7 ps, against +126.6 ps; the 950 MHz slice's clock tree figures
+differ by 0.1 ps) and the cells touched (0 and 127).
 
 Failures on bad inputs
 ----------------------

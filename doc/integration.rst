@@ -6,10 +6,33 @@ placements of the hardened slice frt_slice. It sits between the packet parser
 on its north edge and the policy engine on its south edge. Three revisions
 are delivered from the same layout: the base at 870 MHz, the revision at
 900 MHz, made from the base by a timing ECO that changed no cell, and the
-950 MHz speed grade, whose ECO round resized or swapped to SLVT 72 cells of
-the slice in release 2.0 and left the top unchanged (Layout runs, Stepping
-2). The ports, fields and ordering rules are in the
-Paju-FRT interface.
+950 MHz speed grade, whose ECO round resized or swapped to SLVT 127 cells of
+the slice and left the top unchanged (Layout runs, Release 2.1). The ports,
+fields and ordering rules are in the Paju-FRT interface.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 corrects one classification rule and is laid out again. A
+fragment whose payload ends past octet 65,515 (e = 8o + n > 65,515) is now
+malformed: code 11 (malformed miss) with no entry stored, or code 6
+(malformed) with a dropped notice when its key has an entry. Release 2.0
+took ends from 65,516 to 65,535 as legal, so such a fragment could open an
+entry, be stored, or close a datagram as complete. A datagram is at most
+65,535 octets including a header of at least 20 (RFC 791), so no legal
+fragment is affected, and the largest legal datagram is 8,190 fragments
+(Paju-FRT interface, Classification and Aging). Nothing else at the ports
+changes.
+
+Both levels are laid out again from the RTL with release 1.2's outline,
+pins, pin order, macro places, channels and supply grid, so release 2.1
+integrates as release 2.0 does; the timing views differ in their figures.
+The slice's abstract (frt_slice.lef) now closes, within 2 um of each edge,
+every metal layer but that edge's pin layer (M5 on the north and south
+edges, M4 on the west edge, none on the east), and shows the slice's shapes
+on the pin layer as drawn. A parent reaches each pin on the pin's own layer
+from outside the slice; vias onto a pin from the layers above or below are
+not open to it.
 
 Changes in release 2.0
 ----------------------
@@ -23,8 +46,8 @@ for cycle. What changes is power: on the workload at 870 MHz a slice draws
 779 mW (Estimates). The timing views differ in their figures only.
 
 Each level now holds spare cells for metal-only changes (150 in the slice,
-270 at the top; Spare cells), tied through tie cells with their outputs
-open. The hand-off views list them
+270 at the top in release 2.0 and 255 in release 2.1; Spare cells), tied
+through tie cells with their outputs open. The hand-off views list them
 (LEVEL_spares.txt). Shift writes the register files, so both resets must
 be asserted for their minimum lengths after scan shift and before traffic
 (Paju-FRT interface, Test).
@@ -109,11 +132,12 @@ Clocks and resets
 ========= ================== ===================================================================
 clock     period             notes
 ========= ================== ===================================================================
-clk       1.1494 ns (base),  enters at the north centre; insertion delay at the registers 449.5 ps
-          1.1111 ns (900     at SS and 245.6 ps at FF, spread 37.4 and 26.5 ps, in every revision
-          MHz), 1.0526 ns
+clk       1.1494 ns (base),  enters at the north centre; insertion delay at the top's registers
+          1.1111 ns (900     444.9 ps at SS and 245.8 ps at FF, spread 55.6 and 57.4 ps, in every
+          MHz), 1.0526 ns    revision
           (950 MHz)
-ref_clk   8 ns               west end; asynchronous to clk; insertion 73.5 ps at SS
+ref_clk   8 ns               west end; asynchronous to clk; insertion 75.9 ps at SS and 39.2 ps
+                             at FF, spread 0.3 ps
 shift     10 ns              both clock pins in shift mode
 ========= ================== ===================================================================
 
@@ -133,7 +157,7 @@ Scan
 Scan is full. scan_en held at 1 selects shift mode, in which both clock pins
 take the 100 MHz shift clock. The top has 17 chains: chains 0 to 15 run
 through a share of the top's clk registers and then one chain of a slice (9
-to 1,908 flops each), and chain 16 holds the 9 ref_clk registers. The chains
+to 1,913 flops each), and chain 16 holds the 9 ref_clk registers. The chains
 invert, because the kit's scan flops have only an inverted output. scan_en is
 0 in functional mode: every clock gate's test enable is then inactive and each
 gate follows its own enable; only scan_en at 1 opens them all. The spare flops of the next section are on no chain.
@@ -142,7 +166,7 @@ Spare cells
 -----------
 
 Both levels hold spare cells for changes on the metal and via layers alone,
-about 1% of each level's standard cells: 150 in the slice and 270 at the
+about 1% of each level's standard cells: 150 in the slice and 255 at the
 top. They stand in islands of 15 RVT cells:
 
 =========== ===== ===============================================================
@@ -181,24 +205,23 @@ centres of the two standard-cell channels between the macro columns
 seven channels between the slices and of the two end margins, and its rows
 are the middles of the two bands and the slices' mid-height. A point that is
 the nearest one for fewer than 20 logic cells at placement gets no island,
-which leaves 18 of the top's 27. The channels other than the middle one
+which leaves 17 of the top's 27. The channels other than the middle one
 hold only a few repeaters.
 
 ========= ======= ====== ============================ ======================
 level     islands spares largest distance to an       95% of the logic cells
                          island                       within
 ========= ======= ====== ============================ ======================
-frt_slice 10      150    27.7 um                      19.8 um
-frt_top   18      270    74.8 um                      47.4 um
+frt_slice 10      150    23.8 um                      19.9 um
+frt_top   17      255    79.5 um                      46.6 um
 ========= ======= ====== ============================ ======================
 
 Distances are Manhattan, from a logic cell's centre to its nearest island
-point, at placement (reports/place_spares.rpt), in the layouts of release
-2.0. In the slice the largest is in the south end band, below the middle
-pair of macro columns. At
-the top the islands in each band are one slice pitch (95.04 um) apart, and
-the largest distances are those of lone repeaters in the channels at
-mid-height, whose lattice points were dropped.
+point, at placement (reports/place_spares.rpt), in the layouts of release 2.1.
+In the slice the largest is from a repeater at (51.8, 75.5) um. At the top the
+islands in each band are one slice pitch (95.04 um) apart, and the largest
+distance is from a repeater in the north band's west end to the island at the
+west margin's mid-height.
 
 Supply
 ------
@@ -206,9 +229,9 @@ Supply
 The supplies are VDD and VSS. The top's supply pins are its M7 straps (285
 pin shapes a rail), which cross the slices' M6 pins. The static IR-drop limit
 of 3% a rail is shared as 2.0% in a slice and 1.0% at the top. Release
-2.0's release run read 0.62% in the slice and 0.62% at the top, with the
+2.1's release run read 0.54% in the slice and 0.62% at the top, with the
 specification's 3 mW a macro added to the macro's own Liberty power, and
-its 950 MHz revision's runs read 0.67% and 0.67%. Release 1.2, whose write
+its 950 MHz revision's runs read 0.60% and 0.65%. Release 1.2, whose write
 clocks ran in every cycle, read 1.18% and 0.87%.
 
 Views
@@ -221,7 +244,10 @@ build/handoff/900mhz and build/handoff/950mhz) and each level:
 file                           contents
 ============================== ==============================================================
 LEVEL.gds                      the layout, with the register file as an empty cell
-LEVEL.lef                      the abstract, with the cuts of vias within 2 um of the edges
+LEVEL.lef                      the abstract. The slice's shows its shapes within 2 um of the
+                               edges as drawn, closes every metal layer but the edge's pin layer
+                               there, and holds the cuts of its vias there, but for those on its
+                               pins
 LEVEL_ss.lib, _tt.lib, _ff.lib the timing views, each written in a session of its own corner
 LEVEL.v                        the final netlist
 LEVEL_spares.txt               the spare cells, from the final DEF (flow/spare_list.py): name,
@@ -239,5 +265,5 @@ Estimates
 The register file fakeregfile_128x64 has a typical Liberty view only and no
 layout. Paths through it carry twice the cells' derate (10%), and every
 figure that rests on it is an estimate: the macros' timing at SS and FF, the
-power (69.4 mW a slice, 563.5 mW in all, from the workload run at 870 MHz,
-and 72.4 mW and 588.0 mW at 950 MHz, in release 2.0) and the IR drop.
+power (69.4 mW a slice, 563.8 mW in all, from the workload run at 870 MHz,
+and 72.4 mW and 588.3 mW at 950 MHz, in release 2.1) and the IR drop.

@@ -452,6 +452,13 @@ from the current RTL as stepping 2, with release 1.2's outline, pins, pin
 order, macro placement, channels and grid, and with spare cells for later
 metal-only changes. The timing revisions start from this base.
 
+The third change, in release 2.1, calls a fragment malformed when its
+payload ends past octet 65,515, since a datagram is at most 65,535 octets
+with a header of at least 20 (RFC 791); its reason is a failing test, the
+locked testbench's hazards_classify run. It changes one term of the slice's
+S2 register. Both levels are laid out again from the RTL on the same
+outline, pins, macro places and grid.
+
 ============ ========================== ============== =========================================
 level        die                        area           derivation
 ============ ========================== ============== =========================================
