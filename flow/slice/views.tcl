@@ -71,6 +71,44 @@ proc drop_own_pin_metal {path} {
   puts "drop_own_pin_metal: $dropped obstructions dropped"
 }
 
+# The signal pins' shapes of an abstract's lines, each as {metal x1 y1 x2 y2},
+# with metal the number of the pin's metal layer (empty on another layer).
+proc lef_signal_pins {lines} {
+  set pins {}
+  set section ""
+  set use ""
+  set metal ""
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s} $line]} {
+      set section pin
+      set use ""
+      set metal ""
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+      set section obs
+    } elseif {$section eq "pin" && [regexp {^\s*USE\s+(\S+)} $line -> use]} {
+    } elseif {[regexp {^\s*LAYER\s+M(\d+)\s} $line -> metal]} {
+    } elseif {[regexp {^\s*LAYER\s} $line]} {
+      set metal ""
+    } elseif {$section eq "pin" && $use eq "SIGNAL" &&
+              [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+      lappend pins [list $metal $x1 $y1 $x2 $y2]
+    }
+  }
+  return $pins
+}
+
+# Writes the abstract's lines to path with the added lines at the head of its
+# obstructions.
+proc lef_write_obstructions {path lines added} {
+  set at [lsearch -regexp $lines {^\s*OBS\s*$}]
+  if {$at < 0} {
+    error "no OBS section in $path"
+  }
+  set file [open $path w]
+  puts -nonewline $file [join [linsert $lines [expr {$at + 1}] {*}$added] \n]
+  close $file
+}
+
 # The abstract has no cut layers, so the top's router can land a via on a
 # pin right beside the slice's own via there (V4 spacing, 33 nm, at
 # cpl_key[2]). The cuts of the slice's signal vias within the edge detail
@@ -97,24 +135,9 @@ proc add_edge_cuts {path def depth} {
   set file [open $path]
   set lines [split [read $file] \n]
   close $file
-  # the signal pins' shapes: a cut on a pin is the slice's own via there, and
-  # as an obstruction it shorts with the top's net at the pin (V5 at
-  # verdict_tag[4])
-  set pins {}
-  set section ""
-  set use ""
-  foreach line $lines {
-    if {[regexp {^\s*PIN\s} $line]} {
-      set section pin
-      set use ""
-    } elseif {[regexp {^\s*OBS\s*$} $line]} {
-      set section obs
-    } elseif {$section eq "pin" && [regexp {^\s*USE\s+(\S+)} $line -> use]} {
-    } elseif {$section eq "pin" && $use eq "SIGNAL" &&
-              [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
-      lappend pins [list $x1 $y1 $x2 $y2]
-    }
-  }
+  # A cut on a signal pin is the slice's own via there, and as an obstruction
+  # it shorts with the top's net at the pin (V5 at verdict_tag[4]).
+  set pins [lef_signal_pins $lines]
   set shapes {}
   set on_pins 0
   foreach {- x y name} [regexp -all -inline {\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \) (VIA\w+)} $nets] {
@@ -130,7 +153,7 @@ proc add_edge_cuts {path def depth} {
     lassign $box bx1 by1 bx2 by2
     set on_pin 0
     foreach pin $pins {
-      lassign $pin px1 py1 px2 py2
+      lassign $pin - px1 py1 px2 py2
       if {$bx1 < $px2 && $px1 < $bx2 && $by1 < $py2 && $py1 < $by2} {
         set on_pin 1
         break
@@ -142,19 +165,13 @@ proc add_edge_cuts {path def depth} {
     }
     dict lappend shapes $layer [format "      RECT %.4f %.4f %.4f %.4f ;" {*}$box]
   }
-  set at [lsearch -regexp $lines {^\s*OBS\s*$}]
-  if {$at < 0} {
-    error "no OBS section in $path"
-  }
   set added {}
   set count 0
   dict for {layer rects} $shapes {
     lappend added "    LAYER $layer ;" {*}$rects
     incr count [llength $rects]
   }
-  set file [open $path w]
-  puts -nonewline $file [join [linsert $lines [expr {$at + 1}] {*}$added] \n]
-  close $file
+  lef_write_obstructions $path $lines $added
   puts "add_edge_cuts: $count cuts within $depth um of the edges, $on_pins on signal pins left out"
 }
 
@@ -179,22 +196,9 @@ proc block_edge_bands {path depth} {
     error "no SIZE in $path"
   }
   set edges {}
-  set section ""
-  set use ""
-  set metal ""
-  foreach line $lines {
-    if {[regexp {^\s*PIN\s} $line]} {
-      set section pin
-      set use ""
-      set metal ""
-    } elseif {[regexp {^\s*OBS\s*$} $line]} {
-      set section obs
-    } elseif {$section eq "pin" && [regexp {^\s*USE\s+(\S+)} $line -> use]} {
-    } elseif {[regexp {^\s*LAYER\s+M(\d+)\s} $line -> metal]} {
-    } elseif {[regexp {^\s*LAYER\s} $line]} {
-      set metal ""
-    } elseif {$section eq "pin" && $use eq "SIGNAL" && $metal ne "" &&
-              [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+  foreach pin [lef_signal_pins $lines] {
+    lassign $pin metal x1 y1 x2 y2
+    if {$metal ne ""} {
       if {$x1 == 0} {
         dict set edges west $metal 1
       } elseif {abs($x2 - $width) < 1e-6} {
@@ -204,7 +208,7 @@ proc block_edge_bands {path depth} {
       } elseif {abs($y2 - $height) < 1e-6} {
         dict set edges north $metal 1
       } else {
-        error "signal pin off the edge in $path: $line"
+        error "signal pin off the edge in $path: $pin"
       }
     }
   }
@@ -236,13 +240,7 @@ proc block_edge_bands {path depth} {
     set open [expr {[dict exists $edges $edge] ? "M[join [dict keys [dict get $edges $edge]] {, M}]" : "none"}]
     puts "block_edge_bands: $edge edge closed on M1 to M$top_metal except the pins' layers ($open)"
   }
-  set at [lsearch -regexp $lines {^\s*OBS\s*$}]
-  if {$at < 0} {
-    error "no OBS section in $path"
-  }
-  set file [open $path w]
-  puts -nonewline $file [join [linsert $lines [expr {$at + 1}] {*}$added] \n]
-  close $file
+  lef_write_obstructions $path $lines $added
 }
 
 if {![info exists ::env(FRT_CORNER)]} {
